@@ -1,0 +1,144 @@
+Design review
+=============
+
+The architecture was reviewed against the requirements before design work
+began. Each finding below was shown with a failing case, stated against the
+architecture as it stood before the fix, and each fix is part of
+:doc:`specification` and :doc:`interface`. No fix eases a target. A later
+change of the architecture is reviewed in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - A sweep for slot 5 of thread 0 is accepted at edge 100 while port 0
+       hits that slot every cycle. Lookups sampled at 97 to 99 had taken the
+       filter at their first stage and return hits on swept entries at 101 to
+       103.
+     - serious
+     - The filter acts at the compare stage from the live register and is
+       loaded when the invalidation is offered, one edge before acceptance.
+     - ``+test=sweep``
+   * - 2
+     - Both ports miss on page P at one edge. Neither miss is outstanding yet.
+       Both allocate, and P is installed in two ways. Later hits OR two hit
+       ways and update the wrong replacement bits.
+     - serious
+     - Misses on one page at one edge join one miss ID.
+     - ``+test=ordering``, and the testbench assertion that at most one way
+       hits
+   * - 3
+     - With a page invalidation of unrelated sets every 40 cycles and walks of
+       60 cycles, marking every miss stale drops every fill, and no miss
+       completes.
+     - serious
+     - A page invalidation marks stale only the misses in the sets that it
+       clears, a segment invalidation only those of its thread, and
+       invalidate-all every one.
+     - ``+test=random``, with a steady stream of unrelated page invalidations
+   * - 4
+     - During a sweep for slot 5 of thread 0, a fill of page P with slot 5 is
+       installed and hidden by the filter. The next lookup misses outside the
+       join window, and P is installed in more ways before the sweep ends.
+     - serious
+     - A fill whose slot and thread match the loaded filter is stale.
+     - ``+test=ordering``, fill against invalidation at every offset
+   * - 5
+     - A fill of page A writes at edge 15, and a page invalidation of A is
+       applied at 15. The stale mark comes too late to stop the write, and the
+       winner of the set and the clear was undefined.
+     - serious
+     - A clear wins over a fill's set on one bit at one edge.
+     - ``+test=ordering``, the invalidation at every edge from the fill's
+       acceptance to two edges after its write, and the pipeline model
+   * - 6
+     - Miss ID 0 is sent and the core resets. ID 0 is reused for page B, and
+       the old walk's fill for ID 0 installs page A after A was invalidated.
+     - serious
+     - The table walker and the segment invalidation source are in the core's
+       reset, and a fill or fault for an ID not in use is discarded.
+     - ``+test=resets``, and :doc:`integration`
+   * - 7
+     - A page invalidation is accepted at fabric edge f, the fabric resets at
+       f+1 and empties the FIFO, and lookups hit the old page for the whole
+       reset.
+     - serious
+     - The core side performs an invalidate-all, with stale marks, in the
+       first cycle in which it sees the fabric reset.
+     - ``+test=resets``
+   * - 8
+     - A core reset alone returns the read pointer to 0 while the write
+       pointer stays at 6. The core side replays six old packets, and the
+       fabric side accepts into a corrupted FIFO.
+     - serious
+     - Either reset empties both sides. Each side takes the other's reset from
+       the other's synchronizer, the fabric side drops ready first, and the
+       window of discarded packets is specified.
+     - ``+test=resets``
+   * - 9
+     - Because no layer lies above M7, the top level reaches the M7 straps
+       only at the north and south edges. A 0.032 um strap is 12.5 ohm/um, and
+       a grid of stock density drops about 8.6% on the macros alone
+       (estimate). An IR analysis that feeds the whole strap hides this.
+     - serious
+     - The strap ends are the IR sources, wide M5 straps carry the current
+       north and south, and the grid is sized by an IR estimate first.
+     - the sign-off IR check with strap-end sources, and the layer-use report
+   * - 10
+     - The six-way outline leaves a middle band of 36 to 40 um for a back-tag
+       macro 42 um high.
+     - serious
+     - The back-tag macro stands upright in the west band, mirrored to face
+       the middle band.
+     - the floorplan check at the chosen way count
+   * - 11
+     - Two fills to one set in a row choose the same invalid way.
+     - minor
+     - The target way is chosen after the previous fill's update.
+     - ``+test=ordering``, back-to-back fills to one set
+   * - 12
+     - A parity error in a valid way that does not hit cannot force the miss.
+     - minor
+     - Each compare slice sends the error bits of both its ways.
+     - ``+test=parity``, errors in hitting and non-hitting ways on both ports
+       in one set
+   * - 13
+     - A gated set misses a clear when its enable covers only writes. One
+       ICGx1 reaches the 60 ps clock-slew limit at about eight flops.
+     - minor
+     - The enables include reset and every clear, and the valid and
+       replacement flops of a set have separate gates.
+     - sign-off clock slew
+   * - 14
+     - The timing estimates were optimistic. Compare or parity with the macro
+       access is about 800 ps, and a scan flop's clock to QN is up to 125 ps.
+     - minor
+     - The estimates were corrected. The result stays at 4 cycles, with one
+       cycle of the limit in reserve.
+     - placed timing at SS
+   * - 15
+     - The macro inputs need 50 ps of hold, which can add thousands of
+       buffers.
+     - minor
+     - The channels leave room for hold buffers on the flop-driven inputs, and
+       the cell estimate counts them.
+     - the cell count after hold repair
+   * - 16
+     - A faulting walk returns only a fault packet, which frees the miss ID,
+       so the block reports no fault.
+     - minor
+     - None in the block. The walker reports faults to the core.
+     - :doc:`integration`
+   * - 17
+     - Fills in progress at a sweep's acceptance take back-tag cycles that are
+       not counted among the fills accepted meanwhile.
+     - minor
+     - None needed. The sweep's own latency leaves room for them within the
+       264-cycle bound.
+     - ``+test=sweep``, with fills in progress at acceptance

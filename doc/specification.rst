@@ -1,0 +1,846 @@
+Specification
+=============
+
+``erat`` is the second-level effective-to-real address translation cache
+(ERAT) of one core's load-store unit. It holds 2,048 translations in 256 sets
+of eight ways and answers one lookup per cycle from each of the two load-store
+pipes. It is filled by the table walker, and it removes entries on segment
+invalidations from the core and on page invalidations from the fabric. There
+is one ERAT in each of the 32 cores of the die.
+
+The block is built flat, as one level named ``erat``, on the ASAP7 kit reduced
+to seven metal layers. It runs at 850 MHz and holds about 50,000 cells and
+nine SRAM macros at eight ways. What is seen at its ports and configuration
+registers is specified cycle by cycle in :doc:`interface`, and this document
+gives the organization behind it and the physical plan.
+
+Translation model
+-----------------
+
+Loads and stores present a 64-bit effective address. The architecture
+translates it in two steps. The segment lookaside buffer maps the effective
+segment to a virtual segment, and the page table maps the virtual page to a
+real page (*The POWER7 processor*, section 2.3.1, and *PowerPC: An Inside
+View*, section 2.4.3.4). An ERAT entry holds the result of both steps, and a
+hit goes from the effective address to the real page in one lookup (*The
+POWER7 processor*, section 2.3.1). A miss is sent to the table walker, which
+performs both steps and returns the combined translation as a fill.
+
+Segments are 256 MB or 1 TB. Pages are 4 KB, 64 KB, 16 MB or 16 GB, and 16 GB
+pages occur only in 1 TB segments (*The POWER7 processor*, section 2.3.1). The
+block carries a 72-bit virtual address, within the 80 bits that the 64-bit
+architecture allows (*PowerPC: An Inside View*, section 2.4.3.1).
+
+An entry holds one 4 KB page. A larger page is fractured at fill into the one
+4 KB entry that the missing address needs. All entries therefore share one tag
+format and one set index. The set index is EA[19:12]. It lies inside the 256
+MB segment offset EA[27:0], which segment translation leaves unchanged. The
+index is thus the same bit field in the effective and in the virtual address,
+and a page invalidation, which names a virtual address, finds its sets without
+the effective address.
+
+The core runs four threads (*The POWER7 processor*, section 2.1), and each
+thread runs in a logical partition (section 2.2). Each entry is tagged with
+its thread (2 bits) and its partition ID (8 bits), because one effective
+address can have a different translation in each.
+
+An entry also records its segment slot, the 6-bit number of the segment
+lookaside buffer entry that produced its segment step. A segment invalidation
+names a slot and a thread and removes the entries made from them. The
+attributes (6 bits) are the page's storage-control and protection bits as the
+walker delivers them (*PowerPC: An Inside View*, sections 2.4.3.3 and
+2.4.3.5). The block stores and returns them without interpreting them.
+
+The core has two load-store pipes (*The POWER7 processor*, section 2.1), and
+each has its own lookup port. Each port reads its own copy of the entry
+arrays, which gives two lookups per cycle from single-port macros. A fill
+writes both copies at once.
+
+Sizes
+-----
+
+The number of ways is the parameter ``WAYS``. Eight ways are planned. Six are
+accepted instead if trial synthesis shows that eight do not fit, since each
+macro holds two ways and the count must be even. Six ways keep the lookup
+rate, because each port still reads its own copy every cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 8 ways
+     - 6 ways
+     - derivation
+   * - sets
+     - 256
+     - 256
+     - index EA[19:12]
+   * - entries
+     - 2,048
+     - 1,536
+     - 256 x ``WAYS``
+   * - entry macros per copy
+     - 4
+     - 3
+     - two 128-bit ways per 256-bit word of a ``fakeram7_256x256``
+   * - entry macros in all
+     - 8
+     - 6
+     - two copies
+   * - back-tag macro
+     - 1
+     - 1
+     - one ``fakeram_256x64`` word per set, 8 bits per way
+   * - valid flops
+     - 2,048
+     - 1,536
+     - 256 x ``WAYS``, shared by both copies
+   * - replacement flops
+     - 1,792
+     - 1,280
+     - 256 x (``WAYS`` - 1), tree pseudo-LRU
+   * - miss IDs
+     - 4
+     - 4
+     -
+   * - crossing FIFO
+     - 4 x 72 bits
+     - 4 x 72 bits
+     - fabric packets
+
+The way layout below holds 106 bits of translation in each 128-bit way. Bits
+are listed from the most significant down, and macro ``m`` of a copy holds way
+``2m`` in bits [127:0] and way ``2m+1`` in bits [255:128] of its word. Both
+copies hold the same words.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - width
+     - field
+   * - [127:84]
+     - 44
+     - EA[63:20], the effective-address tag
+   * - [83:76]
+     - 8
+     - partition ID
+   * - [75:74]
+     - 2
+     - thread
+   * - [73:30]
+     - 44
+     - RA[55:12] of the 4 KB page
+   * - [29:28]
+     - 2
+     - page size
+   * - [27:22]
+     - 6
+     - attributes
+   * - [21:16]
+     - 6
+     - segment slot
+   * - [15]
+     - 1
+     - parity of the tag half
+   * - [14]
+     - 1
+     - parity of the translation half
+   * - [13:0]
+     - 14
+     - written as zero
+
+The tag half is bits [127:74] and [21:16] (60 bits), and the translation half
+is bits [73:22] (52 bits). Each parity bit makes its half, with the bit
+itself, even.
+
+The back-tag word of a set holds 8 bits for each way. Way ``w`` has its
+segment slot in bits [8w+7:8w+2] and its thread in bits [8w+1:8w]. At six ways
+bits [63:48] are unused. The sweep reads the back-tag array instead of the
+entry arrays and takes no lookup slot. The entry word keeps its own copy of
+the slot for the lookup filter.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - function
+   * - ``erat``
+     - top level, ports and unit instances
+   * - ``erat_lookup_port``
+     - request register, result merge and result register, one for each port
+   * - ``erat_way_compare``
+     - two-way compare, parity check, local select and fill merge beside one
+       macro
+   * - ``erat_entry_bank``
+     - one copy, with its macros and compare slices
+   * - ``erat_state_array``
+     - valid and replacement flops with their read and write ports and their
+       clock gates
+   * - ``erat_replacement``
+     - pseudo-LRU update and victim, set dueling, bimodal insertion
+   * - ``erat_fill``
+     - fill staging, fracturing, target way, write schedule, back-tag
+       read-merge-write
+   * - ``erat_miss_tracker``
+     - outstanding misses, joining, stale marks, miss channel
+   * - ``erat_sweep``
+     - segment sweep and lookup filter
+   * - ``erat_inval``
+     - page invalidation and invalidate-all
+   * - ``erat_inval_cdc``
+     - asynchronous FIFO of 4 entries with Gray-coded pointers
+   * - ``erat_config``
+     - configuration packets, parity-error counters, replies
+   * - ``erat_sram_256x256``, ``erat_sram_256x64``
+     - macro wrappers
+   * - ``erat_clock_gate``, ``erat_sync``, ``erat_reset_sync``
+     - wrappers of the clock-gate cell and of the synchronizers
+
+Lookup pipeline
+---------------
+
+Both ports run the same pipeline on their own copy of the entry arrays. Edges
+are counted from ``e``, the edge that samples the request.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - place
+     - stage
+   * - ``e``
+     - west band
+     - The request is registered beside the west pins.
+   * - ``e+1``
+     - channels and middle band
+     - The index and tag are registered beside the copy's macros. The set's
+       valid and replacement bits are registered from the state arrays.
+   * - ``e+2``
+     - banks
+     - The copy's macros read the set.
+   * - ``e+3``
+     - channels
+     - Each compare slice compares its two ways (tag, partition, thread, valid
+       bit and segment filter) and checks the parity of both. It registers 2
+       hit bits, 2 parity-error bits and a 52-bit candidate.
+   * - ``e+4``
+     - west band
+     - The candidates are merged by OR into the result register, the hit way
+       is encoded, and a parity error masks the hit.
+   * - ``e+5``
+     - middle band
+     - The replacement update, the parity clear and count, and the miss
+       allocation take effect.
+
+The result is registered 4 cycles after the request is sampled, one cycle
+inside the limit of 5. That cycle is kept as a reserve for placed timing.
+Using it moves the visible edges of a lookup and needs a change of
+:doc:`interface` and of the models.
+
+A copy reads 1,024 bits per cycle from its four macros. Comparing beside each
+macro keeps those bits inside the macro's own channel, and only 56 bits per
+macro travel west (hit bits, parity-error bits and the candidate). A slice's
+candidate is the real page, size and attributes of its hitting way, or zero.
+Because at most one way of a set hits, the OR of the candidates is the
+translation of the hitting way. Joining in the miss tracker keeps a page out
+of two ways, and the testbench asserts that at most one way hits.
+
+A parity error in any valid way of the set makes the result a miss, whether
+that way hits or not. Each slice therefore sends the error bits of both its
+ways. The erring ways are cleared, and the error is counted for the port.
+
+Misses, fills and configuration
+-------------------------------
+
+The miss tracker holds 4 misses. A miss on a page (EA[63:12], thread and
+partition) joins an outstanding miss on that page, the other port's miss on
+that page at the same edge, or that page's fill up to 4 cycles after its
+write. No page is therefore installed twice. With all 4 IDs in use a new miss
+is dropped, and the load-store unit replays the lookup. Misses are sent on
+``walk_miss`` in allocation order. A walk that ends in a fault is reported to
+the core by the walker, and the fault packet only frees the miss ID.
+
+A fill is staged in the middle band. The 4 KB entry is formed with its parity
+and sent to the channels of all compare slices before the read. The target way
+is chosen from the state arrays after the previous fill's update is visible,
+which is the lowest invalid way or else the replacement victim. The set is
+then read in both copies and in the back-tag array in one cycle, and the
+merged words are written in the next. The macros have no write mask, and the
+other way of each word is rewritten from the read. The merge is a 2:1 select
+per 128-bit half between the old word on ``rd_out`` and the new entry, and the
+old word is not registered. The back-tag word is merged in the same way, 8
+bits per way.
+
+The read and the write take the macros of both copies for two cycles, and the
+two lookups that would read in those cycles are not accepted. With both ports
+offered every cycle the block accepts 2 x (cycles - 2 x fills) lookups. The
+edges of a fill, the fracturing of large pages and the freeing of miss IDs are
+given in :doc:`interface`, sections Misses and Fills.
+
+Configuration packets ride the fill channel under their own opcodes. They set
+the replacement mode and the leader select, and they read or clear the two
+parity-error counters. A read is answered on ``walk_miss`` ahead of waiting
+misses. The registers are listed in :doc:`interface`, section Configuration
+registers.
+
+Invalidation and ordering
+-------------------------
+
+Page invalidations and invalidate-all arrive on the fabric channel and cross
+to ``core_clk`` through the FIFO. The core side applies each packet to the
+valid flops in one cycle, at most 8 core cycles after the FIFO delivers it.
+Because entries are tagged by effective address and a page invalidation names
+a virtual address, the block cannot tell which way holds the page. It clears
+all ways of each set that the page covers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - page size
+     - sets cleared
+     - reason
+   * - 4 KB
+     - 1
+     - the page lies in one set
+   * - 64 KB
+     - 16
+     - EA[15:12] spans 16 sets
+   * - 16 MB, 16 GB
+     - 256
+     - the page spans every index bit
+
+An invalidation also marks as stale the outstanding misses, and the fill in
+progress, that it could make wrong. A stale fill frees its miss ID without a
+write. This keeps a walk that started before the invalidation from installing
+an old translation, and unrelated misses still complete.
+
+.. list-table::
+   :header-rows: 1
+
+   * - invalidation
+     - marked stale
+   * - page
+     - misses and the fill in progress in the sets that it clears
+   * - segment
+     - misses and the fill in progress of its thread
+   * - invalidate-all, and the one that follows a fabric reset
+     - every miss and the fill in progress
+
+Where a clear (reset, invalidation, sweep or parity) and a fill's set meet on
+one valid bit at one edge, the bit is cleared.
+
+A segment invalidation is loaded into the lookup filter when it is offered and
+no sweep is loaded, and it is accepted one edge later. The filter acts at the
+compare stage from the live register, and any result registered after the
+accepting edge has passed it. The sweep then reads the back-tag array one set
+per cycle, in the cycles that fills leave free, and clears the valid bits of
+the matching ways one edge after each read. A fill whose slot and thread match
+the loaded filter is stale, and so is a fill of the swept thread that is in
+progress at the accepting edge. Two edges after the last clear the block
+pulses ``segment_inval_done`` and drops the filter.
+
+The acknowledgment limit is 264 + 2F edges after acceptance, where F counts
+the fills accepted after it. With the first read one edge after acceptance and
+no fills, the reads take edges 1 to 256 after acceptance, the last clear comes
+at 257 and the pulse at 259. Fills accepted at or before the accepting edge
+can still take up to 3 back-tag edges after it, because ``walk_fill_ready`` is
+low for two cycles after each packet. Each later fill takes 2. The pulse
+therefore comes within 262 + 2F edges.
+
+The outcome of each case in which requests meet on one set, way, bit or port
+is given in :doc:`interface`, section Where requests meet.
+
+Replacement
+-----------
+
+Each set has a tree pseudo-LRU of ``WAYS`` - 1 bits. Set dueling chooses the
+insertion policy. Of the 256 sets, 32 are leaders, 16 fixed to LRU insertion
+and 16 to bimodal insertion, which inserts at the LRU position except for one
+fill in 32. A 10-bit saturating selector counts the fills written into the two
+groups of leaders and steers the other 224 sets. The leaders are chosen by the
+low four bits of the set index and are spread evenly over it. The mode
+register can also fix all sets to one policy.
+
+Both ports can hit in one set at one edge, and a fill can update it at the
+same edge. The updates merge in the order port 0, port 1, fill. The tree bits,
+the leader rule and the order are given in :doc:`interface`, section
+Replacement.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - pin
+     - drives
+   * - ``core_clk``
+     - 1.176 ns (850 MHz)
+     - west
+     - all flops except the write side of the crossing
+   * - ``fabric_clk``
+     - 1.667 ns (600 MHz), asynchronous to ``core_clk``
+     - east
+     - the write side of the page-invalidation FIFO
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - clocks
+     - ``scan_enable``
+   * - ``func``
+     - as above
+     - 0
+   * - ``shift``
+     - both at 10 ns (100 MHz)
+     - 1
+
+Signals cross between the domains only through the FIFO's Gray-coded pointers
+and through the reset synchronizers, each behind ``erat_sync`` or
+``erat_reset_sync``.
+
+``core_rst_n`` and ``fabric_rst_n`` are active low and may be asserted at any
+time. Each passes a two-flop reset synchronizer in its own domain. Each domain
+takes the other's reset from the other's synchronizer output through a
+synchronizer of its own. Every flop has a synchronous reset or none, because
+no ASAP7 scan flop has an asynchronous reset. Assertion is therefore
+synchronized too, and a reset takes effect only while both clocks run. No port
+accepts a transfer while the logic behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset alone
+     - effect
+   * - core
+     - Every valid bit, the replacement state with the selector and the
+       bimodal counter, the configuration registers, the miss tracker, the
+       fill, sweep and lookup pipelines and the core side of the crossing are
+       cleared. The fabric side drops ``fabric_inval_ready`` and resets its
+       write pointer and its copy of the read pointer when it sees the core
+       reset. A packet accepted in the 2 to 3 fabric edges that the fabric
+       side takes to see the core reset is discarded, which is safe because
+       every entry is cleared.
+   * - fabric
+     - Both sides of the crossing are emptied. Because an accepted
+       invalidation may be lost with them, the core side performs an
+       invalidate-all, with its stale marks, in the first cycle in which it
+       sees the fabric reset. ``fabric_inval_ready`` stays low until both
+       sides are out of reset.
+
+The table walker and the source of segment invalidations are in the core's
+reset. Nothing issued before a core reset is therefore answered after it, and
+a fill or fault for a miss ID that is not in use is discarded. The minimum
+reset length and the edges at which each side enters and leaves reset are
+given in :doc:`interface`, section Resets. Each reset is tested alone in
+mid-traffic, with an access in the first cycle after it ends.
+
+Scan and clock gating
+---------------------
+
+The block has full scan in 16 chains, stitched by location. Chain 15 holds the
+fabric domain's flops, and chains 0 to 14 hold the core domain's. No chain
+crosses a clock domain. No chain ends on the first flop of a synchronizer. The
+scan ports are on the west edge, and ``scan_out`` is tied low in the RTL until
+the chains are stitched. Flops are replaced by ASAP7 scan flops by a script,
+because ``scan_replace`` fails on this kit.
+
+Every array write enable drives an integrated clock gate (``erat_clock_gate``
+around an ICG cell) whose test enable is ``scan_enable``. Gated groups are the
+valid flops of each set, the replacement flops of each set and the fill
+staging registers. A gate's enable includes reset and every clear, or a clear
+of a gated set would be lost. An ICGx1 reaches the clock-slew limit of 60 ps
+at about eight flops. A set has ``WAYS`` valid flops and ``WAYS`` - 1
+replacement flops, and the two groups have separate gates, 512 set gates in
+all.
+
+Technology
+----------
+
+The seven-layer technology is derived by the technology set-up script from the
+installed kit at build time. The script only removes M8, M9, V7, V8 and the
+pad layer, and the kit's DRC and LVS decks still apply. Signals route on M2 to
+M7, and no shape lies above M7.
+
+Floorplan
+---------
+
+The core is a rectangle 1.2 times as wide as it is high. It is sized at the
+starting utilization of 46%, counting cells and macros over the core area. A
+``fakeram7_256x256`` is 33.25 by 84 um (2,793 um2), and the ``fakeram_256x64``
+is 16.72 by 42 um (702 um2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 8 ways
+     - 6 ways
+   * - macro area
+     - 23,046 um2
+     - 17,460 um2
+   * - standard-cell area (estimate)
+     - 6,500 um2
+     - 5,500 um2
+   * - core area at 46%
+     - 64,230 um2
+     - 49,910 um2
+   * - core, width by height
+     - 277 by 231 um
+     - 245 by 204 um
+
+The cell area at six ways is smaller because two compare slices, 1,024 state
+flops and their hold buffers fall away. Both cell areas are estimates made
+before synthesis. The outline is fixed from the synthesized area at RTL
+freeze.
+
+The banks lie against the north and south edges, where the supply enters. With
+macros 84 um high, the middle band between the banks is 231 - 2 x 84 = 63 um
+high at eight ways and 36 um at six. Each macro has a 20 um channel on its
+west side for its compare slice, which makes a bank ``WAYS``/2 x 53.25 um
+wide. That is 213 um at eight ways, which leaves a west band of 64 um, and 160
+um at six, which leaves 85 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - place
+     - contents
+   * - bank 0
+     - south edge, east of the west band
+     - copy 0, with its macros flush with the south edge and a compare slice
+       in each channel
+   * - bank 1
+     - north edge, east of the west band
+     - copy 1, mirrored about the x axis
+   * - middle band
+     - between the banks
+     - state arrays, fill, miss tracker, sweep, invalidation and
+       configuration, with the crossing at the east end
+   * - west band
+     - west edge, full height
+     - request and result registers of both ports (port 0 south, port 1 north)
+       and the back-tag macro
+
+Each bank ends flush with the east edge, and its macros are flush with the
+bank's core edge, so no short rows form beside them. Their pins are on the
+west side. Bank 0 is placed unrotated and bank 1 mirrored about the x axis,
+and both keep their pins facing west into the channels. The back-tag macro
+stands upright in the west band, at the middle of the block's height, mirrored
+about the y axis so that its pins face east into the middle band. At six ways
+the middle band is too low for its 42 um, and the same place serves both way
+counts.
+
+The macro positions follow from these widths. Each x below is measured from
+the core's west edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro of a bank
+     - channel at 8 ways
+     - macro at 8 ways
+     - channel at 6 ways
+     - macro at 6 ways
+   * - 0
+     - 64.00
+     - 84.00
+     - 85.25
+     - 105.25
+   * - 1
+     - 117.25
+     - 137.25
+     - 138.50
+     - 158.50
+   * - 2
+     - 170.50
+     - 190.50
+     - 191.75
+     - 211.75
+   * - 3
+     - 223.75
+     - 243.75
+     -
+     -
+
+Bank 0 spans y = 0 to 84. Bank 1 spans y = 147 to 231 at eight ways and y =
+120 to 204 at six.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - pins
+     - layers
+   * - west
+     - ``lookup0_*`` (south half), ``lookup1_*`` (north half),
+       ``segment_inval_*``, ``core_clk``, ``core_rst_n``, ``scan_*``
+     - 316
+     - M4, M6
+   * - north
+     - ``walk_fill_*``, ``walk_miss_*``
+     - 244
+     - M5
+   * - east
+     - ``fabric_inval_*``, ``fabric_clk``, ``fabric_rst_n``
+     - 76
+     - M4, M6
+
+No pin is on M7. The walker pins are spread along the north edge and reach the
+middle band on M5 over bank 1. The east pins lie between the banks, beside the
+crossing.
+
+Power grid and the M7 reservation
+---------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - use
+   * - M1, M2
+     - horizontal
+     - follow-pin rails of the cell rows
+   * - M5
+     - vertical
+     - straps, wide over the macros, joined to the macros' M4 supply pins
+   * - M6
+     - horizontal
+     - straps that tie M5 and M7 across
+   * - M7
+     - vertical
+     - 0.032 um straps on free tracks, which are the block's supply pins
+
+M7 tracks lie at x = 0.016 + 0.064 n um from the block's origin. Every track
+with n divisible by 3 is reserved for the top level across the whole block and
+holds no shape. Across 277 um that is 1,443 of 4,328 tracks (1,276 of 3,828
+across 245 um). The reservation is drawn as M7 routing blockages before any
+routing, and the abstract shows it.
+
+Two reserved wires lie 0.192 um apart, which leaves a gap of 0.16 um between
+them. M7 allows widths of 0.032, 0.16 and 0.288 um and more, and a wire wider
+than 0.032 um needs 0.072 um of spacing, so only the narrowest width fits in
+the gap. M7 straps are therefore 0.032 um wires on free tracks.
+
+Because there is no layer above M7, the top level reaches the M7 straps only
+where they cross the north and south edges. Those strap ends are the IR
+sources given to sign-off. The IR figures below are estimates, because the
+macro power is an assumed figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+     - derivation
+   * - drop budget
+     - 21 mV per rail
+     - 3% of 0.7 V
+   * - entry macro current
+     - 5.7 mA
+     - 4 mW at 0.7 V
+   * - back-tag macro current
+     - 1.4 mA
+     - 1 mW at 0.7 V
+   * - macro current of the block
+     - 47 mA (36 mA at six ways)
+     - 33 mW (25 mW)
+   * - current into each bank
+     - 23 mA (17 mA at six ways)
+     - fed from its own edge
+   * - 0.032 um M7 strap
+     - 12.5 ohm/um
+     -
+   * - 0.984 um M5 strap
+     - 0.47 ohm/um
+     - the kit's 19.3 ohm/um at 0.024 um
+
+Current drawn evenly along a strap of length l that is fed from one end drops
+I r l / 2. A macro draws 5.7 mA over its 84 um from the edge of its bank.
+Carried on M7 alone it would need 143 straps per rail, and the 346 free M7
+tracks over the macro's 33.25 um would hardly hold both rails. A 0.984 um M5
+strap, the widest M5 width, carries as much as 27 M7 straps, so wide M5 straps
+carry most of the current north and south. M7 straps run in parallel, and M6
+ties them across. Eight such M5 straps per rail over a macro would hold its
+own drop to about 14 mV, and the rest of the budget is left for the cells, M6
+and the vias. The grid's share of M5, M6 and M7 is sized from this estimate
+before the first run and measured in the layer-use report.
+
+Because the banks lie against the fed edges, no macro point is more than 84 um
+from its source. The cells' current is taken from the workload's activity by
+the sign-off IR check.
+
+Timing budget
+-------------
+
+Setup is closed at SS, 0.63 V, 100 C. The core period of 1,176 ps less 35 ps
+of setup uncertainty leaves 1,141 ps. With 5% on-chip variation a path may
+take 1,141 / 1.05, or about 1,080 ps. The macros have only a typical view (0.7
+V, 25 C). They are derated by 10% instead, and each figure that includes a
+macro is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - parts
+     - estimate
+   * - macro read to the compare register, compare branch
+     - 240 ps access, 250 ps tag compare, 100 ps select, 80 ps setup and wire
+     - 670 ps
+   * - macro read to the compare register, parity branch
+     - 240 ps access, 6 XOR levels over the tag half and its parity bit (61
+       bits) and one level for the valid mask at 50 to 65 ps each, 80 ps setup
+       and wire
+     - about 800 ps
+   * - compare register to the result register
+     - 125 ps clock to QN of a scan flop, 200 ps of wire over 200 um, 150 ps
+       merge and parity mask, setup
+     - about 500 ps
+   * - request register to the valid row register
+     - clock to QN, 120 ps index fan-out, 280 ps 256:1 select, 100 ps wire,
+       setup
+     - about 650 ps
+   * - fill merge
+     - 240 ps access, 30 ps select, 55 ps macro setup
+     - about 350 ps
+
+Each path leaves at least 280 ps against the 1,080 ps. The port budgets leave
+less, so each port is registered beside its pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input and output delay
+     - inside the block
+   * - ``lookup0_*``, ``lookup1_*``, ``segment_inval_*``
+     - ``core_clk``
+     - 470 ps
+     - about 640 ps
+   * - ``walk_fill_*``, ``walk_miss_*``
+     - ``core_clk``
+     - 530 ps
+     - about 580 ps
+   * - ``fabric_inval_*``
+     - ``fabric_clk``
+     - 830 ps
+     - about 750 ps
+
+The inside figure is the period less the port delay and the clock's
+uncertainty, divided by 1.05. The segment invalidation comes from the core
+beside the lookup ports and has their budget.
+
+Hold is closed at SS and at FF with 10 ps of uncertainty. The macro inputs
+need 50 ps of hold at every corner. The address, the new entry and the write
+enable are driven by flops, and their 2,202 macro inputs at eight ways (1,670
+at six) need hold buffers, which the channels have room for and the cell
+estimate counts.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - value
+   * - setup
+     - met at SS, 0.63 V, 100 C, in both modes
+   * - hold
+     - met at SS and FF
+   * - setup uncertainty
+     - 35 ps on ``core_clk``, 50 ps on ``fabric_clk``
+   * - hold uncertainty
+     - 10 ps
+   * - on-chip variation
+     - 5%, 10% on views that are only typical
+   * - port delays
+     - as in the table of the timing budget
+   * - lookup latency
+     - result at most 5 cycles after the request (4 by design)
+   * - sweep acknowledgment
+     - at most 264 cycles after acceptance, plus 2 per fill accepted meanwhile
+   * - lookup rate
+     - at least 99.9% of 2 x (cycles - 2 x fills accepted) in the workload run
+       (``FIGURE lookup_rate_pct``)
+   * - SLVT cells
+     - at most 35% of cells, LVT unrestricted
+   * - starting utilization
+     - 46%
+   * - static IR drop
+     - at most 3% per rail, fed at the strap ends
+   * - clock slew
+     - at most 60 ps at the clock pins of registers, at the typical corner
+   * - layers
+     - no shape above M7, no shape on a reserved M7 track
+
+The lookup rate is measured over a window in which both ports offer a request
+every cycle.
+
+Layer-use report
+----------------
+
+The layer-use report is made from the routed database at sign-off and is part
+of the hand-off. For each of M5, M6 and M7 it gives the track length of the
+block and the share of it taken by the grid, by the reservation (M7 only), by
+signal wire and left free. A wide strap counts all tracks that it covers. The
+report also gives the number of shapes on reserved M7 tracks, which must be
+zero, and the way count that was built.
+
+Hand-off views
+--------------
+
+``make views`` builds the views from the routed database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - contents
+   * - GDS
+     - the routed layout on the seven-layer stack
+   * - LEF abstract
+     - outline, signal pins, the M7 straps as supply pins, obstructions, and
+       the reserved M7 tracks left open for the top level
+   * - Liberty
+     - timing model of the block at the sign-off corners
+   * - netlist
+     - Verilog of the routed design with its scan chains
+   * - SPEF
+     - extracted parasitics of the routed design
+   * - SDC
+     - constraints of the modes ``func`` and ``shift``
+   * - technology set-up script
+     - derives the seven-layer technology from the installed kit
+   * - layer-use report
+     - as above
+
+The timing model rests on the macros' typical view, and its figures for paths
+through a macro are estimates.
+
+Model checking
+--------------
+
+The message protocol (misses, fills, faults, the three invalidations and both
+resets) and the pipeline (lookup stages, fill read and write, sweep and valid
+flops) are model-checked in Murphi. :doc:`model` gives the models, their
+sizes, what they leave out and what they found.
+
+RTL freeze
+----------
+
+The RTL is not frozen yet. At RTL freeze the way count is chosen from trial
+synthesis, the outline is fixed from the synthesized area, and the floorplan
+targets join the sign-off limits.
