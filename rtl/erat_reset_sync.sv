@@ -1,0 +1,18 @@
+module erat_reset_sync (
+  input logic clock,
+  input logic reset_n,
+  output logic reset
+);
+
+  logic first_stage;
+  logic second_stage;
+
+  // no kit scan flop has an asynchronous reset, so the input is sampled as data
+  always_ff @(posedge clock) begin
+    first_stage <= reset_n;
+    second_stage <= first_stage;
+  end
+
+  assign reset = ~second_stage;
+
+endmodule
