@@ -1,0 +1,229 @@
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON_EXE ?= python3
+NUM_CORES := 8
+
+ROOT := $(CURDIR)
+BUILD := $(ROOT)/build
+KIT_DIR := $(FLOW_HOME)/platforms/asap7
+PLATFORM_OUT := $(BUILD)/platform/asap7_7m
+WORK := $(BUILD)/flow
+RESULTS := $(WORK)/results/asap7/erat/base
+LOGS := $(WORK)/logs/asap7/erat/base
+STAMPS := $(WORK)/stamps
+OPENROAD := openroad -exit -no_init -threads $(NUM_CORES)
+
+ERAT_TOP_MAKE := 1
+include flow/config.mk
+
+# rtl
+# the file list is design.json's, unless RTL_FILES is given
+RTL_FILES ?= $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+RTL_ABS := $(abspath $(RTL_FILES))
+
+# cells
+# the platform's own list is replaced on the command line, so DFFHQx4 (no
+# scan twin) can be added. RVT and SLVT are barred in synthesis only
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+SYNTH_DONT_USE := $(DONT_USE) *_ASAP7_75t_R *_ASAP7_75t_SL
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(WORK) \
+	NUM_CORES=$(NUM_CORES) ERAT_RTL_FILES="$(RTL_ABS)"
+
+# content stamps
+# a stamp is rewritten only when the digest of its inputs changes, so a
+# stage reruns when the content of an input changes, not its date
+define stamp
+	@mkdir -p $(STAMPS)
+	@( set -e; $(foreach f,$(2),sha256sum $(f);) echo "$(3)" ) > $(STAMPS)/$(1).new
+	@if cmp -s $(STAMPS)/$(1).new $(STAMPS)/$(1).sum; then rm $(STAMPS)/$(1).new; \
+	else mv $(STAMPS)/$(1).new $(STAMPS)/$(1).sum; echo "stamp: $(1) inputs changed"; fi
+endef
+
+.PHONY: FORCE platform synth floorplan place cts grt route final ci-flow check-floorplan check-floorplan-test timing power-sources model bench
+FORCE:
+
+# platform
+PLATFORM_SCRIPTS := scripts/platform/derive.tcl scripts/platform/check.tcl
+
+$(STAMPS)/platform.sum: FORCE
+	$(call stamp,platform,$(PLATFORM_SCRIPTS),$(KIT_DIR))
+
+$(PLATFORM_OUT)/derived: $(STAMPS)/platform.sum
+	tclsh scripts/platform/derive.tcl $(KIT_DIR) $(PLATFORM_OUT) M7
+	PLATFORM_DIR=$(PLATFORM_OUT) KIT_DIR=$(KIT_DIR) TOP_LAYER=M7 \
+		$(OPENROAD) scripts/platform/check.tcl > $(BUILD)/platform/check.log 2>&1 \
+		|| { tail -40 $(BUILD)/platform/check.log; exit 1; }
+	@grep "check:" $(BUILD)/platform/check.log
+	cp $< $@
+
+platform: $(PLATFORM_OUT)/derived
+
+# synthesis
+SYNTH_INPUTS = $(RTL_ABS) flow/config.mk flow/synth.mk constraints/erat_func.sdc $(STAMPS)/platform.sum
+
+$(STAMPS)/synth.sum: FORCE $(PLATFORM_OUT)/derived
+	@test -n "$(RTL_ABS)" || { echo "no RTL files: give RTL_FILES or design.json"; exit 1; }
+	$(call stamp,synth,$(SYNTH_INPUTS),$(SYNTH_DONT_USE) $(RTL_ABS))
+
+$(RESULTS)/1_synth.odb: $(STAMPS)/synth.sum
+	@mkdir -p $(WORK)
+	$(ORFS) DONT_USE_CELLS="$(SYNTH_DONT_USE)" do-yosys-canonicalize do-yosys do-1_synth \
+		> $(WORK)/synth.log 2>&1 || { tail -40 $(WORK)/synth.log; exit 1; }
+	@grep -m1 -E "^ +[0-9]+ .* cells$$" $(WORK)/reports/asap7/erat/base/synth_stat.txt
+
+synth: $(RESULTS)/1_synth.odb
+
+# floorplan
+FLOORPLAN_SCRIPTS := flow/core_size.tcl flow/macro_place.tcl flow/tapcell.tcl \
+	flow/scan_swap.tcl flow/m7_reserve.tcl flow/pdn.tcl flow/pins.tcl
+
+$(WORK)/floorplan/core_area.mk: $(RESULTS)/1_synth.odb flow/core_size.tcl
+	@mkdir -p $(dir $@)
+	rm -f $@
+	ERAT_SYNTH_ODB=$(RESULTS)/1_synth.odb ERAT_CORE_AREA_MK=$@ \
+		$(OPENROAD) flow/core_size.tcl > $(WORK)/floorplan/core_size.log 2>&1 \
+		|| { tail -20 $(WORK)/floorplan/core_size.log; exit 1; }
+	@grep "core_size:" $(WORK)/floorplan/core_size.log
+
+$(STAMPS)/floorplan.sum: FORCE $(RESULTS)/1_synth.odb $(WORK)/floorplan/core_area.mk
+	$(call stamp,floorplan,$(RESULTS)/1_synth.odb $(WORK)/floorplan/core_area.mk $(FLOORPLAN_SCRIPTS) flow/config.mk flow/floorplan.mk constraints/erat_func.sdc,$(DONT_USE))
+
+$(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sum
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-floorplan \
+		> $(WORK)/floorplan.log 2>&1 || { tail -40 $(WORK)/floorplan.log; exit 1; }
+
+floorplan: $(RESULTS)/2_floorplan.odb
+
+# placement
+PLACE_SCRIPTS := flow/scan_stitch.tcl flow/global_connect.tcl
+
+$(STAMPS)/place.sum: FORCE $(RESULTS)/2_floorplan.odb
+	$(call stamp,place,$(RESULTS)/2_floorplan.odb $(PLACE_SCRIPTS) flow/config.mk flow/place.mk constraints/erat_func.sdc,$(DONT_USE))
+
+$(RESULTS)/3_place.odb: $(STAMPS)/place.sum
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-place \
+		> $(WORK)/place.log 2>&1 || { tail -40 $(WORK)/place.log; exit 1; }
+
+place: $(RESULTS)/3_place.odb
+
+# clock tree, routing and final
+# these stages run as the flow variant "layout", from a copy of the placed
+# database, and each is rerun when the content of its inputs changes
+LAYOUT := $(WORK)/results/asap7/erat/layout
+LAYOUT_LOGS := $(WORK)/logs/asap7/erat/layout
+ORFS_LAYOUT = $(ORFS) FLOW_VARIANT=layout DONT_USE_CELLS="$(DONT_USE)"
+
+CTS_SCRIPTS := flow/cts_macro_clocks.tcl flow/cts_repair.tcl
+GRT_SCRIPTS := flow/grt_layers.tcl
+FINAL_SCRIPTS := flow/final_corners.tcl
+
+$(STAMPS)/cts.sum: FORCE $(RESULTS)/3_place.odb
+	$(call stamp,cts,$(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(CTS_SCRIPTS) flow/config.mk flow/cts.mk constraints/erat_func.sdc,$(DONT_USE))
+
+$(LAYOUT)/4_cts.odb: $(STAMPS)/cts.sum
+	@mkdir -p $(LAYOUT)
+	cp $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(LAYOUT)/
+	$(ORFS_LAYOUT) do-cts > $(WORK)/cts.log 2>&1 || { tail -40 $(WORK)/cts.log; exit 1; }
+	@grep "^cts_repair:" $(LAYOUT_LOGS)/4_1_cts.log
+
+cts: $(LAYOUT)/4_cts.odb
+
+$(STAMPS)/grt.sum: FORCE $(LAYOUT)/4_cts.odb
+	$(call stamp,grt,$(LAYOUT)/4_cts.odb $(LAYOUT)/4_cts.sdc $(GRT_SCRIPTS) flow/config.mk flow/route.mk,$(DONT_USE))
+
+$(LAYOUT)/5_1_grt.odb: $(STAMPS)/grt.sum
+	$(ORFS_LAYOUT) do-5_1_grt > $(WORK)/grt.log 2>&1 || { tail -40 $(WORK)/grt.log; exit 1; }
+
+grt: $(LAYOUT)/5_1_grt.odb
+
+$(LAYOUT)/5_route.odb: $(LAYOUT)/5_1_grt.odb
+	$(ORFS_LAYOUT) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
+		> $(WORK)/route.log 2>&1 || { tail -40 $(WORK)/route.log; exit 1; }
+
+route: $(LAYOUT)/5_route.odb
+
+$(STAMPS)/final.sum: FORCE $(LAYOUT)/5_route.odb
+	$(call stamp,final,$(LAYOUT)/5_route.odb $(FINAL_SCRIPTS) flow/config.mk flow/final.mk,$(DONT_USE))
+
+# the GDS is streamed from the DEF in the variant's own folder, where the
+# layer map of the derived platform finds its LEFs
+$(LAYOUT)/6_final.gds: $(STAMPS)/final.sum
+	$(ORFS_LAYOUT) do-final do-gds > $(WORK)/final.log 2>&1 || { tail -40 $(WORK)/final.log; exit 1; }
+	@grep "^final_corners:" $(LAYOUT_LOGS)/6_report.log
+	$(call signoff_links,layout)
+
+final: $(LAYOUT)/6_final.gds
+
+# sign-off inputs
+# the sign-off configuration reads the final database and GDS at the base
+# variant's paths, which point at the latest of the layout and the ECO
+define signoff_links
+	ln -sfn ../$(1)/6_final.odb $(RESULTS)/6_final.odb
+	ln -sfn ../$(1)/6_final.gds $(RESULTS)/6_final.gds
+	ln -sfn ../$(1)/6_final.v $(RESULTS)/6_final.v
+endef
+
+# checks
+# the flow's effective settings are printed by the flow itself, so the
+# floorplan check holds the values that the stages used
+$(WORK)/settings.txt: FORCE
+	@mkdir -p $(WORK)
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" print-MIN_ROUTING_LAYER print-MAX_ROUTING_LAYER \
+		print-MIN_CLK_ROUTING_LAYER print-PLATFORM_DIR print-TECH_LEF print-DIE_AREA \
+		print-CORE_AREA print-NUM_CORES print-ASAP7_USE_VT print-DONT_USE_CELLS \
+		print-MACRO_ROWS_HALO_X print-MACRO_ROWS_HALO_Y \
+		| grep -v "^make" > $@
+
+check-floorplan: $(RESULTS)/2_floorplan.odb $(RESULTS)/3_place.odb $(WORK)/settings.txt
+	ERAT_ODB=$(RESULTS)/2_floorplan.odb ERAT_STAGE=floorplan ERAT_SETTINGS=$(WORK)/settings.txt \
+		$(OPENROAD) scripts/check_floorplan.tcl > $(WORK)/check_floorplan.log 2>&1; \
+		grep "^check_floorplan:" $(WORK)/check_floorplan.log
+	ERAT_ODB=$(RESULTS)/3_place.odb ERAT_STAGE=place ERAT_SETTINGS=$(WORK)/settings.txt \
+		$(OPENROAD) scripts/check_floorplan.tcl > $(WORK)/check_place.log 2>&1; \
+		grep "^check_floorplan:" $(WORK)/check_place.log
+	@grep -q "^check_floorplan: PASS" $(WORK)/check_floorplan.log
+	@grep -q "^check_floorplan: PASS" $(WORK)/check_place.log
+
+# the floorplan check must reject the bad floorplan that
+# tests/cases/floorplan_bad.tcl makes from the good one, for each of its
+# three faults
+check-floorplan-test: $(RESULTS)/2_floorplan.odb $(WORK)/settings.txt
+	@mkdir -p $(BUILD)/tests
+	ERAT_ODB=$(RESULTS)/2_floorplan.odb ERAT_BAD_ODB=$(BUILD)/tests/floorplan_bad.odb \
+		$(OPENROAD) tests/cases/floorplan_bad.tcl > $(BUILD)/tests/floorplan_bad.log 2>&1
+	ERAT_ODB=$(BUILD)/tests/floorplan_bad.odb ERAT_STAGE=floorplan ERAT_SETTINGS=$(WORK)/settings.txt \
+		$(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/tests/check_floorplan_bad.log 2>&1; \
+		test $$? -ne 0
+	@grep "FAIL" $(BUILD)/tests/check_floorplan_bad.log
+	@grep -q "FAIL .*not flush with the south core edge" $(BUILD)/tests/check_floorplan_bad.log
+	@grep -q "FAIL port lookup0_req_valid on the north edge" $(BUILD)/tests/check_floorplan_bad.log
+	@grep -q "FAIL .*shape on reserved M7 track 30" $(BUILD)/tests/check_floorplan_bad.log
+	@echo "check-floorplan-test: the bad floorplan is rejected"
+
+# ci_checks.tcl and report_place.tcl run inside the flow (its "run"
+# target), which loads the libraries of each corner. that target pipes
+# through tee, so the verdict is read from the log
+ci-flow: $(RESULTS)/3_place.odb check-floorplan check-floorplan-test
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" run RUN_SCRIPT=$(ROOT)/flow/ci_checks.tcl \
+		RUN_LOG_NAME_STEM=ci_checks ERAT_SDC=$(ROOT)/constraints/erat_func.sdc > /dev/null 2>&1
+	@grep "^ci_checks:" $(LOGS)/ci_checks.log
+	@grep -q "^ci_checks: PASS" $(LOGS)/ci_checks.log
+
+timing: $(RESULTS)/3_place.odb
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" run RUN_SCRIPT=$(ROOT)/flow/report_place.tcl \
+		RUN_LOG_NAME_STEM=report_place ERAT_SDC=$(ROOT)/constraints/erat_func.sdc \
+		ERAT_ODB=$(RESULTS)/3_place.odb ERAT_REPORT=$(WORK)/timing_place.rpt > /dev/null 2>&1
+	@grep "^report_place:" $(LOGS)/report_place.log
+
+power-sources: $(RESULTS)/2_floorplan.odb
+	@ERAT_ODB=$(RESULTS)/2_floorplan.odb $(OPENROAD) flow/power_sources.tcl 2>/dev/null | grep -v "^OpenROAD\|^Features\|^This program\|^Components\|INFO"
+
+# verification
+# the model and the testbench bring their own rules (model-run, bench-run)
+# in these files. without them the targets fail
+-include model/model.mk
+-include tb/bench.mk
+
+model: model-run
+bench: bench-run
