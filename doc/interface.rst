@@ -297,8 +297,10 @@ thread, segment slot) and one over its translation half (RA, size,
 attributes). Parity is even: each parity bit is the XOR of the bits that it
 covers. The bit layout of an entry in the macros is given in the
 specification. A lookup that finds a parity error in any valid way of its set
-returns a miss, clears the valid bit of every such way and counts one error
-for its port. At most one valid way of a set holds a given page, thread and
+returns a miss, clears the valid bits of every way of that set and counts one
+error for its port. Clearing the whole set, and not only the erring ways,
+keeps the page that the lookup asked for from being installed a second time by
+the walk that the miss starts. At most one valid way of a set holds a given page, thread and
 partition, so at most one way hits.
 
 Lookups
@@ -326,7 +328,7 @@ A lookup sampled at ``e`` sees:
 - the segment filter as it is in the cycle before edge ``e+3``.
 
 A hitting lookup makes its way most recently used at edge ``e+5``. A lookup
-with a parity error clears the erring ways and counts the error at edge
+with a parity error clears every way of its set and counts the error at edge
 ``e+5``.
 
 Misses
@@ -529,8 +531,8 @@ Where requests meet
    * - a lookup and an invalidation
      - a lookup sampled at or after the applying edge never hits an entry
        it clears; one sampled earlier may
-   * - a parity clear and a fill's write of the same way at one edge
-     - the bit is cleared and the fill's page is not installed
+   * - a parity clear and a fill's write to the same set at one edge
+     - every way of the set is cleared and the fill's page is not installed
    * - a configuration write and a fill
      - a fill uses the settings held in the cycle before its write edge
    * - a configuration read and a miss waiting on ``walk_miss``
