@@ -300,8 +300,13 @@ specification. A lookup that finds a parity error in any valid way of its set
 returns a miss, clears the valid bits of every way of that set and counts one
 error for its port. Clearing the whole set, and not only the erring ways,
 keeps the page that the lookup asked for from being installed a second time by
-the walk that the miss starts. At most one valid way of a set holds a given page, thread and
-partition, so at most one way hits.
+the walk that the miss starts.
+
+At most one valid way of a set that the segment filter does not hide holds a
+given page, thread and partition, so at most one way hits. While a sweep
+runs, a hidden way may hold the same page as a visible one, because a lookup
+that the filter stops misses and its walk installs the page again under its
+new slot. The sweep clears the hidden way before the filter is dropped.
 
 Lookups
 -------
@@ -339,7 +344,8 @@ walk at edge ``e+5``, the allocation edge. At that edge the miss, for its
 page (EA[63:12], thread and partition):
 
 1. joins an entry of the miss tracker that holds the same page and is not
-   stale;
+   stale, as the tracker was before that edge (an ID freed at that edge still
+   takes the join, and a miss made stale at that edge is still joined);
 2. else joins the other port's miss on the same page at the same edge (port
    0 allocates, with its access type);
 3. else takes the lowest free miss ID;
@@ -353,6 +359,9 @@ A miss ID is in use from its allocation until it is freed:
   write, so that misses from lookups that were sampled before the write join
   it rather than walk again;
 - a fault or a stale fill frees its ID at edge ``a+4``.
+
+A stale miss is still sent on ``walk_miss`` if it has not been sent, and its
+fill or fault frees the ID.
 
 A fill or fault whose miss ID is not in use is discarded. The table walker
 answers each miss request with exactly one fill or fault, and never sends a
@@ -434,8 +443,12 @@ ends, a lookup does not hit a way whose stored slot and thread equal the
 filter's, so every result loaded after the accepting edge has passed the
 filter.
 
-At the accepting edge every outstanding miss of that thread, and the fill in
-progress of that thread, becomes stale. The sweep then reads the back-tag
+At the accepting edge every miss of that thread whose fill has not written,
+and the fill in progress of that thread, becomes stale. A miss whose fill has
+written (from ``a+4`` to ``a+8``) is not made stale, so that misses on its
+page keep joining it; its entry, if its slot and thread equal the filter's, is
+hidden by the filter and cleared by the sweep. The first sweep read may come
+at the edge after the accepting edge. The sweep then reads the back-tag
 array one set at a time, in set order, at the edges at which no fill reads
 or writes it, and clears the valid bits of the matching ways one edge after
 each read. ``segment_inval_done`` is high for one cycle, two edges after the
@@ -525,12 +538,20 @@ Where requests meet
      - a read before the write sees the old ways and clears them before the
        write; a read after it sees the new way, which never matches
    * - a segment invalidation offered while a sweep is loaded
-     - it waits, with ready low, until the sweep's done pulse
+     - it waits, with ready low, and is loaded at the edge after the sweep's
+       done pulse
+   * - a segment invalidation accepted between a fill's write and ``a+8``
+     - the written miss stays joinable; a lookup sampled at ``a+3`` joins it
+   * - a fault and the lookup ports
+     - a fault takes neither the lookup slots nor the back-tag port; a fill
+       that is discarded or stale still takes both
    * - page invalidations and the sweep
      - independent; each clears its own bits
    * - a lookup and an invalidation
      - a lookup sampled at or after the applying edge never hits an entry
-       it clears; one sampled earlier may
+       it clears; one sampled earlier may, so a result loaded up to three
+       edges after the applying edge may still hit what it cleared. A
+       segment invalidation, by contrast, is judged by the result edge
    * - a parity clear and a fill's write to the same set at one edge
      - every way of the set is cleared and the fill's page is not installed
    * - a configuration write and a fill
@@ -543,8 +564,12 @@ Where requests meet
 Resets
 ------
 
-Each reset input may be asserted at any time, and must stay low for at
-least 4 cycles of its own clock while both clocks run. Each is synchronized in
+Each reset input may be asserted at any time while both clocks run.
+``core_rst_n`` must stay low for at least 8 core cycles and ``fabric_rst_n``
+for at least 4 fabric cycles. The core reset's longer minimum makes the fabric
+side see it, and empty its side, before the core logic leaves reset, so no
+page invalidation that the fabric side accepts while it still has to discard
+it can concern an entry installed after the reset. Each is synchronized in
 its own domain by two flops; the logic behind it enters reset 2 to 3 edges
 after the input falls and leaves it 2 to 3 edges after the input rises.
 
@@ -552,8 +577,11 @@ A core reset alone clears every valid bit, the replacement state, the
 selector and bimodal counter, the configuration registers, the miss tracker
 and the fill, sweep and lookup pipelines. The core side of the crossing is
 emptied, and the fabric side drops ``fabric_inval_ready`` and empties its
-side 2 to 3 fabric edges after it sees the core reset. A packet that the
-fabric side accepts in those edges is discarded. The table walker and the
+side 2 to 3 fabric edges after the core logic enters reset, which is the
+latency of its two-flop synchronizer. A packet that the fabric side accepts
+in those edges is discarded. Because ``core_rst_n`` stays low for at least 8
+core cycles, the core logic is in reset for at least 7 core cycles (8.2 ns),
+longer than those 3 fabric edges (5 ns). The table walker and the
 source of segment invalidations are reset with the core, so nothing sent
 before a core reset is answered after it.
 

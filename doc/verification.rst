@@ -1,0 +1,373 @@
+Verification
+============
+
+The block is verified by one self-checking testbench, ``erat_tb``, and a
+reference model, the package ``erat_ref_pkg``. Both are written from
+:doc:`interface` and not from the RTL. The testbench places ``erat`` once, as
+``dut``, with its default parameters. It plays the load-store unit on both
+lookup ports, the table walker with a page table of its own, the core's source
+of segment invalidations and the fabric, and it checks every core edge against
+the model. The way count is read at time zero from the number of entry-array
+macros that register with the macro model, so the same testbench runs six and
+eight ways.
+
+Testbench
+---------
+
+``core_clk`` runs at the period that sign-off passes as ``+period_ns``
+(1.176 ns) and ``fabric_clk`` at 1.667 ns, started 0.3 ns later. Both resets
+are low from time zero. Inputs of the core domain are driven a quarter period
+after the falling edge of ``core_clk`` and outputs are sampled at the falling
+edge. The fabric inputs are driven on the falling edge of ``fabric_clk``, and
+fabric transfers are recorded on its rising edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - agent
+     - behaviour
+   * - load-store unit
+     - Offers requests on both ports from a page pool or from directed queues,
+       at a set rate or every cycle, and holds valid and data until the
+       transfer. It keeps offering through resets.
+   * - table walker
+     - Answers every miss request with exactly one fill or fault after a
+       random latency, with the translation its page table holds when the
+       request is received. Large pages are sent with random low bits in the
+       page base. It sends configuration packets and takes the replies, holds
+       ``walk_miss_ready`` low in random cycles or in long stretches, leaves
+       gaps between fills, and forgets every walk at a core reset.
+   * - segment source
+     - Offers one invalidation at a time and changes the page table's segment
+       when it offers it. It drops its offer at a core reset.
+   * - fabric
+     - Offers page invalidations, invalidate-all and the ignored opcodes, with
+       random gaps or in bursts, and changes the page table when it offers a
+       page. It drives ``fabric_rst_n``.
+
+The entry-array macro model (``fakeram7_256x256``) applies bit flips that the
+testbench requests through the package ``erat_fault_pkg``. A request names the
+macros, the set and the stored page (bits [127:74] of a way), and inverts one
+tag bit of every way that holds that page. The testbench tells the two copies
+apart by the address each macro last read after a lookup on each port.
+
+Reference model
+---------------
+
+The model holds the valid bits, the stored entries and their parity state for
+each copy, the pseudo-LRU bits, the dueling selector and bimodal counter, the
+configuration registers, the miss tracker and its request queue, the fill and
+lookup pipelines, the segment filter and sweep, and the fabric packets not yet
+applied. It follows the edge numbering of :doc:`interface` exactly: a lookup
+reads the valid bits after ``e``, the arrays after ``e+1`` and the filter after
+``e+2``, and its effects land at ``e+5``.
+
+Where :doc:`interface` gives a window instead of an edge, the model keeps one
+copy of its state for each outcome that the outputs seen so far still allow,
+drops a copy as soon as an output contradicts it, and merges copies whose
+states become equal. The windows are:
+
+- the applying edge of a fabric packet, up to 12 core cycles after the fabric
+  edge that accepted it, and of the invalidate-all that follows a fabric
+  reset, up to 3 fabric and 4 core cycles after ``fabric_rst_n`` falls;
+- the edges at which the core enters and leaves reset, 2 or 3 after the input
+  changes;
+- the edge at which the sweep clears each set, in set order, one set an edge
+  at most, with the acknowledgment two edges after the last clear;
+- whether a packet accepted around a reset is discarded, and whether a packet
+  queued at a fabric reset is applied or lost;
+- whether a fill whose set is cleared by parity at its write edge still
+  updates the replacement state.
+
+A run fails when no copy explains the outputs of an edge, or when more than
+256 copies remain open.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - check
+     - rule
+   * - lookup ready
+     - ``lookupN_req_ready`` is low in reset and exactly at edges ``a+1`` and
+       ``a+2`` after every packet with the fill opcode, high otherwise.
+   * - fill ready
+     - ``walk_fill_ready`` is low in reset, for two cycles after every packet
+       and while a reply waits, high otherwise.
+   * - segment ready
+     - ``segment_inval_ready`` is high exactly in the cycle after a filter load
+       and the transfer follows at the next edge.
+   * - results
+     - ``lookupN_rsp_valid`` is high exactly in the cycle after ``e+4``, and
+       the result equals the model's: hit, way, fractured real page, size and
+       attributes, or all zero.
+   * - one hitting way
+     - No lookup finds its page valid in more than one way of the set.
+   * - allowed translation
+     - Independently of the model, every hit returns a translation that the
+       page table gave and that no invalidation has removed: lookups sampled
+       at or after the 12-cycle bound of a page invalidation or invalidate-all
+       that covers the set, after ``o-3`` for a segment invalidation, or after
+       the bound of a fabric reset, must not return it.
+   * - miss requests
+     - Contents (opcode, ID, thread, partition, access type, EA, zero low
+       bits), allocation order, joining, lowest free ID, drop with all IDs in
+       use, hold until transfer, nothing sent without an allocation, and the
+       reply ahead of waiting misses.
+   * - configuration
+     - Replies carry the register number and the value held in the cycle after
+       the read; unknown registers read zero; writes take effect at ``a+1``;
+       a counter write wins over an error at the same edge.
+   * - sweep
+     - ``segment_inval_done`` comes at most ``264 + 2 x F`` edges after
+       acceptance, two edges after a possible last clear, and only for an
+       accepted sweep.
+   * - resets
+     - In reset every ready, result, ``walk_miss_valid`` and
+       ``segment_inval_done`` is low; in the first cycle out of reset the
+       lookup and fill readies are high, ``segment_inval_ready`` is low and no
+       entry is valid.
+   * - fabric channel
+     - ``fabric_inval_ready`` is low from the fourth fabric edge after
+       ``fabric_rst_n`` falls to the second after it rises, and from 4 core
+       plus 6 fabric cycles after ``core_rst_n`` falls until it rises. No
+       packet is accepted in a fabric reset.
+   * - liveness
+     - A waiting miss request or reply is presented within 64 edges, and
+       ``fabric_inval_ready`` is never low for more than 24 fabric cycles
+       outside resets. These two bounds are the testbench's own.
+   * - watchdog
+     - Every run ends within 200 us of simulated time.
+
+Runs
+----
+
+The review findings are those of :doc:`design_review`. The cases are the rows
+of the table in :doc:`interface`, section Where requests meet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 12 28
+
+   * - run
+     - stimulus
+     - findings
+     - cases
+   * - ``+test=workload``
+     - Both ports offered every cycle over 600 pages in sets 0 to 127, a new
+       page every 24 cycles so that fills come at a steady rate, and a page
+       invalidation of sets 128 to 255 every 40 cycles. Fails unless at least
+       200 fills are written and none is made stale. Prints
+       ``FIGURE lookup_rate_pct`` over a 12,000-cycle window.
+     - 3
+     - a lookup and an invalidation
+   * - ``+test=ordering``
+     - Directed cases, each after a core reset: both ports on one set, equal
+       and unequal misses at one edge, a miss that joins, lookups on every edge
+       around a fill into an invalid and a valid way, hits at a fill's write
+       edge, two fills to one set, lookups across a page invalidation, a
+       64 KB invalidation and invalidate-all, each of the three accepted from
+       12 edges before to 15 edges after a fill, and a miss allocated from 6
+       edges before to 7 edges after the applying edge of an invalidation of
+       its set, which a page hit on the other port pins down.
+     - 2, 5
+     - both ports look up one set; both ports miss on one page; a lookup and a
+       fill; a hit update and a fill's update; two fills to one set; a clear
+       and a fill's write; an invalidation and a fill; a lookup and an
+       invalidation
+   * - ``+test=random +seed=1`` to ``3``
+     - Random lookups over 260 pages of all four sizes in 64 sets, 5% faults,
+       page invalidations of three sizes, invalidate-all, ignored fabric
+       opcodes, segment invalidations, configuration reads and writes, and
+       random ``walk_miss_ready``.
+     - 1 to 5
+     - all but the parity cases
+   * - ``+test=resets``
+     - Core resets of 4, 8 and 12 cycles and fabric resets of 4 and 9 in mid
+       traffic; a core reset with walks outstanding followed by a fill for a
+       miss ID not in use in the first cycle; a fabric reset right after an
+       accepted invalidation of a page looked up every cycle; each reset
+       alone during a burst of eight fabric invalidations, then new entries in
+       the same sets looked up for 100 cycles and a burst of four that must
+       all be accepted; a segment invalidation offered from the end of a core
+       reset.
+     - 6, 7, 8
+     - a lookup and an invalidation
+   * - ``+test=parity``
+     - Flips in a hitting way and in a way that does not hit, in one copy and
+       in both, on both ports at one edge, in a way that is not valid, at the
+       edge of a counter write, and in the set of a fill at its write edge;
+       an error in another way while the looked-up page stays valid.
+     - minor (parity)
+     - a parity clear and a fill's write; a write to a parity counter and an
+       error
+   * - ``+test=config``
+     - Reset values, every register written and read, writes to read-only and
+       unknown registers, the selector driven to 1023 by LRU leaders and to 0
+       by bimodal leaders, other leader selects, each mode, a mode change at a
+       fill's write edge and three edges before, and a read while misses wait
+       on a stalled ``walk_miss``.
+     - none
+     - a configuration write and a fill; a configuration read and a waiting
+       miss
+   * - ``+test=sweep``
+     - A sweep offered while both ports hit the swept slot every cycle; a fill
+       of the swept segment during the sweep and its set after the
+       acknowledgment; a fill of the swept thread accepted at seven times
+       around acceptance; two invalidations queued back to back with fills and
+       page invalidations in progress; back-to-back sweeps with fills into sets
+       that the second one has passed; a sweep with no traffic.
+     - 1, 4, minor (fills in progress)
+     - a segment invalidation and a fill; the sweep and a fill on the back-tag
+       port; a sweep read and a fill's write; a segment invalidation offered
+       while a sweep is loaded; page invalidations and the sweep
+   * - ``+test=backpressure``
+     - ``walk_miss_ready`` low in stretches of up to 120 cycles, gaps in half
+       of the fill cycles, walks of up to 120 cycles, fabric gaps, 300 cycles
+       of a stalled miss channel with both ports missing, and fills released
+       back to back after 200 held cycles.
+     - none
+     - as random
+
+Results
+-------
+
+Measured with ``signoff run signoff/erat.toml --only design,bench`` on the
+six-way RTL. Both checks passed (``PASS design 14 of 14 items``, ``PASS bench
+14 of 14 items``), with ``bench_lookup_rate_pct=100`` and
+``bench_cycles=12000``. The runs together took 20 s of simulation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 12 10 10 12 10 10
+
+   * - run
+     - result
+     - core edges
+     - lookups
+     - fills
+     - fabric packets
+     - sweeps
+     - time (s)
+   * - workload
+     - pass
+     - 15,099
+     - 25,438
+     - 1,146
+     - 375
+     - 0
+     - 2.5
+   * - ordering
+     - pass
+     - 16,053
+     - 1,223
+     - 429
+     - 91
+     - 0
+     - 2.5
+   * - random, seed 1
+     - pass
+     - 14,308
+     - 14,213
+     - 1,540
+     - 168
+     - 14
+     - 2.3
+   * - random, seed 2
+     - pass
+     - 14,078
+     - 14,097
+     - 1,569
+     - 175
+     - 16
+     - 2.7
+   * - random, seed 3
+     - pass
+     - 14,083
+     - 14,229
+     - 1,495
+     - 175
+     - 8
+     - 2.6
+   * - resets
+     - pass
+     - 7,559
+     - 6,600
+     - 265
+     - 112
+     - 3
+     - 1.5
+   * - parity
+     - pass
+     - 2,271
+     - 110
+     - 62
+     - 1
+     - 0
+     - 0.4
+   * - config
+     - pass
+     - 15,398
+     - 20,055
+     - 2,345
+     - 0
+     - 0
+     - 2.6
+   * - sweep
+     - pass
+     - 8,462
+     - 2,016
+     - 530
+     - 12
+     - 12
+     - 1.6
+   * - backpressure
+     - pass
+     - 7,557
+     - 11,681
+     - 380
+     - 55
+     - 9
+     - 1.5
+
+In the workload window the block accepted 20,356 lookups in 12,000 cycles
+with 911 fills, which is 100% of ``2 x (cycles - 2 x fills)``, and all 911
+fills were written while 300 unrelated page invalidations were applied. A
+sweep with no other traffic was acknowledged 259 edges after acceptance. Page
+invalidations were applied 3 core edges after the fabric accepted them.
+
+Two faults were found and fixed in the RTL. A parity error in a way that did
+not hit cleared only that way, so the walk that the miss started installed the
+page a second time and a later lookup hit two ways; :doc:`interface` now clears
+the whole set. ``segment_inval_ready`` was high in the first cycle after a
+core reset, because the filter loaded at the edge that ended the reset. The
+last parity case and the last reset case cover them.
+
+Each check was also seen to fail. With the model changed so that port 1's hits
+did not update the replacement state, the workload, ordering and config runs
+failed; with the segment filter ignored, the sweep, backpressure and random
+runs failed; with bimodal insertion always at the LRU position, the workload
+and config runs failed; with every invalidation applied at the earliest edge
+of its window, four runs failed; and with the sweep bound 6 edges shorter,
+four runs failed.
+
+Not checked
+-----------
+
+- The exact sweep schedule. The model holds only the order of the clears, one
+  set an edge at most, and the acknowledgment bound, so a sweep that idles
+  within its bound or takes a back-tag edge that a fill owns is not caught.
+- The exact edge at which ``fabric_inval_ready`` rises and falls, since it
+  depends on the pointer synchronizers. Only its reset windows, its liveness
+  and the applied packets are checked.
+- A miss allocated at the edge that accepts a segment invalidation. The
+  interface does not say whether it is stale; the model takes the rule that it
+  gives for page invalidations (not stale), and no run has made the outcome
+  visible.
+- Saturation of the parity-error counters at 65,535.
+- Scan ports, which stay at zero in functional mode.
+- Reset pulses shorter than 4 cycles, and the two resets overlapping.
