@@ -32,8 +32,20 @@
     "files": ["tb/erat_ref_pkg.sv", "tb/erat_tb.sv"],
     "inc": [],
     "data": [],
+    "timescale": "1ns/1ps",
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=ordering",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=resets",
+      "+test=parity",
+      "+test=config",
+      "+test=sweep",
+      "+test=backpressure"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "tb/erat_ref_pkg.sv",

@@ -46,6 +46,10 @@ fabric transfers are recorded on its rising edge.
        random gaps or in bursts, and changes the page table when it offers a
        page. It drives ``fabric_rst_n``.
 
+For diagnosis a run takes ``+trace_from=N +trace_to=M``, which prints the
+ports at every edge in that range, and ``+dump_set=S +dump_from=N
++dump_to=M``, which prints the model's view of one set.
+
 The entry-array macro model (``fakeram7_256x256``) applies bit flips that the
 testbench requests through the package ``erat_fault_pkg``. A request names the
 macros, the set and the stored page (bits [127:74] of a way), and inverts one
@@ -70,13 +74,13 @@ states become equal. The windows are:
 
 - the applying edge of a fabric packet, up to 12 core cycles after the fabric
   edge that accepted it, and of the invalidate-all that follows a fabric
-  reset, up to 3 fabric and 4 core cycles after ``fabric_rst_n`` falls;
+  reset, up to 3 fabric and 4 core cycles after ``fabric_rst_n`` falls
 - the edges at which the core enters and leaves reset, 2 or 3 after the input
-  changes;
+  changes
 - the edge at which the sweep clears each set, in set order, one set an edge
-  at most, with the acknowledgment two edges after the last clear;
+  at most, with the acknowledgment two edges after the last clear
 - whether a packet accepted around a reset is discarded, and whether a packet
-  queued at a fabric reset is applied or lost;
+  queued at a fabric reset is applied or lost
 - whether a fill whose set is cleared by parity at its write edge still
   updates the replacement state.
 
@@ -106,7 +110,8 @@ Checks
        the result equals the model's: hit, way, fractured real page, size and
        attributes, or all zero.
    * - one hitting way
-     - No lookup finds its page valid in more than one way of the set.
+     - No lookup finds its page valid in more than one way of the set that
+       the segment filter does not hide.
    * - allowed translation
      - Independently of the model, every hit returns a translation that the
        page table gave and that no invalidation has removed: lookups sampled
@@ -120,15 +125,15 @@ Checks
        reply ahead of waiting misses.
    * - configuration
      - Replies carry the register number and the value held in the cycle after
-       the read; unknown registers read zero; writes take effect at ``a+1``;
-       a counter write wins over an error at the same edge.
+       the read, and unknown registers read zero. Writes take effect at
+       ``a+1``, and a counter write wins over an error at the same edge.
    * - sweep
      - ``segment_inval_done`` comes at most ``264 + 2 x F`` edges after
        acceptance, two edges after a possible last clear, and only for an
        accepted sweep.
    * - resets
      - In reset every ready, result, ``walk_miss_valid`` and
-       ``segment_inval_done`` is low; in the first cycle out of reset the
+       ``segment_inval_done`` is low. In the first cycle out of reset the
        lookup and fill readies are high, ``segment_inval_ready`` is low and no
        entry is valid.
    * - fabric channel
@@ -147,7 +152,12 @@ Runs
 ----
 
 The review findings are those of :doc:`design_review`. The cases are the rows
-of the table in :doc:`interface`, section Where requests meet.
+of the table in :doc:`interface`, section Where requests meet. The
+counterexamples of the model checking in :doc:`model` are directed cases too:
+the segment invalidation accepted after a fill's write and the page in two
+ways during a sweep are in the sweep run, the minimum core reset in a stream
+of fabric invalidations is in the resets run, and the judging of a page
+invalidation by the sample edge is the model's own rule.
 
 .. list-table::
    :header-rows: 1
@@ -175,9 +185,9 @@ of the table in :doc:`interface`, section Where requests meet.
        edges before to 7 edges after the applying edge of an invalidation of
        its set, which a page hit on the other port pins down.
      - 2, 5
-     - both ports look up one set; both ports miss on one page; a lookup and a
-       fill; a hit update and a fill's update; two fills to one set; a clear
-       and a fill's write; an invalidation and a fill; a lookup and an
+     - both ports look up one set, both ports miss on one page, a lookup and a
+       fill, a hit update and a fill's update, two fills to one set, a clear
+       and a fill's write, an invalidation and a fill, a lookup and an
        invalidation
    * - ``+test=random +seed=1`` to ``3``
      - Random lookups over 260 pages of all four sizes in 64 sets, 5% faults,
@@ -187,23 +197,25 @@ of the table in :doc:`interface`, section Where requests meet.
      - 1 to 5
      - all but the parity cases
    * - ``+test=resets``
-     - Core resets of 4, 8 and 12 cycles and fabric resets of 4 and 9 in mid
-       traffic; a core reset with walks outstanding followed by a fill for a
-       miss ID not in use in the first cycle; a fabric reset right after an
-       accepted invalidation of a page looked up every cycle; each reset
+     - Core resets of 8, 12 and 16 cycles and fabric resets of 4 and 9 in mid
+       traffic. A core reset with walks outstanding, followed by a fill for a
+       miss ID not in use in the first cycle. A fabric reset right after an
+       accepted invalidation of a page looked up every cycle. Each reset
        alone during a burst of eight fabric invalidations, then new entries in
        the same sets looked up for 100 cycles and a burst of four that must
-       all be accepted; a segment invalidation offered from the end of a core
-       reset.
+       all be accepted. A core reset of the minimum 8 cycles while the fabric
+       offers an invalidation on every fabric cycle and both ports offer a
+       lookup on every core cycle. A segment invalidation offered from the end
+       of a core reset.
      - 6, 7, 8
      - a lookup and an invalidation
    * - ``+test=parity``
      - Flips in a hitting way and in a way that does not hit, in one copy and
        in both, on both ports at one edge, in a way that is not valid, at the
-       edge of a counter write, and in the set of a fill at its write edge;
-       an error in another way while the looked-up page stays valid.
+       edge of a counter write, and in the set of a fill at its write edge.
+       An error in another way while the looked-up page stays valid.
      - minor (parity)
-     - a parity clear and a fill's write; a write to a parity counter and an
+     - a parity clear and a fill's write, a write to a parity counter and an
        error
    * - ``+test=config``
      - Reset values, every register written and read, writes to read-only and
@@ -212,19 +224,24 @@ of the table in :doc:`interface`, section Where requests meet.
        fill's write edge and three edges before, and a read while misses wait
        on a stalled ``walk_miss``.
      - none
-     - a configuration write and a fill; a configuration read and a waiting
+     - a configuration write and a fill, a configuration read and a waiting
        miss
    * - ``+test=sweep``
-     - A sweep offered while both ports hit the swept slot every cycle; a fill
-       of the swept segment during the sweep and its set after the
-       acknowledgment; a fill of the swept thread accepted at seven times
-       around acceptance; two invalidations queued back to back with fills and
-       page invalidations in progress; back-to-back sweeps with fills into sets
-       that the second one has passed; a sweep with no traffic.
+     - A sweep offered while both ports hit the swept slot every cycle. A fill
+       of the swept segment during the sweep, and its set after the
+       acknowledgment. A fill of the swept thread accepted at seven times
+       around acceptance. Two invalidations queued back to back with fills and
+       page invalidations in progress. Back-to-back sweeps with fills into sets
+       that the second one has passed. A segment invalidation of another slot
+       accepted at each edge from a fill's write to ``a+8`` while a lookup
+       sampled at ``a+3`` joins the written miss. A page walked again during
+       the sweep that returns in another slot and is valid in two ways, one
+       hidden, until the sweep reaches its set. A sweep with no traffic.
      - 1, 4, minor (fills in progress)
-     - a segment invalidation and a fill; the sweep and a fill on the back-tag
-       port; a sweep read and a fill's write; a segment invalidation offered
-       while a sweep is loaded; page invalidations and the sweep
+     - a segment invalidation and a fill, the sweep and a fill on the back-tag
+       port, a sweep read and a fill's write, a segment invalidation offered
+       while a sweep is loaded, one accepted between a fill's write and
+       ``a+8``, page invalidations and the sweep
    * - ``+test=backpressure``
      - ``walk_miss_ready`` low in stretches of up to 120 cycles, gaps in half
        of the fill cycles, walks of up to 120 cycles, fabric gaps, 300 cycles
@@ -237,9 +254,10 @@ Results
 -------
 
 Measured with ``signoff run signoff/erat.toml --only design,bench`` on the
-six-way RTL. Both checks passed (``PASS design 14 of 14 items``, ``PASS bench
-14 of 14 items``), with ``bench_lookup_rate_pct=100`` and
-``bench_cycles=12000``. The runs together took 20 s of simulation.
+six-way RTL: ``PASS design 14 of 14 items``, ``PASS bench 14 of 14 items``,
+``bench_lookup_rate_pct=100`` and ``bench_cycles=12000``. The ten runs took
+20 to 27 s of simulation together, depending on the load of the machine. ``--only coverage`` reported 435 of 435 lines and
+144 of 144 branches covered.
 
 .. list-table::
    :header-rows: 1
@@ -260,15 +278,15 @@ six-way RTL. Both checks passed (``PASS design 14 of 14 items``, ``PASS bench
      - 1,146
      - 375
      - 0
-     - 2.5
+     - 3.1
    * - ordering
      - pass
-     - 16,053
-     - 1,223
-     - 429
-     - 91
+     - 18,075
+     - 1,713
+     - 478
+     - 105
      - 0
-     - 2.5
+     - 4.0
    * - random, seed 1
      - pass
      - 14,308
@@ -276,7 +294,7 @@ six-way RTL. Both checks passed (``PASS design 14 of 14 items``, ``PASS bench
      - 1,540
      - 168
      - 14
-     - 2.3
+     - 3.3
    * - random, seed 2
      - pass
      - 14,078
@@ -284,7 +302,7 @@ six-way RTL. Both checks passed (``PASS design 14 of 14 items``, ``PASS bench
      - 1,569
      - 175
      - 16
-     - 2.7
+     - 3.0
    * - random, seed 3
      - pass
      - 14,083
@@ -292,18 +310,18 @@ six-way RTL. Both checks passed (``PASS design 14 of 14 items``, ``PASS bench
      - 1,495
      - 175
      - 8
-     - 2.6
+     - 3.1
    * - resets
      - pass
-     - 7,559
-     - 6,600
-     - 265
-     - 112
+     - 8,289
+     - 7,216
+     - 328
+     - 235
      - 3
-     - 1.5
+     - 1.7
    * - parity
      - pass
-     - 2,271
+     - 2,294
      - 110
      - 62
      - 1
@@ -311,20 +329,20 @@ six-way RTL. Both checks passed (``PASS design 14 of 14 items``, ``PASS bench
      - 0.4
    * - config
      - pass
-     - 15,398
+     - 15,418
      - 20,055
      - 2,345
      - 0
      - 0
-     - 2.6
+     - 2.9
    * - sweep
      - pass
-     - 8,462
-     - 2,016
-     - 530
+     - 11,354
+     - 2,177
+     - 582
      - 12
-     - 12
-     - 1.6
+     - 20
+     - 2.3
    * - backpressure
      - pass
      - 7,557
@@ -332,28 +350,49 @@ six-way RTL. Both checks passed (``PASS design 14 of 14 items``, ``PASS bench
      - 380
      - 55
      - 9
-     - 1.5
+     - 1.9
 
 In the workload window the block accepted 20,356 lookups in 12,000 cycles
 with 911 fills, which is 100% of ``2 x (cycles - 2 x fills)``, and all 911
 fills were written while 300 unrelated page invalidations were applied. A
 sweep with no other traffic was acknowledged 259 edges after acceptance. Page
-invalidations were applied 3 core edges after the fabric accepted them.
+invalidations were applied 3 core edges after the first core edge that
+followed their fabric acceptance.
 
-Two faults were found and fixed in the RTL. A parity error in a way that did
-not hit cleared only that way, so the walk that the miss started installed the
-page a second time and a later lookup hit two ways; :doc:`interface` now clears
-the whole set. ``segment_inval_ready`` was high in the first cycle after a
-core reset, because the filter loaded at the edge that ended the reset. The
-last parity case and the last reset case cover them.
+Three faults were found. A parity error in a way that did not hit cleared only
+that way, so the walk that the miss started installed the page a second time
+and a later lookup hit two ways. :doc:`interface` now clears the whole set,
+and the RTL follows. ``segment_inval_ready`` was high in the first cycle after
+a core reset, because the filter loaded at the edge that ended the reset. The
+RTL was fixed. The RTL as Yosys reads it, which the mutation check simulates,
+fails ``+test=random +seed=1`` and ``+test=sweep``: a fill made during a sweep
+takes a way that the sweep should already have cleared, while the
+acknowledgment comes at the same edge as in the source RTL. That fault is
+open, so the mutation check cannot yet start.
 
-Each check was also seen to fail. With the model changed so that port 1's hits
-did not update the replacement state, the workload, ordering and config runs
-failed; with the segment filter ignored, the sweep, backpressure and random
-runs failed; with bimodal insertion always at the LRU position, the workload
-and config runs failed; with every invalidation applied at the earliest edge
-of its window, four runs failed; and with the sweep bound 6 edges shorter,
-four runs failed.
+Each check was also seen to fail, with the reference model changed on
+purpose in a build of its own:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - change to the model
+     - runs that failed
+   * - port 1's hits do not update the replacement state
+     - workload, ordering, config
+   * - the segment filter is ignored
+     - sweep, backpressure, random
+   * - bimodal insertion always at the LRU position
+     - workload, config
+   * - every invalidation applied at the earliest edge of its window
+     - ordering, random, resets, backpressure
+   * - the sweep bound 6 edges shorter
+     - random, resets, sweep, backpressure
+   * - a miss allocated at an applying edge is stale
+     - ordering
+   * - a segment invalidation makes written misses stale
+     - sweep
 
 Not checked
 -----------
@@ -365,9 +404,10 @@ Not checked
   depends on the pointer synchronizers. Only its reset windows, its liveness
   and the applied packets are checked.
 - A miss allocated at the edge that accepts a segment invalidation. The
-  interface does not say whether it is stale; the model takes the rule that it
+  interface does not say whether it is stale. The model takes the rule that it
   gives for page invalidations (not stale), and no run has made the outcome
   visible.
 - Saturation of the parity-error counters at 65,535.
 - Scan ports, which stay at zero in functional mode.
-- Reset pulses shorter than 4 cycles, and the two resets overlapping.
+- Core reset pulses shorter than 8 cycles and fabric reset pulses shorter
+  than 4, which :doc:`interface` excludes, and the two resets overlapping.

@@ -65,8 +65,6 @@ module erat
   logic [2:0] hit1_way;
   logic parity0_valid;
   logic parity1_valid;
-  logic [WAYS-1:0] parity0_mask;
-  logic [WAYS-1:0] parity1_mask;
 
   logic [MISS_COUNT-1:0] miss_in_use;
   logic [MISS_COUNT-1:0] miss_stale;
@@ -158,8 +156,7 @@ module erat
     .update_set(update0_set),
     .hit_valid(hit0_valid),
     .hit_way(hit0_way),
-    .parity_valid(parity0_valid),
-    .parity_mask(parity0_mask)
+    .parity_valid(parity0_valid)
   );
 
   erat_lookup_port #(
@@ -184,8 +181,7 @@ module erat
     .update_set(update1_set),
     .hit_valid(hit1_valid),
     .hit_way(hit1_way),
-    .parity_valid(parity1_valid),
-    .parity_mask(parity1_mask)
+    .parity_valid(parity1_valid)
   );
 
   // entry array copies, one per port
@@ -248,12 +244,10 @@ module erat
     .hit0_valid(hit0_valid),
     .hit0_way(hit0_way),
     .parity0_valid(parity0_valid),
-    .parity0_mask(parity0_mask),
     .update1_set(update1_set),
     .hit1_valid(hit1_valid),
     .hit1_way(hit1_way),
     .parity1_valid(parity1_valid),
-    .parity1_mask(parity1_mask),
     .sweep_clear(sweep_clear),
     .sweep_set(clear_set),
     .sweep_mask(clear_mask),
@@ -297,6 +291,11 @@ module erat
     .fill_entry(fill_entry),
     .filter_loaded(filter_loaded),
     .filter(filter),
+    .segment_accept(segment_accept),
+    .page_valid(page_valid),
+    .page_size(page_size),
+    .page_set(page_set),
+    .inval_all(inval_all),
     .backtag_busy(backtag_busy),
     .sweep_read(sweep_read),
     .sweep_set(sweep_set),

@@ -30,6 +30,11 @@ module erat_fill
   output entry_t fill_entry,
   input logic filter_loaded,
   input segment_t filter,
+  input logic segment_accept,
+  input logic page_valid,
+  input logic [1:0] page_size,
+  input logic [7:0] page_set,
+  input logic inval_all,
   output logic backtag_busy,
   input logic sweep_read,
   input logic [7:0] sweep_set,
@@ -80,7 +85,10 @@ module erat_fill
   context_t fill_context;
   entry_t new_entry;
   logic [43:0] real_page;
+  logic write_pending;
   logic filter_match;
+  logic page_match;
+  logic thread_match;
 
   // fill channel
   assign accept = walk_fill_valid & walk_fill_ready;
@@ -183,20 +191,30 @@ module erat_fill
     end
   end
 
-  // target way at a+2, from the state after a+1
+  // target way from the row that the state array registered at a+2, held from a+3
   always_ff @(posedge clock) begin
-    if (stage1.fill) begin
+    if (stage2.fill) begin
       fill_way <= target_way;
     end
   end
 
   assign fill_set = fill_context.set;
-  assign fill_odd = fill_way[0];
+  assign fill_odd = target_way[0];
   assign fill_read_next = stage1.fill & stage1.live;
 
-  // write decision at a+4
+  // write decision, stale marks up to a+3 are registered and only those of edge a+4 come late
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      write_pending <= 1'b0;
+    end else begin
+      write_pending <= stage2.fill & stage2.live & ~miss_stale[fill_context.miss_id];
+    end
+  end
+
   assign filter_match = filter_loaded & (filter == fill_context.segment);
-  assign fill_write = stage3.fill & stage3.live & ~miss_stale[fill_context.miss_id] & ~filter_match;
+  assign page_match = page_valid & page_covers(page_size, page_set, fill_context.set);
+  assign thread_match = segment_accept & (filter.thread == fill_context.segment.thread);
+  assign fill_write = write_pending & ~inval_all & ~page_match & ~thread_match & ~filter_match;
 
   for (genvar k = 0; k < WAYS / 2; k++) begin : gen_pair
     assign fill_write_pair[k] = fill_write & (fill_way[2:1] == 2'(k));
@@ -215,7 +233,11 @@ module erat_fill
 
   always_comb begin
     backtag_write_data = backtag_read_data;
-    backtag_write_data[8*fill_way +: 8] = fill_context.segment;
+    for (int w = 0; w < WAYS; w++) begin
+      if (fill_way == 3'(w)) begin
+        backtag_write_data[8*w +: 8] = fill_context.segment;
+      end
+    end
   end
 
 endmodule

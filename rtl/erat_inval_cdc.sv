@@ -31,9 +31,12 @@ module erat_inval_cdc
   logic [2:0] write_gray_core;
   logic fabric_reset_core;
   logic core_reset_echo;
-  logic pending;
-  logic pending_next;
-  logic acknowledged;
+  logic read_wait;
+  logic read_wait_next;
+  logic read_acknowledged;
+  logic write_wait;
+  logic write_wait_next;
+  logic write_acknowledged;
   logic read_reset;
   logic fabric_reset_seen;
 
@@ -59,6 +62,16 @@ module erat_inval_cdc
   );
 
   assign write_reset = fabric_reset | core_reset_fabric;
+
+  // after its own reset the write side waits until it has seen the read side in reset and out again,
+  // because the read side only starts its reset a few core cycles after a fabric reset
+  assign write_wait_next = write_reset | (write_wait & ~(write_acknowledged & ~read_reset_fabric));
+
+  always_ff @(posedge fabric_clock) begin
+    write_wait <= write_wait_next;
+    write_acknowledged <= write_wait_next & (write_acknowledged | read_reset_fabric);
+  end
+
   assign accept = fabric_inval_valid & fabric_inval_ready;
   assign write_binary_next = write_binary + {2'b00, accept};
   assign write_gray_next = write_binary_next ^ (write_binary_next >> 1);
@@ -72,14 +85,16 @@ module erat_inval_cdc
     end else begin
       write_binary <= write_binary_next;
       write_gray <= write_gray_next;
-      fabric_inval_ready <= ~read_reset_fabric & ~full_next;
+      fabric_inval_ready <= ~write_wait_next & ~read_reset_fabric & ~full_next;
     end
   end
 
   // only the set bits and the codes are kept
   always_ff @(posedge fabric_clock) begin
-    if (accept) begin
-      storage[write_binary[1:0]] <= {fabric_inval_data.opcode, fabric_inval_data.page_size, fabric_inval_data.va[7:0]};
+    for (int i = 0; i < 4; i++) begin
+      if (accept && write_binary[1:0] == 2'(i)) begin
+        storage[i] <= {fabric_inval_data.opcode, fabric_inval_data.page_size, fabric_inval_data.va[7:0]};
+      end
     end
   end
 
@@ -106,12 +121,12 @@ module erat_inval_cdc
 
   // after a core reset the read side waits until the fabric side has been seen in reset and out again,
   // because a short core reset can end before the fabric side has emptied its pointers
-  assign pending_next = core_reset | (pending & ~(acknowledged & ~core_reset_echo));
+  assign read_wait_next = core_reset | (read_wait & ~(read_acknowledged & ~core_reset_echo));
 
   always_ff @(posedge core_clock) begin
-    pending <= pending_next;
-    acknowledged <= pending_next & (acknowledged | core_reset_echo);
-    read_reset <= pending_next | fabric_reset_core;
+    read_wait <= read_wait_next;
+    read_acknowledged <= read_wait_next & (read_acknowledged | core_reset_echo);
+    read_reset <= read_wait_next | fabric_reset_core;
     fabric_reset_seen <= fabric_reset_core;
   end
 

@@ -22,8 +22,7 @@ module erat_lookup_port
   output logic [7:0] update_set,
   output logic hit_valid,
   output logic [2:0] hit_way,
-  output logic parity_valid,
-  output logic [WAYS-1:0] parity_mask
+  output logic parity_valid
 );
 
   logic [3:1] stage_valid;
@@ -118,7 +117,6 @@ module erat_lookup_port
     result_page <= stage_page[3];
     result_access <= stage_access[3];
     hit_way <= encoded_way;
-    parity_mask <= way_parity_error;
   end
 
   assign update_set = result_page.ea[7:0];

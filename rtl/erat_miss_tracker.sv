@@ -46,9 +46,10 @@ module erat_miss_tracker
   logic [1:0] id0;
   logic [1:0] id1;
   logic [MISS_COUNT-1:0][1:0] queue;
-  logic [2:0] queue_count;
-  logic [MISS_COUNT-1:0][1:0] queue_next;
-  logic [2:0] queue_count_next;
+  logic [2:0] queue_head;
+  logic [2:0] queue_tail;
+  logic [1:0] second_slot;
+  logic [1:0] head_id;
   logic output_free;
   logic take_reply;
   logic take_miss;
@@ -56,12 +57,12 @@ module erat_miss_tracker
   page_t head_page;
   miss_packet_t head_packet;
 
-  // stale marks of this edge
+  // stale marks of this edge, a segment invalidation leaves a written miss joinable because the sweep removes its entry
   for (genvar i = 0; i < MISS_COUNT; i++) begin : gen_mark
     page_t entry_page;
 
     assign entry_page = page[i];
-    assign mark[i] = page_stale[i] | (segment_accept & (entry_page.thread == segment_thread));
+    assign mark[i] = page_stale[i] | (segment_accept & ~hold[i] & (entry_page.thread == segment_thread));
     assign entry_set[i] = entry_page.ea[7:0];
   end
 
@@ -90,9 +91,8 @@ module erat_miss_tracker
   assign allocate0 = need0 & |free0;
 
   always_comb begin
-    free1 = free0;
-    if (allocate0) begin
-      free1[id0] = 1'b0;
+    for (int i = 0; i < MISS_COUNT; i++) begin
+      free1[i] = free0[i] & ~(allocate0 & (id0 == 2'(i)));
     end
   end
 
@@ -117,29 +117,33 @@ module erat_miss_tracker
     assign allocate_here1 = allocate1 & (id1 == 2'(i));
     assign release_here = release_valid & (release_id == 2'(i));
 
+    // an id is allocated only while free, and released or held only while in use
     always_ff @(posedge clock) begin
       if (reset) begin
         in_use[i] <= 1'b0;
         stale[i] <= 1'b0;
-        hold[i] <= 1'b0;
-        hold_count[i] <= 2'd0;
       end else if (allocate_here0 || allocate_here1) begin
         in_use[i] <= 1'b1;
         stale[i] <= 1'b0;
-        hold[i] <= 1'b0;
       end else begin
         stale[i] <= stale[i] | mark[i];
-        if (release_here && release_hold) begin
-          hold[i] <= 1'b1;
-          hold_count[i] <= 2'd0;
-        end else if (release_here) begin
+        if ((release_here && !release_hold) || (hold[i] && hold_count[i] == 2'd3)) begin
           in_use[i] <= 1'b0;
-        end else if (hold[i]) begin
-          hold_count[i] <= hold_count[i] + 2'd1;
-          if (hold_count[i] == 2'd3) begin
-            in_use[i] <= 1'b0;
-            hold[i] <= 1'b0;
-          end
+        end
+      end
+    end
+
+    always_ff @(posedge clock) begin
+      if (reset) begin
+        hold[i] <= 1'b0;
+        hold_count[i] <= 2'd0;
+      end else if (release_here && release_hold) begin
+        hold[i] <= 1'b1;
+        hold_count[i] <= 2'd0;
+      end else if (hold[i]) begin
+        hold_count[i] <= hold_count[i] + 2'd1;
+        if (hold_count[i] == 2'd3) begin
+          hold[i] <= 1'b0;
         end
       end
     end
@@ -155,52 +159,43 @@ module erat_miss_tracker
     end
   end
 
-  // allocation order queue
+  // allocation order queue, a ring so that walk_miss_ready only moves the head
   assign output_free = ~walk_miss_valid | walk_miss_ready;
   assign take_reply = output_free & reply_valid;
-  assign take_miss = output_free & ~reply_valid & (queue_count != 3'd0);
+  assign take_miss = output_free & ~reply_valid & (queue_head != queue_tail);
   assign reply_taken = take_reply;
-
-  always_comb begin
-    queue_next = queue;
-    queue_count_next = queue_count;
-    if (take_miss) begin
-      for (int i = 0; i < MISS_COUNT - 1; i++) begin
-        queue_next[i] = queue[i+1];
-      end
-      queue_count_next = queue_count - 3'd1;
-    end
-    if (allocate0) begin
-      queue_next[queue_count_next[1:0]] = id0;
-      queue_count_next = queue_count_next + 3'd1;
-    end
-    if (allocate1) begin
-      queue_next[queue_count_next[1:0]] = id1;
-      queue_count_next = queue_count_next + 3'd1;
-    end
-  end
+  assign second_slot = queue_tail[1:0] + {1'b0, allocate0};
 
   always_ff @(posedge clock) begin
     if (reset) begin
-      queue_count <= 3'd0;
+      queue_head <= 3'd0;
+      queue_tail <= 3'd0;
     end else begin
-      queue_count <= queue_count_next;
+      queue_head <= queue_head + {2'b00, take_miss};
+      queue_tail <= queue_tail + {2'b00, allocate0} + {2'b00, allocate1};
     end
   end
 
   always_ff @(posedge clock) begin
-    queue <= queue_next;
+    for (int i = 0; i < MISS_COUNT; i++) begin
+      if (allocate0 && queue_tail[1:0] == 2'(i)) begin
+        queue[i] <= id0;
+      end
+      if (allocate1 && second_slot == 2'(i)) begin
+        queue[i] <= id1;
+      end
+    end
   end
 
-  // miss channel, a configuration reply goes ahead of waiting misses
-  assign head_page = page[queue[0]];
+  assign head_id = queue[queue_head[1:0]];
+  assign head_page = page[head_id];
 
   always_comb begin
     head_packet.opcode = MISS_OPCODE_MISS;
-    head_packet.miss_id = queue[0];
+    head_packet.miss_id = head_id;
     head_packet.thread = head_page.thread;
     head_packet.partition = head_page.partition;
-    head_packet.access = access[queue[0]];
+    head_packet.access = access[head_id];
     head_packet.ea = head_page.ea;
     head_packet.zero = 12'd0;
   end
@@ -215,11 +210,14 @@ module erat_miss_tracker
     end
   end
 
+  // the data select does not wait for walk_miss_ready, which only enables the load
   always_ff @(posedge clock) begin
-    if (take_reply) begin
-      walk_miss_data <= {MISS_OPCODE_REPLY, 4'd0, reply_number, 34'd0, 16'd0, reply_value};
-    end else if (take_miss) begin
-      walk_miss_data <= head_packet;
+    if (output_free && (reply_valid || queue_head != queue_tail)) begin
+      if (reply_valid) begin
+        walk_miss_data <= {MISS_OPCODE_REPLY, 4'd0, reply_number, 34'd0, 16'd0, reply_value};
+      end else begin
+        walk_miss_data <= head_packet;
+      end
     end
   end
 

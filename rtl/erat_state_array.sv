@@ -18,12 +18,10 @@ module erat_state_array
   input logic hit0_valid,
   input logic [2:0] hit0_way,
   input logic parity0_valid,
-  input logic [WAYS-1:0] parity0_mask,
   input logic [7:0] update1_set,
   input logic hit1_valid,
   input logic [2:0] hit1_way,
   input logic parity1_valid,
-  input logic [WAYS-1:0] parity1_mask,
   input logic sweep_clear,
   input logic [7:0] sweep_set,
   input logic [WAYS-1:0] sweep_mask,
@@ -63,8 +61,9 @@ module erat_state_array
 
   function automatic logic [15:0] decode(input logic [3:0] value);
     logic [15:0] select;
-    select = '0;
-    select[value] = 1'b1;
+    for (int i = 0; i < 16; i++) begin
+      select[i] = value == 4'(i);
+    end
     return select;
   endfunction
 
@@ -98,9 +97,11 @@ module erat_state_array
     lookup1_valid <= valid_array[lookup1_set];
   end
 
-  // fill read port, lowest invalid way else the victim
-  assign fill_row = valid_array[fill_set];
-  assign fill_tree = tree_array[fill_set];
+  // fill read port, registered at a+2 from the state after a+1, then the lowest invalid way else the victim
+  always_ff @(posedge clock) begin
+    fill_row <= valid_array[fill_set];
+    fill_tree <= tree_array[fill_set];
+  end
 
   always_comb begin
     target_way = victim;
@@ -112,8 +113,9 @@ module erat_state_array
   end
 
   always_comb begin
-    fill_select = '0;
-    fill_select[fill_way] = 1'b1;
+    for (int w = 0; w < WAYS; w++) begin
+      fill_select[w] = fill_way == 3'(w);
+    end
   end
 
   // set decoders, split by nibble so that every set shares them
@@ -151,8 +153,8 @@ module erat_state_array
     assign sweep_here = sweep_upper[s/16] & sweep_lower[s%16];
     assign clear_here = reset | inval_all | (page_valid & page_upper[s/16] & page_lower[s%16]);
 
-    // valid bits
-    assign valid_clear = {WAYS{clear_here}} | ({WAYS{parity0_valid & port0_here}} & parity0_mask) | ({WAYS{parity1_valid & port1_here}} & parity1_mask) | ({WAYS{sweep_here}} & sweep_mask);
+    // valid bits, a parity error clears its whole set so that the refill is the only copy of the page
+    assign valid_clear = {WAYS{clear_here | (parity0_valid & port0_here) | (parity1_valid & port1_here)}} | ({WAYS{sweep_here}} & sweep_mask);
     assign valid_next = (valid | ({WAYS{fill_here}} & fill_select)) & ~valid_clear;
     assign valid_enable = clear_here | (parity0_valid & port0_here) | (parity1_valid & port1_here) | sweep_here | fill_here;
 

@@ -21,14 +21,24 @@ module erat_sweep
   output logic [WAYS-1:0] clear_mask
 );
 
+  logic out_of_reset;
   logic load;
   logic sweeping;
   logic [1:0] tail;
 
   // the source holds valid from the loading edge, so ready alone marks the accepting edge
-  assign load = segment_inval_valid & ~filter_loaded;
+  assign load = segment_inval_valid & ~filter_loaded & out_of_reset;
   assign segment_accept = segment_inval_ready;
   assign sweep_read = sweeping & ~backtag_busy;
+
+  // the edge that ends the reset loads nothing, as the other channels' readies are still low before it
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      out_of_reset <= 1'b0;
+    end else begin
+      out_of_reset <= 1'b1;
+    end
+  end
 
   always_ff @(posedge clock) begin
     if (reset) begin

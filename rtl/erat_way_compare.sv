@@ -23,6 +23,7 @@ module erat_way_compare
   output translation_t candidate
 );
 
+  logic write_odd;
   logic compare_read;
   logic [43:0] compare_tag;
   logic [7:0] compare_partition;
@@ -38,9 +39,14 @@ module erat_way_compare
   assign write_enable = fill_write;
 
   // fill merge, the other way of the pair keeps the word just read
+  // the half of the target way is registered here at a+3, so the merge select of the write data is local
+  always_ff @(posedge clock) begin
+    write_odd <= fill_odd;
+  end
+
   always_comb begin
     write_data = read_data;
-    if (fill_odd) begin
+    if (write_odd) begin
       write_data.odd_way = fill_entry;
     end else begin
       write_data.even_way = fill_entry;
