@@ -447,7 +447,8 @@ At the accepting edge every miss of that thread whose fill has not written,
 and the fill in progress of that thread, becomes stale. A miss whose fill has
 written (from ``a+4`` to ``a+8``) is not made stale, so that misses on its
 page keep joining it; its entry, if its slot and thread equal the filter's, is
-hidden by the filter and cleared by the sweep. The first sweep read may come
+hidden by the filter and cleared by the sweep. A miss allocated at the
+accepting edge itself is not stale. The first sweep read may come
 at the edge after the accepting edge. The sweep then reads the back-tag
 array one set at a time, in set order, at the edges at which no fill reads
 or writes it, and clears the valid bits of the matching ways one edge after

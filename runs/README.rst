@@ -1,0 +1,66 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Slack is the worst
+setup slack at the slow corner (SS, 0.63 V, 100 C) with the project's SDC,
+ideal clocks before the tree. Hold, overflow and DRC columns stay empty until
+the stage that measures them is reached.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL
+     - stage
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - cells
+     - area, core
+     - record
+   * - trial synthesis, 8 ways
+     - 1f7e97c, WAYS 8
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 62,747
+     - 30,034 um2 of cells and macros
+     - :doc:`trial_synthesis`
+   * - trial synthesis, 6 ways
+     - 1f7e97c
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 49,375
+     - 22,956 um2 of cells and macros
+     - :doc:`trial_synthesis`
+   * - first placement, 8 ways
+     - 1f7e97c, WAYS 8
+     - global and detailed placement
+     - +69 ps
+     - 0
+     -
+     -
+     -
+     -
+     - 282.5 x 235.4 um
+     - :doc:`placement`
+   * - first placement, 6 ways
+     - be88725 less the last RTL fixes
+     - global and detailed placement
+     - +123 ps
+     - 0
+     -
+     -
+     -
+     - 45,904 and 6,178 taps
+     - 248.8 x 207.4 um, 45.7%
+     - :doc:`placement`
