@@ -44,7 +44,8 @@
       "+test=parity",
       "+test=config",
       "+test=sweep",
-      "+test=backpressure"
+      "+test=backpressure",
+      "+test=sets"
     ]
   },
   "spec": "doc/specification.rst",

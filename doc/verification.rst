@@ -141,6 +141,12 @@ Checks
        ``fabric_rst_n`` falls to the second after it rises, and from 4 core
        plus 6 fabric cycles after ``core_rst_n`` falls until it rises. No
        packet is accepted in a fabric reset.
+   * - every set
+     - In the sets run, each lookup of a step must hit or miss as the step
+       requires, and each fill must take the way that the pseudo-LRU rules
+       give for the step (ways 1, 3, 4, 0, 5, 2 and 0 for the seven fills),
+       independently of the model. A lookup that hits in a set that was
+       invalidated or swept, or misses in one that was not, fails the run.
    * - liveness
      - A waiting miss request or reply is presented within 64 edges, and
        ``fabric_inval_ready`` is never low for more than 24 fabric cycles
@@ -249,15 +255,30 @@ invalidation by the sample edge is the model's own rule.
        back to back after 200 held cycles.
      - none
      - as random
+   * - ``+test=sets``
+     - All 256 sets, with the replacement mode at LRU only. Six fills
+       into every set. A sweep of one slot and thread whose page lies in a
+       way that differs between sets sharing either nibble of the index,
+       while the other ways hold another slot, or the same slot in another
+       thread. Eleven hits from both ports and seven fills in every set, the
+       ports swapped in odd sets. 4 KB invalidations of every set in four
+       batches (even sets, odd sets, then by index bit 4), and 64 KB
+       invalidations of the even and then the odd groups of 16. A core reset
+       with every set valid. A page invalidation offered as soon as the page
+       that it names, looked up after a minimum core reset, has its fill
+       accepted.
+     - none
+     - a lookup and an invalidation, page invalidations and the sweep
 
 Results
 -------
 
 Measured with ``signoff run signoff/erat.toml --only design,bench`` on the
-six-way RTL: ``PASS design 14 of 14 items``, ``PASS bench 14 of 14 items``,
-``bench_lookup_rate_pct=100`` and ``bench_cycles=12000``. The ten runs took
-20 to 27 s of simulation together, depending on the load of the machine. ``--only coverage`` reported 435 of 435 lines and
-144 of 144 branches covered.
+six-way RTL: ``PASS design 14 of 14 items``, ``PASS bench 15 of 15 items``,
+``bench_lookup_rate_pct=100`` and ``bench_cycles=12000``. The eleven runs took
+24 to 31 s of simulation together (``rtl_simulation_s``), depending on the load
+of the machine. ``--only coverage`` reported 435 of 435 lines and 144 of 144
+branches covered.
 
 .. list-table::
    :header-rows: 1
@@ -351,6 +372,14 @@ six-way RTL: ``PASS design 14 of 14 items``, ``PASS bench 14 of 14 items``,
      - 55
      - 9
      - 1.9
+   * - sets
+     - pass
+     - 26,213
+     - 30,842
+     - 4,370
+     - 532
+     - 1
+     - 4.2
 
 In the workload window the block accepted 20,356 lookups in 12,000 cycles
 with 911 fills, which is 100% of ``2 x (cycles - 2 x fills)``, and all 911
@@ -365,10 +394,11 @@ and a later lookup hit two ways. :doc:`interface` now clears the whole set,
 and the RTL follows. ``segment_inval_ready`` was high in the first cycle after
 a core reset, because the filter loaded at the edge that ended the reset. The
 RTL was fixed. The RTL as Yosys reads it, which the mutation check simulates,
-fails ``+test=random +seed=1`` and ``+test=sweep``: a fill made during a sweep
-takes a way that the sweep should already have cleared, while the
-acknowledgment comes at the same edge as in the source RTL. That fault is
-open, so the mutation check cannot yet start.
+failed ``+test=random +seed=1`` and ``+test=sweep``: a fill made during a sweep
+took a way that the sweep should already have cleared, while the
+acknowledgment came at the same edge as in the source RTL. Every run now
+passes on that RTL with no mutant on, which the mutation check requires before
+it starts.
 
 Each check was also seen to fail, with the reference model changed on
 purpose in a build of its own:
@@ -393,6 +423,57 @@ purpose in a build of its own:
      - ordering
    * - a segment invalidation makes written misses stale
      - sweep
+
+The port checks of the sets run were seen to fail in the same way, each with
+one expectation of the testbench changed on purpose: the seventh fill expected
+in way 1 (``filled into way 0 of set 0, expected way 1``), the sets left
+valid by a 4 KB batch expected to miss and the cleared ones to hit
+(``missed ... which must hit in set 0``), and the page after the invalidation
+that follows a core reset expected to hit (``page still valid after the
+invalidation that followed the core reset``, with the test inverted). In the
+mutation check the model reports each of the per-set mutants first, as a
+result that differs from its own.
+
+Mutation
+--------
+
+``signoff run signoff/erat.toml --only mutants`` draws 30 mutants over all
+modules and 20 in control logic. Without the sets run, 23 of 30 and 14 of 20
+were caught. Twelve of the thirteen survivors were in the per-set logic of
+the state array: the replacement clock gate of one set, a port-0 mask bit and
+the port-1 update of single sets, the valid bit set by a fill, a valid-bit
+clock enable that ignored clears, page clears that missed one set, and sweep
+decodes that cleared one set with the masks of other sets. The random runs
+touch only some of the 256 sets, so the sets run was added. With it the check
+reports ``30 of 30 caught`` over all modules and ``19 of 20
+caught`` in control logic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - draw
+     - caught before
+     - caught now
+   * - all modules
+     - 23 of 30
+     - 30 of 30
+   * - control logic
+     - 14 of 20
+     - 19 of 20
+
+The one survivor marks the write side of the fabric crossing's reset
+handshake as acknowledged before it has seen the read side in reset. The
+read side enters reset one core cycle after the core logic and, through the
+fabric synchronizer, is seen by the write side about one fabric cycle after
+the core reset itself, long before a core reset of 8 cycles ends. After a
+fabric reset of the minimum 4 cycles it is seen by the first fabric edge after
+the reset ends. Only a fabric reset of 3 cycles or less lets
+``fabric_inval_ready`` rise before the read side has reset, and
+:doc:`interface` excludes it. The sets run offers a page invalidation as soon
+as the page, installed after a minimum core reset, has its fill accepted, at
+four phases of the two clocks. The mutant passes it, because after a core
+reset both designs raise ``fabric_inval_ready`` at the same edge.
 
 Not checked
 -----------

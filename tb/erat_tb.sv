@@ -307,6 +307,8 @@ class erat_bench;
   int pool_window = 0;
   sent_t in_flight [2][$];
   seen_t seen [2][$];
+  bit collect = 0;
+  seen_t collected [2][$];
   int accepted_edge [2] = '{NONE, NONE};
   longint lookups_accepted = 0;
   bit [1:0] lsu_source = 0;
@@ -710,6 +712,8 @@ class erat_bench;
           r.req = in_flight[port][0].req;
           r.rsp = obs.rsp_data[port];
           seen[port].push_back(r);
+          if (collect)
+            collected[port].push_back(r);
           if (seen[port].size() > 64)
             void'(seen[port].pop_front());
           void'(in_flight[port].pop_front());
@@ -1570,6 +1574,377 @@ class erat_bench;
     lsu_rate = '{0, 0};
   endtask
 
+  // every set
+
+  localparam int PROBE_MISS = -2;
+  localparam int PROBE_HIT = -1;
+
+  function automatic page_t page_of(bit [75:0] req);
+    lookup_req_t q;
+    page_t p;
+    q = req;
+    p.ea = q.ea[63:12];
+    p.thread = q.thread;
+    p.partition = q.partition;
+    return p;
+  endfunction
+
+  task automatic drain_lookups();
+    int start;
+    start = core_edge;
+    while (lsu_queue[0].size() > 0 || lsu_queue[1].size() > 0 || lookup0_req_valid || lookup1_req_valid ||
+           in_flight[0].size() > 0 || in_flight[1].size() > 0) begin
+      cycle();
+      if (core_edge > start + 2000)
+        fail("lookups not drained");
+    end
+    collected[0].delete();
+    collected[1].delete();
+  endtask
+
+  // one lookup per page, on the given port, each result checked against want
+  // (a way, PROBE_HIT or PROBE_MISS)
+  task automatic probe(page_t list [$], int want [$], int port_of [$]);
+    int order [2][$];
+    int start;
+    drain_lookups();
+    collect = 1;
+    foreach (list[i]) begin
+      lsu_queue[port_of[i]].push_back(request(list[i], 0));
+      order[port_of[i]].push_back(i);
+    end
+    start = core_edge;
+    while (collected[0].size() < order[0].size() || collected[1].size() < order[1].size()) begin
+      cycle();
+      if (core_edge > start + list.size() + 200)
+        fail("probe lookups not answered");
+    end
+    collect = 0;
+    for (int port = 0; port < 2; port++)
+      foreach (order[port][j]) begin
+        lookup_rsp_t r;
+        int i;
+        i = order[port][j];
+        r = collected[port][j].rsp;
+        if (page_of(collected[port][j].req) != list[i])
+          fail("probe results out of order");
+        if (want[i] == PROBE_MISS && r.hit)
+          fail($sformatf("port %0d hit in way %0d for ea %013h thread %0d, which must miss in set %0d",
+                         port, r.way, list[i].ea, list[i].thread, list[i].ea[7:0]));
+        if (want[i] != PROBE_MISS && !r.hit)
+          fail($sformatf("port %0d missed ea %013h thread %0d, which must hit in set %0d", port, list[i].ea,
+                         list[i].thread, list[i].ea[7:0]));
+        if (want[i] >= 0 && r.way != 3'(want[i]))
+          fail($sformatf("port %0d hit ea %013h in way %0d of set %0d, expected way %0d", port, list[i].ea, r.way,
+                         list[i].ea[7:0], want[i]));
+      end
+    collected[0].delete();
+    collected[1].delete();
+  endtask
+
+  // pages are looked up until each one hits, six at a time so that their misses find
+  // free IDs, and the first hit of each is checked against want (a way or PROBE_HIT)
+  task automatic converge(page_t list [$], int want [$]);
+    int where [bit [61:0]];
+    bit done [];
+    int active [$];
+    int next;
+    int turn;
+    int left;
+    int start;
+    drain_lookups();
+    done = new[list.size()];
+    foreach (list[i])
+      where[list[i]] = i;
+    next = 0;
+    while (next < list.size() && active.size() < 6)
+      active.push_back(next++);
+    left = list.size();
+    turn = 0;
+    start = core_edge;
+    collect = 1;
+    while (left > 0) begin
+      for (int port = 0; port < 2; port++)
+        if (lsu_queue[port].size() == 0 && active.size() > 0) begin
+          lsu_queue[port].push_back(request(list[active[turn % active.size()]], 0));
+          turn++;
+        end
+      cycle();
+      for (int port = 0; port < 2; port++)
+        while (collected[port].size() > 0) begin
+          seen_t r;
+          lookup_rsp_t rsp;
+          int i;
+          r = collected[port].pop_front();
+          rsp = r.rsp;
+          i = where[page_of(r.req)];
+          if (!rsp.hit || done[i])
+            continue;
+          if (want[i] >= 0 && rsp.way != 3'(want[i]))
+            fail($sformatf("ea %013h filled into way %0d of set %0d, expected way %0d", list[i].ea, rsp.way,
+                           list[i].ea[7:0], want[i]));
+          done[i] = 1;
+          left--;
+          foreach (active[k])
+            if (active[k] == i) begin
+              active.delete(k);
+              break;
+            end
+          if (next < list.size())
+            active.push_back(next++);
+        end
+      if (core_edge > start + 40 * list.size() + 400)
+        fail($sformatf("%0d of %0d pages not installed", left, list.size()));
+    end
+    collect = 0;
+    drain_lookups();
+  endtask
+
+  task automatic invalidate_and_probe(bit [71:0] packets [$], page_t list [$], int want [$], int port_of [$]);
+    foreach (packets[i])
+      fabric_send(packets[i]);
+    wait_fabric_applied();
+    walker_hold = 1;
+    probe(list, want, port_of);
+    release_walks();
+    wait_quiet(3000);
+  endtask
+
+  task automatic test_sets();
+    page_t layout [SETS][6];
+    page_t known [SETS];
+    page_t list [$];
+    int want [$];
+    int port_of [$];
+    bit [71:0] packets [$];
+    bit [5:0] slot;
+    int other;
+    int swept_way [SETS];
+    // a hit on a way from port 0, 100 plus the way from port 1, or -1 for a fill, with
+    // the ports swapped in odd sets
+    int steps [$] = '{100, 2, 104, -1, 5, -1, -1, -1, 100, 100, 0, 0, -1, -1, 1, 103, 5, -1};
+    int victims [$] = '{1, 3, 4, 0, 5, 2, 0};
+    int fill_count;
+    int done0;
+
+    if (ways != 6)
+      fail("the sets run expects six ways");
+    walk_latency_min = 1;
+    walk_latency_max = 2;
+    config_write(0, 1);
+
+    // the swept page takes a way that changes with either nibble of the set
+    slot = page_slot(make_page(0, 400, 0, 1, 8'h3c, 0).ea, 2'd1);
+    other = 401;
+    while (page_slot(make_page(0, other, 0, 1, 8'h3c, 0).ea, 2'd1) == slot)
+      other++;
+    slot_override[{2'd2, make_page(0, 402, 0, 2, 8'h3c, 0).ea[51:16]}] = slot;
+    for (int s = 0; s < SETS; s++) begin
+      swept_way[s] = (s % 16 + s / 16) % 6;
+      for (int w = 0; w < 6; w++)
+        if (w == swept_way[s])
+          layout[s][w] = make_page(s, 400, w, 1, 8'h3c, 0);
+        else if (w == (swept_way[s] + 3) % 6)
+          layout[s][w] = make_page(s, 402, w, 2, 8'h3c, 0);
+        else
+          layout[s][w] = make_page(s, other, w, 1, 8'h3c, 0);
+    end
+
+    // fills into every way of every set
+    note("six fills into every set");
+    for (int w = 0; w < 6; w++) begin
+      list.delete();
+      want.delete();
+      for (int s = 0; s < SETS; s++) begin
+        list.push_back(layout[s][w]);
+        want.push_back(w);
+      end
+      converge(list, want);
+    end
+    list.delete();
+    want.delete();
+    port_of.delete();
+    for (int s = 0; s < SETS; s++)
+      for (int w = 0; w < 6; w++) begin
+        list.push_back(layout[s][w]);
+        want.push_back(w);
+        port_of.push_back((s + w) % 2);
+      end
+    probe(list, want, port_of);
+
+    // a sweep that removes one page of every set and leaves the other slot and thread
+    note("sweep over every set");
+    done0 = segment_done_count;
+    segment_queue.push_back({slot, 2'd1});
+    wait_done(done0 + 1);
+    walker_hold = 1;
+    for (int s = 0; s < SETS; s++)
+      want[s * 6 + swept_way[s]] = PROBE_MISS;
+    probe(list, want, port_of);
+    release_walks();
+    wait_quiet(3000);
+    list.delete();
+    want.delete();
+    for (int s = 0; s < SETS; s++) begin
+      list.push_back(layout[s][swept_way[s]]);
+      want.push_back(swept_way[s]);
+    end
+    converge(list, want);
+
+    // replacement state of every set, seen through the ways that fills take
+    note("replacement in every set");
+    fill_count = 0;
+    foreach (steps[j]) begin
+      list.delete();
+      want.delete();
+      port_of.delete();
+      if (steps[j] < 0) begin
+        for (int s = 0; s < SETS; s++) begin
+          list.push_back(make_page(s, 410 + fill_count, s % 16, 1, 8'h3c, 0));
+          want.push_back(victims[fill_count]);
+        end
+        converge(list, want);
+        for (int s = 0; s < SETS; s++)
+          layout[s][victims[fill_count]] = list[s];
+        fill_count++;
+      end else begin
+        for (int s = 0; s < SETS; s++) begin
+          list.push_back(layout[s][steps[j] % 100]);
+          want.push_back(steps[j] % 100);
+          port_of.push_back((steps[j] >= 100) ^ s[0]);
+        end
+        probe(list, want, port_of);
+      end
+    end
+    config_write(0, 0);
+
+    // each set is cleared by its own 4 KB packet and never by one that shares a
+    // nibble of its index
+    note("4 KB invalidations of every set");
+    for (int s = 0; s < SETS; s++)
+      known[s] = layout[s][0];
+    for (int batch = 0; batch < 4; batch++) begin
+      bit [SETS-1:0] hit;
+      packets.delete();
+      list.delete();
+      want.delete();
+      port_of.delete();
+      for (int s = 0; s < SETS; s++) begin
+        hit[s] = (batch < 2) ? (s[0] != batch[0]) : (s[4] != batch[0]);
+        if (!hit[s])
+          packets.push_back(page_packet(known[s], 0));
+        list.push_back(known[s]);
+        want.push_back(hit[s] ? PROBE_HIT : PROBE_MISS);
+        port_of.push_back(s[1]);
+        if (batch < 2 && !hit[s])
+          for (int w = 1; w < 6; w++) begin
+            list.push_back(layout[s][w]);
+            want.push_back(PROBE_MISS);
+            port_of.push_back(w % 2);
+          end
+      end
+      invalidate_and_probe(packets, list, want, port_of);
+      list.delete();
+      want.delete();
+      for (int s = 0; s < SETS; s++)
+        if (!hit[s]) begin
+          list.push_back(known[s]);
+          want.push_back(PROBE_HIT);
+        end
+      converge(list, want);
+    end
+
+    // 64 KB invalidations of each group of 16 sets, even groups first
+    note("64 KB invalidations of every group");
+    for (int batch = 0; batch < 2; batch++) begin
+      packets.delete();
+      list.delete();
+      want.delete();
+      port_of.delete();
+      for (int g = batch; g < 16; g += 2)
+        packets.push_back(page_packet(known[16 * g + 5], 1));
+      for (int s = 0; s < SETS; s++) begin
+        list.push_back(known[s]);
+        want.push_back(s[4] == batch[0] ? PROBE_MISS : PROBE_HIT);
+        port_of.push_back(s[0]);
+      end
+      invalidate_and_probe(packets, list, want, port_of);
+      list.delete();
+      want.delete();
+      for (int s = 0; s < SETS; s++)
+        if (s[4] == batch[0]) begin
+          list.push_back(known[s]);
+          want.push_back(PROBE_HIT);
+        end
+      converge(list, want);
+    end
+
+    // a core reset clears every set
+    note("core reset with every set valid");
+    core_reset(8);
+    idle(4);
+    walker_hold = 1;
+    list.delete();
+    want.delete();
+    port_of.delete();
+    for (int s = 0; s < SETS; s++) begin
+      list.push_back(known[s]);
+      want.push_back(PROBE_MISS);
+      port_of.push_back(s[0]);
+    end
+    probe(list, want, port_of);
+    release_walks();
+    wait_quiet(3000);
+
+    // a page invalidation offered to the first cycle of fabric_inval_ready after a
+    // minimum core reset, for a page installed after that reset
+    note("page invalidation at the first ready after a minimum core reset");
+    walk_latency_min = 0;
+    walk_latency_max = 0;
+    for (int t = 0; t < 4; t++) begin
+      page_t p;
+      int prior;
+      int accepts;
+      int ready_edge;
+      fresh();
+      idle(t);
+      p = make_page(60 + t, 420, t, 0, 8'h3c, 0);
+      prior = fills_accepted;
+      core_reset(8);
+      lsu_queue[0].push_back(request(p, 0));
+      ready_edge = NONE;
+      while (fills_accepted == prior) begin
+        if (ready_edge == NONE && fabric_inval_ready)
+          ready_edge = core_edge;
+        cycle();
+      end
+
+      // misses after the invalidation must not install the page again
+      walker_hold = 1;
+      accepts = fabric_accepts;
+      fabric_send(page_packet(p, 0));
+      while (fabric_accepts == accepts) begin
+        if (ready_edge == NONE && fabric_inval_ready)
+          ready_edge = core_edge;
+        cycle();
+      end
+      note($sformatf("fill accepted at %0d, fabric_inval_ready first high at %0d, invalidation accepted at %0d",
+                     fill_accepted_edge, ready_edge, core_edge));
+      repeat_lookups(0, p, 30);
+      repeat_lookups(1, p, 30);
+      while (lsu_queue[0].size() > 0)
+        cycle();
+      drain_lookups();
+      begin
+        lookup_rsp_t r;
+        r = seen[0][seen[0].size() - 1].rsp;
+        if (r.hit)
+          fail("page still valid after the invalidation that followed the core reset");
+      end
+    end
+    fresh();
+  endtask
+
   // back-pressure
 
   task automatic test_backpressure();
@@ -2245,6 +2620,7 @@ class erat_bench;
       "config": test_config();
       "sweep": test_sweep();
       "backpressure": test_backpressure();
+      "sets": test_sets();
       default: fail({"unknown test ", test_name});
     endcase
   endtask
