@@ -4,8 +4,13 @@ Design review
 The architecture was reviewed against the requirements before design work
 began. Each finding below was shown with a failing case, stated against the
 architecture as it stood before the fix, and each fix is part of
-:doc:`specification` and :doc:`interface`. No fix eases a target. A later
-change of the architecture is reviewed in the same way.
+:doc:`specification` and :doc:`interface`. No fix eases a target. Findings 18
+to 21 are the counterexamples of the model checking in :doc:`model`, stated
+against the first text of :doc:`interface`. A later change of the architecture
+is reviewed in the same way.
+
+Each finding is covered by a run of the testbench in :doc:`verification`, by a
+run of the models in :doc:`model` or by a run of the flow.
 
 .. list-table::
    :header-rows: 1
@@ -41,29 +46,32 @@ change of the architecture is reviewed in the same way.
      - A page invalidation marks stale only the misses in the sets that it
        clears, a segment invalidation only those of its thread, and
        invalidate-all every one.
-     - ``+test=random``, with a steady stream of unrelated page invalidations
+     - ``+test=workload``, which fails unless 200 fills are written under a
+       steady stream of unrelated page invalidations, and ``+test=random``
    * - 4
      - During a sweep for slot 5 of thread 0, a fill of page P with slot 5 is
        installed and hidden by the filter. The next lookup misses outside the
        join window, and P is installed in more ways before the sweep ends.
      - serious
      - A fill whose slot and thread match the loaded filter is stale.
-     - ``+test=ordering``, fill against invalidation at every offset
+     - ``+test=sweep``, a fill of the swept segment during the sweep and a fill
+       of the swept thread at seven times around acceptance
    * - 5
      - A fill of page A writes at edge 15, and a page invalidation of A is
        applied at 15. The stale mark comes too late to stop the write, and the
        winner of the set and the clear was undefined.
      - serious
      - A clear wins over a fill's set on one bit at one edge.
-     - ``+test=ordering``, the invalidation at every edge from the fill's
-       acceptance to two edges after its write, and the pipeline model
+     - ``+test=ordering``, each invalidation accepted from 12 edges before to
+       15 edges after a fill, and the ``pipeline-page`` run
    * - 6
      - Miss ID 0 is sent and the core resets. ID 0 is reused for page B, and
        the old walk's fill for ID 0 installs page A after A was invalidated.
      - serious
      - The table walker and the segment invalidation source are in the core's
        reset, and a fill or fault for an ID not in use is discarded.
-     - ``+test=resets``, and :doc:`integration`
+     - ``+test=resets``, a fill for a miss ID not in use in the first cycle
+       after a core reset, and the ``protocol`` run
    * - 7
      - A page invalidation is accepted at fabric edge f, the fabric resets at
        f+1 and empties the FIFO, and lookups hit the old page for the whole
@@ -71,7 +79,7 @@ change of the architecture is reviewed in the same way.
      - serious
      - The core side performs an invalidate-all, with stale marks, in the
        first cycle in which it sees the fabric reset.
-     - ``+test=resets``
+     - ``+test=resets``, a fabric reset right after an accepted invalidation
    * - 8
      - A core reset alone returns the read pointer to 0 while the write
        pointer stays at 6. The core side replays six old packets, and the
@@ -80,23 +88,27 @@ change of the architecture is reviewed in the same way.
      - Either reset empties both sides. Each side takes the other's reset from
        the other's synchronizer, the fabric side drops ready first, and the
        window of discarded packets is specified.
-     - ``+test=resets``
+     - ``+test=resets``, each reset alone during a burst of eight fabric
+       invalidations
    * - 9
      - Because no layer lies above M7, the top level reaches the M7 straps
        only at the north and south edges. A 0.032 um strap is 12.5 ohm/um, and
        a grid of stock density drops about 8.6% on the macros alone
        (estimate). An IR analysis that feeds the whole strap hides this.
      - serious
-     - The strap ends are the IR sources, wide M5 straps carry the current
-       north and south, and the grid is sized by an IR estimate first.
-     - the sign-off IR check with strap-end sources, and the layer-use report
+     - The strap ends are the IR sources, 0.408 um M5 straps carry the
+       current north and south beside the M7 straps, and the grid is sized by
+       an IR estimate first, 16.0 mV (estimate).
+     - the sign-off IR check with strap-end sources, ``make check-floorplan``
+       (every M7 strap reaches both edges), and the layer-use check
+       (``make check-layers``)
    * - 10
      - The six-way outline leaves a middle band of 36 to 40 um for a back-tag
        macro 42 um high.
      - serious
      - The back-tag macro stands upright in the west band, mirrored to face
        the middle band.
-     - the floorplan check at the chosen way count
+     - ``make check-floorplan`` at six ways
    * - 11
      - Two fills to one set in a row choose the same invalid way.
      - minor
@@ -114,27 +126,30 @@ change of the architecture is reviewed in the same way.
      - minor
      - The enables include reset and every clear, and the valid and
        replacement flops of a set have separate gates.
-     - sign-off clock slew
+     - ``+test=sweep`` and ``+test=parity`` for the clears. No run checks the
+       60 ps clock slew yet.
    * - 14
      - The timing estimates were optimistic. Compare or parity with the macro
        access is about 800 ps, and a scan flop's clock to QN is up to 125 ps.
      - minor
      - The estimates were corrected. The result stays at 4 cycles, with one
        cycle of the limit in reserve.
-     - placed timing at SS
+     - ``make timing`` on the placed block at SS, and the sign-off slack check
    * - 15
      - The macro inputs need 50 ps of hold, which can add thousands of
        buffers.
      - minor
      - The channels leave room for hold buffers on the flop-driven inputs, and
        the cell estimate counts them.
-     - the cell count after hold repair
+     - the sign-off slack check at FF, and the cell count after the clock
+       tree's hold repair
    * - 16
      - A faulting walk returns only a fault packet, which frees the miss ID,
        so the block reports no fault.
      - minor
-     - None in the block. The walker reports faults to the core.
-     - :doc:`integration`
+     - None in the block. The walker reports faults to the core, as
+       :doc:`integration` requires.
+     - ``+test=random`` with 5% faults, and the ``protocol`` run
    * - 17
      - Fills in progress at a sweep's acceptance take back-tag cycles that are
        not counted among the fills accepted meanwhile.
@@ -142,3 +157,49 @@ change of the architecture is reviewed in the same way.
      - None needed. The sweep's own latency leaves room for them within the
        264-cycle bound.
      - ``+test=sweep``, with fills in progress at acceptance
+   * - 18
+     - The fill of page P is accepted at ``a``, and a lookup of P sampled at
+       ``a+3`` misses, because it reads the valid bits before the write. A
+       segment invalidation of another slot of the same thread is accepted at
+       ``a+7`` and makes the written miss stale. The allocation at ``a+8``
+       does not join it, a second walk starts, and P is installed in a second
+       way that the sweep does not clear.
+     - serious
+     - A segment invalidation makes stale only the misses of its thread whose
+       fill has not written. A written miss keeps taking joins until ``a+8``.
+     - ``+test=sweep``, acceptance at each edge from a fill's write to
+       ``a+8``, and the ``pipeline-segment`` run
+   * - 19
+     - A segment leaves slot 0 and returns in slot 1 during a sweep. A lookup
+       of P misses on its hidden way, and the fill with slot 1 writes P into a
+       second way before the sweep reaches the set. The rule that one valid
+       way holds a page fails, although at most one way hits.
+     - minor
+     - The rule counts only the ways that the filter does not hide. The sweep
+       clears the hidden way before the filter is dropped.
+     - ``+test=sweep``, a page walked again during the sweep in another slot,
+       the testbench assertion that at most one way hits, and the
+       ``protocol`` run
+   * - 20
+     - A core reset of 4 cycles lets the core logic leave reset before the
+       fabric side has seen it. The core installs page P again, and a page
+       invalidation of P that the fabric side accepts in that window is then
+       discarded, so the old translation stays valid.
+     - serious
+     - ``core_rst_n`` stays low for at least 8 core cycles, so the core logic
+       is in reset for at least 7 core cycles (8.2 ns), longer than the 3
+       fabric edges (5 ns) that the fabric side takes to drop ready and empty
+       its side.
+     - ``+test=resets``, a core reset of 8 cycles while the fabric offers an
+       invalidation every fabric cycle, and the ``protocol`` run
+   * - 21
+     - A lookup sampled one edge before a page invalidation's applying edge
+       ``c`` returns a hit at ``c+3`` on an entry that the invalidation
+       cleared. The first text did not say which edge of a lookup the order
+       refers to.
+     - minor
+     - A page invalidation is judged by the lookup's sample edge, and a result
+       up to three edges after ``c`` may still hit. A segment invalidation
+       keeps the order from the result edge.
+     - ``+test=ordering``, lookups across a page invalidation, and the
+       ``pipeline-page`` run

@@ -1,13 +1,13 @@
 Integration notes
 =================
 
-``erat`` is placed once in every core as a hard block on the seven-layer
-stack. Its core is 277 by 231 um at eight ways and 245 by 204 um at six, and
-the way count is chosen at RTL freeze. The lookup ports and the segment
-invalidation face the load-store unit and the core on the west edge, the
-table-walker channels face north, and the fabric channel faces east. The ports
-and their cycle-level behaviour are specified in :doc:`interface`, and the
-block's organization in :doc:`specification`.
+``erat`` is placed once in every core as a hard block on the seven-layer stack.
+It is built with six ways. Its die is 248.400 by 209.520 um, around a core of
+246.240 by 205.200 um. The lookup ports and the segment invalidation face the
+load-store unit and the core on the west edge, the table-walker channels face
+north, and the fabric channel faces east. The ports and their cycle-level
+behaviour are specified in :doc:`interface`, and the block's organization in
+:doc:`specification`.
 
 Placement
 ---------
@@ -45,12 +45,19 @@ one clock to a port of the other, and the top level treats the two clocks as
 asynchronous. Both clocks must run while either reset is asserted, and both
 must run in ``shift``.
 
+The insertion delay of each clock inside the block is held within the
+clock-tree targets of :doc:`specification`, section Targets. The Liberty model
+gives the built value, against which the top level balances its own tree.
+
 Resets
 ------
 
 ``core_rst_n`` enters on the west edge and ``fabric_rst_n`` on the east. Both
-are active low, may be asserted at any time, and must stay low for at least 4
-cycles of their own clock. Each is synchronized inside the block, and no port
+are active low and may be asserted at any time. ``core_rst_n`` must stay low
+for at least 8 core cycles and ``fabric_rst_n`` for at least 4 fabric cycles,
+as :doc:`interface`, section Resets, requires. The longer core reset lets the
+fabric side drop ``fabric_inval_ready`` and empty its side before the core
+logic leaves reset. Each reset is synchronized inside the block, and no port
 accepts a transfer while the logic behind it is in reset.
 
 .. list-table::
@@ -64,6 +71,9 @@ accepts a transfer while the logic behind it is in reset.
        configuration registers and both sides of the crossing. Lookups in
        flight get no result. A fabric packet accepted in the 2 to 3 fabric
        edges that the fabric side takes to see the core reset is discarded.
+       The read side of the crossing waits for the fabric side's
+       acknowledgment of the reset, so ``fabric_inval_ready`` rises about 9
+       fabric cycles after the core leaves reset.
      - The table walker and the source of segment invalidations must be reset
        by the same core reset, so that nothing sent before it is answered
        after it. The fabric need not resend a discarded packet, because every
@@ -141,34 +151,36 @@ block. These tracks hold no shape of the block, and the abstract leaves them
 open. The other M7 tracks over the block carry its supply straps and signal
 wires and are closed to the top level.
 
-The block's M7 straps are its supply pins. Because there is no layer above M7,
-the top level must connect every strap, for both rails, where it crosses the
-north and south edges. The block's IR figures are computed with those strap
-ends as the only sources. The macros draw most of their current near the
-edges, because each bank lies against one of them.
+The block's M7 straps are its supply pins. They are 0.032 um wide, with VDD on
+tracks with n mod 3 = 1 and VSS on the neighbouring track with n mod 3 = 2, a
+pair every six tracks across the core. Because there is no layer above M7, the
+top level must connect every strap, for both rails, where it crosses the north
+and south edges. The block's IR figures are computed with those strap ends as
+the only sources. The macros draw most of their current near the edges, because
+each bank lies against one of them.
 
 .. list-table::
    :header-rows: 1
 
    * - load (estimate)
-     - 8 ways
-     - 6 ways
+     - power
    * - entry macros of bank 0, from the south edge
-     - 16 mW
      - 12 mW
    * - entry macros of bank 1, from the north edge
-     - 16 mW
      - 12 mW
    * - back-tag macro, from both edges
      - 1 mW
-     - 1 mW
+   * - logic, from both edges
+     - 20 mW
 
-The cells' power comes from the workload's activity at sign-off and is not in
-this table.
+The macro power and the logic power are assumed figures. The sign-off IR check
+takes the cells' power from the workload's activity instead.
 
-The static drop of the block is at most 3% of the supply per rail, counted
-from its strap ends. The top level's drop up to the strap ends adds to it, so
-the top level must hold its own drop at the strap ends within the chip's
+The static drop of the block is at most 3% of the supply per rail, counted from
+its strap ends. With the loads above the grid's drop is estimated within that
+limit in :doc:`specification`, section Power grid and the M7 reservation, and
+it has not been measured. The top level's drop up to the strap ends adds to it,
+so the top level must hold its own drop at the strap ends within the chip's
 budget less the block's 3%.
 
 Hand-off views
@@ -208,20 +220,19 @@ Scan
 ----
 
 The block has 16 scan chains with ``scan_in[15:0]``, ``scan_out[15:0]`` and
-``scan_enable`` on the west edge. Chain 15 holds the flops of the fabric
-domain and shifts on ``fabric_clk``. Chains 0 to 14 hold the core domain and
-shift on ``core_clk``. ``scan_enable`` is 1 in ``shift`` and 0 in ``func``,
-and it is also the test enable of every clock gate. The chain lengths are
-known after stitching.
+``scan_enable`` on the west edge. Chain 15 holds the flops of the fabric domain
+and shifts on ``fabric_clk``. Chains 0 to 14 hold the core domain and shift on
+``core_clk``. ``scan_enable`` is 1 in ``shift`` and 0 in ``func``, and it is
+also the test enable of every clock gate. In the placed block chains 0 to 14
+hold 317 or 318 flops each and chain 15 holds 68.
 
 Open items
 ----------
 
-- The RTL is not frozen, and the way count, and with it the outline, is not
-  chosen yet.
-- Area, timing, IR drop and layer use have not been measured on a routed run
-  and are still estimates.
-- The chain lengths and the block's total power follow from the first routed
-  run.
+- The RTL is not frozen yet.
+- Timing has been measured only after placement, with ideal clocks. Hold, the
+  clock tree, routing, IR drop and layer use have not been measured on a
+  routed run, and their figures are still estimates.
+- The block's total power follows from the first routed run.
 - The Liberty figures for paths through the macros rest on the macros' typical
   view.

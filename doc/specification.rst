@@ -2,15 +2,15 @@ Specification
 =============
 
 ``erat`` is the second-level effective-to-real address translation cache
-(ERAT) of one core's load-store unit. It holds 2,048 translations in 256 sets
-of eight ways and answers one lookup per cycle from each of the two load-store
+(ERAT) of one core's load-store unit. It holds 1,536 translations in 256 sets
+of six ways and answers one lookup per cycle from each of the two load-store
 pipes. It is filled by the table walker, and it removes entries on segment
 invalidations from the core and on page invalidations from the fabric. There
 is one ERAT in each of the 32 cores of the die.
 
 The block is built flat, as one level named ``erat``, on the ASAP7 kit reduced
-to seven metal layers. It runs at 850 MHz and holds about 50,000 cells and
-nine SRAM macros at eight ways. What is seen at its ports and configuration
+to seven metal layers. It runs at 850 MHz and holds about 49,000 cells and
+seven SRAM macros. What is seen at its ports and configuration
 registers is specified cycle by cycle in :doc:`interface`, and this document
 gives the organization behind it and the physical plan.
 
@@ -59,54 +59,52 @@ writes both copies at once.
 Sizes
 -----
 
-The number of ways is the parameter ``WAYS``. Eight ways are planned. Six are
-accepted instead if trial synthesis shows that eight do not fit, since each
-macro holds two ways and the count must be even. Six ways keep the lookup
-rate, because each port still reads its own copy every cycle.
+The number of ways is the parameter ``WAYS``, and its default of 6 is the
+count that is built. Each macro holds two ways, so the count is even. Eight
+ways were planned against a budget of about 50,000 cells. Trial synthesis gave
+62,747 cells at eight ways and 49,375 at six, and six ways were taken. Six ways
+keep the lookup rate, because each port still reads its own copy every cycle.
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - 8 ways
-     - 6 ways
+     - value
      - derivation
    * - sets
      - 256
-     - 256
      - index EA[19:12]
    * - entries
-     - 2,048
      - 1,536
      - 256 x ``WAYS``
    * - entry macros per copy
-     - 4
      - 3
      - two 128-bit ways per 256-bit word of a ``fakeram7_256x256``
    * - entry macros in all
-     - 8
      - 6
      - two copies
    * - back-tag macro
      - 1
-     - 1
      - one ``fakeram_256x64`` word per set, 8 bits per way
+   * - macros in all
+     - 7
+     -
    * - valid flops
-     - 2,048
      - 1,536
      - 256 x ``WAYS``, shared by both copies
    * - replacement flops
-     - 1,792
      - 1,280
      - 256 x (``WAYS`` - 1), tree pseudo-LRU
    * - miss IDs
      - 4
-     - 4
      -
    * - crossing FIFO
-     - 4 x 72 bits
-     - 4 x 72 bits
-     - fabric packets
+     - 4 x 12 bits
+     - opcode, page size and set index (``va[7:0]``) of a fabric packet
+
+The crossing keeps only the fields that select sets. The partition and the
+upper virtual-address bits of a fabric packet select nothing, so they are not
+stored.
 
 The way layout below holds 106 bits of translation in each 128-bit way. Bits
 are listed from the most significant down, and macro ``m`` of a copy holds way
@@ -218,7 +216,7 @@ are counted from ``e``, the edge that samples the request.
    * - ``e+1``
      - channels and middle band
      - The index and tag are registered beside the copy's macros. The set's
-       valid and replacement bits are registered from the state arrays.
+       valid bits are registered from the state array.
    * - ``e+2``
      - banks
      - The copy's macros read the set.
@@ -236,33 +234,47 @@ are counted from ``e``, the edge that samples the request.
      - The replacement update, the parity clear and count, and the miss
        allocation take effect.
 
+Lookups do not register the replacement bits. A hit update sets only the bits
+on its way's path, so it needs the way and not the old bits, and only the fill
+reads the tree.
+
 The result is registered 4 cycles after the request is sampled, one cycle
 inside the limit of 5. That cycle is kept as a reserve for placed timing.
 Using it moves the visible edges of a lookup and needs a change of
 :doc:`interface` and of the models.
 
-A copy reads 1,024 bits per cycle from its four macros. Comparing beside each
+A copy reads 768 bits per cycle from its three macros. Comparing beside each
 macro keeps those bits inside the macro's own channel, and only 56 bits per
 macro travel west (hit bits, parity-error bits and the candidate). A slice's
 candidate is the real page, size and attributes of its hitting way, or zero.
 Because at most one way of a set hits, the OR of the candidates is the
 translation of the hitting way. Joining in the miss tracker keeps a page out
-of two ways, and the testbench asserts that at most one way hits.
+of two ways that the segment filter does not hide, and the testbench asserts
+that at most one way hits.
 
 A parity error in any valid way of the set makes the result a miss, whether
 that way hits or not. Each slice therefore sends the error bits of both its
-ways. The erring ways are cleared, and the error is counted for the port.
+ways. Every way of the set is then cleared, for the reason given in
+:doc:`interface`, section Entry, and the error is counted for the port.
 
 Misses, fills and configuration
 -------------------------------
 
 The miss tracker holds 4 misses. A miss on a page (EA[63:12], thread and
 partition) joins an outstanding miss on that page, the other port's miss on
-that page at the same edge, or that page's fill up to 4 cycles after its
-write. No page is therefore installed twice. With all 4 IDs in use a new miss
-is dropped, and the load-store unit replays the lookup. Misses are sent on
+that page at the same edge, or that page's fill up to 4 cycles after its write.
+A page is therefore never installed twice in ways that the segment filter does
+not hide. While a sweep runs, a hidden way can still hold a page that a visible
+way holds, until the sweep clears it. With all 4 IDs in use a new miss is
+dropped, and the load-store unit replays the lookup. Misses are sent on
 ``walk_miss`` in allocation order. A walk that ends in a fault is reported to
 the core by the walker, and the fault packet only frees the miss ID.
+
+The allocation edge sees the tracker as it was before that edge. A lookup
+sampled at ``a+3`` misses the new entry, because it reads the valid bits before
+the write, and it joins the fill for that reason. This and the other readings
+of same-edge cases are stated in :doc:`interface`, sections Misses, Fills and
+Segment invalidation, and listed in :doc:`model`, section Readings.
 
 A fill is staged in the middle band. The 4 KB entry is formed with its parity
 and sent to the channels of all compare slices before the read. The target way
@@ -290,12 +302,13 @@ registers.
 Invalidation and ordering
 -------------------------
 
-Page invalidations and invalidate-all arrive on the fabric channel and cross
-to ``core_clk`` through the FIFO. The core side applies each packet to the
-valid flops in one cycle, at most 8 core cycles after the FIFO delivers it.
-Because entries are tagged by effective address and a page invalidation names
-a virtual address, the block cannot tell which way holds the page. It clears
-all ways of each set that the page covers.
+Page invalidations and invalidate-all arrive on the fabric channel and cross to
+``core_clk`` through the FIFO. The core side registers each packet as it leaves
+the FIFO and applies it to the valid flops at the next edge, in one cycle. The
+bound from the fabric edge that accepted it is given in :doc:`interface`.
+Because entries are tagged by effective address and a page invalidation names a
+virtual address, the block cannot tell which way holds the page. It clears all
+ways of each set that the page covers.
 
 .. list-table::
    :header-rows: 1
@@ -326,7 +339,8 @@ an old translation, and unrelated misses still complete.
    * - page
      - misses and the fill in progress in the sets that it clears
    * - segment
-     - misses and the fill in progress of its thread
+     - misses of its thread whose fill has not written, and the fill in
+       progress of its thread
    * - invalidate-all, and the one that follows a fabric reset
      - every miss and the fill in progress
 
@@ -339,9 +353,17 @@ compare stage from the live register, and any result registered after the
 accepting edge has passed it. The sweep then reads the back-tag array one set
 per cycle, in the cycles that fills leave free, and clears the valid bits of
 the matching ways one edge after each read. A fill whose slot and thread match
-the loaded filter is stale, and so is a fill of the swept thread that is in
-progress at the accepting edge. Two edges after the last clear the block
-pulses ``segment_inval_done`` and drops the filter.
+the filter as it stands in the cycle before its write edge is stale, and so is
+a fill of the swept thread that is in progress at the accepting edge. A miss
+whose fill has already written is not made stale, so that later misses on its
+page still join it, and its entry is hidden and swept if it matches the filter.
+Two edges after the last clear the block pulses ``segment_inval_done`` and
+drops the filter.
+
+A segment invalidation is judged by the result edge of a lookup, and a page
+invalidation by its sample edge. A result loaded up to three edges after a page
+invalidation's applying edge can therefore still hit an entry that it cleared,
+as :doc:`interface`, section Where requests meet, allows.
 
 The acknowledgment limit is 264 + 2F edges after acceptance, where F counts
 the fills accepted after it. With the first read one edge after acceptance and
@@ -423,10 +445,9 @@ accepts a transfer while the logic behind it is in reset.
      - Every valid bit, the replacement state with the selector and the
        bimodal counter, the configuration registers, the miss tracker, the
        fill, sweep and lookup pipelines and the core side of the crossing are
-       cleared. The fabric side drops ``fabric_inval_ready`` and resets its
-       write pointer and its copy of the read pointer when it sees the core
-       reset. A packet accepted in the 2 to 3 fabric edges that the fabric
-       side takes to see the core reset is discarded, which is safe because
+       cleared. The fabric side drops ``fabric_inval_ready`` and clears its
+       write pointer 2 to 3 fabric edges after the core logic enters reset.
+       A packet accepted in those edges is discarded, which is safe because
        every entry is cleared.
    * - fabric
      - Both sides of the crossing are emptied. Because an accepted
@@ -438,9 +459,19 @@ accepts a transfer while the logic behind it is in reset.
 The table walker and the source of segment invalidations are in the core's
 reset. Nothing issued before a core reset is therefore answered after it, and
 a fill or fault for a miss ID that is not in use is discarded. The minimum
-reset length and the edges at which each side enters and leaves reset are
+reset lengths and the edges at which each side enters and leaves reset are
 given in :doc:`interface`, section Resets. Each reset is tested alone in
 mid-traffic, with an access in the first cycle after it ends.
+
+The crossing adds a handshake to each reset. After a core reset the read side
+stays in reset until it has seen the fabric side's copy of the core reset rise
+and fall, so that it never reads a FIFO whose write pointer has not been
+cleared. After either reset the write side keeps ``fabric_inval_ready`` low
+until it has seen the read side's reset rise and fall. ``fabric_inval_ready``
+therefore rises about 9 fabric cycles after the core leaves reset. The
+synchronizers have no reset, so the fabric side's copy of the read pointer is
+not reset. It settles during the handshake, while ``fabric_inval_ready`` is
+low.
 
 Scan and clock gating
 ---------------------
@@ -472,8 +503,13 @@ M7, and no shape lies above M7.
 Floorplan
 ---------
 
-The core is a rectangle 1.2 times as wide as it is high. It is sized at the
-starting utilization of 46%, counting cells and macros over the core area. A
+The core is a rectangle 1.2 times as wide as it is high. It is sized from the
+synthesized netlist at the starting utilization of 46%, counting cells and
+macros over the core area, with every flop counted at the size of the scan
+flop that replaces it. The height is rounded to a multiple of 2.16 um (8 rows
+and 45 M4 tracks), so that the macros keep their pins on M4 tracks, and the
+width is rounded to whole 0.054 um sites. A margin of 1.08 um on the west and
+east and of 2.16 um on the north and south holds the pins. A
 ``fakeram7_256x256`` is 33.25 by 84 um (2,793 um2), and the ``fakeram_256x64``
 is 16.72 by 42 um (702 um2).
 
@@ -481,32 +517,29 @@ is 16.72 by 42 um (702 um2).
    :header-rows: 1
 
    * - item
-     - 8 ways
-     - 6 ways
+     - value
    * - macro area
-     - 23,046 um2
      - 17,460 um2
-   * - standard-cell area (estimate)
-     - 6,500 um2
-     - 5,500 um2
-   * - core area at 46%
-     - 64,230 um2
-     - 49,910 um2
+   * - standard-cell area at the floorplan
+     - 5,887 um2
    * - core, width by height
-     - 277 by 231 um
-     - 245 by 204 um
+     - 246.240 by 205.200 um
+   * - aspect
+     - 1.2000
+   * - utilization at the floorplan
+     - 46.2%
+   * - die, width by height
+     - 248.400 by 209.520 um
 
-The cell area at six ways is smaller because two compare slices, 1,024 state
-flops and their hold buffers fall away. Both cell areas are estimates made
-before synthesis. The outline is fixed from the synthesized area at RTL
-freeze.
-
-The banks lie against the north and south edges, where the supply enters. With
-macros 84 um high, the middle band between the banks is 231 - 2 x 84 = 63 um
-high at eight ways and 36 um at six. Each macro has a 20 um channel on its
-west side for its compare slice, which makes a bank ``WAYS``/2 x 53.25 um
-wide. That is 213 um at eight ways, which leaves a west band of 64 um, and 160
-um at six, which leaves 85 um.
+The banks lie against the south and north edges, where the supply enters. Each
+macro has a channel on its west side for its compare slice. A macro and its
+channel take 53.298 um, the smallest whole number of sites that holds the
+macro and 20 um, so each channel is 20.05 um wide. A bank of three macros is
+159.894 um wide and ends at the east edge, which leaves a west band of 86.3 um.
+Bank 0 lies on the south edge. Bank 1 lies on the row grid 0.24 um below the
+north edge, which is less than one row, so no short row forms beside either
+bank. The middle band between the banks is 205.20 - 2 x 84 - 0.24 = 36.96 um
+high.
 
 .. list-table::
    :header-rows: 1
@@ -516,8 +549,8 @@ um at six, which leaves 85 um.
      - contents
    * - bank 0
      - south edge, east of the west band
-     - copy 0, with its macros flush with the south edge and a compare slice
-       in each channel
+     - copy 0, with its macros on the south edge and a compare slice in each
+       channel
    * - bank 1
      - north edge, east of the west band
      - copy 1, mirrored about the x axis
@@ -530,49 +563,42 @@ um at six, which leaves 85 um.
      - request and result registers of both ports (port 0 south, port 1 north)
        and the back-tag macro
 
-Each bank ends flush with the east edge, and its macros are flush with the
-bank's core edge, so no short rows form beside them. Their pins are on the
-west side. Bank 0 is placed unrotated and bank 1 mirrored about the x axis,
-and both keep their pins facing west into the channels. The back-tag macro
-stands upright in the west band, at the middle of the block's height, mirrored
-about the y axis so that its pins face east into the middle band. At six ways
-the middle band is too low for its 42 um, and the same place serves both way
-counts.
+The entry macros have their pins on the west side. Bank 0 is placed unrotated
+and bank 1 mirrored about the x axis, and both keep their pins facing west
+into the channels. The back-tag macro stands upright at the middle of the
+block's height against the east side of the west band, mirrored about the y
+axis so that its pins face east into the middle band. The middle band is too
+low for its 42 um.
 
-The macro positions follow from these widths. Each x below is measured from
-the core's west edge.
+The macro positions follow from these widths. Each coordinate below is
+measured from the core's south-west corner.
 
 .. list-table::
    :header-rows: 1
 
-   * - macro of a bank
-     - channel at 8 ways
-     - macro at 8 ways
-     - channel at 6 ways
-     - macro at 6 ways
-   * - 0
-     - 64.00
-     - 84.00
-     - 85.25
-     - 105.25
-   * - 1
-     - 117.25
-     - 137.25
-     - 138.50
-     - 158.50
-   * - 2
-     - 170.50
-     - 190.50
-     - 191.75
-     - 211.75
-   * - 3
-     - 223.75
-     - 243.75
+   * - macro
+     - channel x
+     - macro x
+     - macro y
+   * - entry macro 0 of each bank
+     - 86.332
+     - 106.380
+     - 0 (bank 0), 120.96 (bank 1)
+   * - entry macro 1 of each bank
+     - 139.630
+     - 159.678
+     - 0, 120.96
+   * - entry macro 2 of each bank
+     - 192.928
+     - 212.976
+     - 0, 120.96
+   * - back-tag macro
      -
-     -
+     - 69.606
+     - 82.08
 
-Bank 0 spans y = 0 to 84. Bank 1 spans y = 147 to 231 at eight ways and y =
-120 to 204 at six.
+Bank 0 spans y = 0 to 84 and bank 1 y = 120.96 to 204.96. The back-tag macro
+spans y = 82.08 to 124.08.
 
 .. list-table::
    :header-rows: 1
@@ -607,25 +633,56 @@ Power grid and the M7 reservation
 
    * - layer
      - direction
+     - straps
      - use
    * - M1, M2
      - horizontal
+     - 0.018 um on every row boundary
      - follow-pin rails of the cell rows
    * - M5
      - vertical
-     - straps, wide over the macros, joined to the macros' M4 supply pins
+     - 0.408 um, VDD and VSS alternating every 2.16 um
+     - carry the current north and south, over the cells and the macros, and
+       land on the macros' M4 supply pins
    * - M6
      - horizontal
-     - straps that tie M5 and M7 across
+     - 0.288 um, a pair just inside each fed edge and a pair every 5.376 um
+       between them
+     - tie M5 and M7 across
    * - M7
      - vertical
-     - 0.032 um straps on free tracks, which are the block's supply pins
+     - 0.032 um, VDD on tracks with n mod 3 = 1 and VSS on the neighbouring
+       track with n mod 3 = 2, a pair every 6 tracks (0.384 um)
+     - the block's supply pins
+
+The LEF allows M5 only in certain widths, and 0.408 um is the widest of them
+below the DRC deck's limit of 0.48 um for M5. The M6 to M7 vias are given a
+cut pitch of 0.08 um, because the cuts of the default via array stand 34 nm
+apart and the DRC deck asks for 45 nm.
 
 M7 tracks lie at x = 0.016 + 0.064 n um from the block's origin. Every track
 with n divisible by 3 is reserved for the top level across the whole block and
-holds no shape. Across 277 um that is 1,443 of 4,328 tracks (1,276 of 3,828
-across 245 um). The reservation is drawn as M7 routing blockages before any
-routing, and the abstract shows it.
+holds no shape. The reservation is drawn as M7 routing blockages over the full
+die height before the grid and any routing, and the abstract shows it. Each
+blockage is 0.030 um wide, 1 nm narrower on either side than the 0.032 um wire
+it stands for, because pdngen keeps its straps off a blockage that sits at
+exactly the minimum spacing. The blockage still covers the track.
+
+.. list-table::
+   :header-rows: 1
+
+   * - M7 tracks across the 248.400 um die
+     - count
+   * - in all
+     - 3,882
+   * - reserved for the top level (n mod 3 = 0)
+     - 1,294
+   * - VDD straps
+     - 641
+   * - VSS straps
+     - 641
+   * - left for signal wire
+     - 1,306
 
 Two reserved wires lie 0.192 um apart, which leaves a gap of 0.16 um between
 them. M7 allows widths of 0.032, 0.16 and 0.288 um and more, and a wire wider
@@ -633,9 +690,11 @@ than 0.032 um needs 0.072 um of spacing, so only the narrowest width fits in
 the gap. M7 straps are therefore 0.032 um wires on free tracks.
 
 Because there is no layer above M7, the top level reaches the M7 straps only
-where they cross the north and south edges. Those strap ends are the IR
-sources given to sign-off. The IR figures below are estimates, because the
-macro power is an assumed figure.
+where they cross the north and south die edges. Those strap ends are the IR
+sources given to sign-off. Each half of the block is fed from its own edge,
+and the drop peaks at mid height. The figures below are estimates, because the
+macro power is an assumed figure and the 20 mW of logic power is assumed too,
+not measured.
 
 .. list-table::
    :header-rows: 1
@@ -646,39 +705,41 @@ macro power is an assumed figure.
    * - drop budget
      - 21 mV per rail
      - 3% of 0.7 V
-   * - entry macro current
-     - 5.7 mA
-     - 4 mW at 0.7 V
-   * - back-tag macro current
-     - 1.4 mA
-     - 1 mW at 0.7 V
-   * - macro current of the block
-     - 47 mA (36 mA at six ways)
-     - 33 mW (25 mW)
-   * - current into each bank
-     - 23 mA (17 mA at six ways)
-     - fed from its own edge
-   * - 0.032 um M7 strap
-     - 12.5 ohm/um
+   * - macro load of one half
+     - 17.1 mA
+     - three entry macros at 4 mW, all within 84 um of the edge
+   * - logic load of one half
+     - 14.3 mA
+     - half of 20 mW, spread evenly over the 104 um to mid height
+   * - current times distance, one half
+     - 1.46 A um
+     - 720 mA um of macros and 741 mA um of logic
+   * - M7 conductance of one rail
+     - 51.3 S um
+     - 641 straps of 0.032 um at 12.5 ohm/um
+   * - M5 conductance of one rail
+     - 50.2 S um
+     - 57 straps of 0.408 um at 1.13 ohm/um
+   * - grid resistance per um of height
+     - 0.0098 ohm/um
+     - M5 and M7 in parallel
+   * - drop to mid height
+     - 14.3 mV
+     - 1.46 A um x 0.0098 ohm/um
+   * - M7 lead-in to the first M6 strap
+     - 1.6 mV
+     - 2.7 um at 0.0193 ohm/um, 31 mA
+   * - static drop (estimate)
+     - 16.0 mV per rail (2.3%)
      -
-   * - 0.984 um M5 strap
-     - 0.47 ohm/um
-     - the kit's 19.3 ohm/um at 0.024 um
 
-Current drawn evenly along a strap of length l that is fed from one end drops
-I r l / 2. A macro draws 5.7 mA over its 84 um from the edge of its bank.
-Carried on M7 alone it would need 143 straps per rail, and the 346 free M7
-tracks over the macro's 33.25 um would hardly hold both rails. A 0.984 um M5
-strap, the widest M5 width, carries as much as 27 M7 straps, so wide M5 straps
-carry most of the current north and south. M7 straps run in parallel, and M6
-ties them across. Eight such M5 straps per rail over a macro would hold its
-own drop to about 14 mV, and the rest of the budget is left for the cells, M6
-and the vias. The grid's share of M5, M6 and M7 is sized from this estimate
-before the first run and measured in the layer-use report.
-
-Because the banks lie against the fed edges, no macro point is more than 84 um
-from its source. The cells' current is taken from the workload's activity by
-the sign-off IR check.
+For current drawn along a strap fed from one end, the drop at the far end is
+the strap's resistance per unit length times the sum of each current times its
+distance from the feed. The macros draw their current within 84 um of the edge,
+because the banks lie against the fed edges. The grid takes a third of the M7
+tracks, the reservation another third, and about a quarter of M5, and the
+layer-use report measures these shares on the routed database. The sign-off IR
+check takes the cells' current from the workload's activity.
 
 Timing budget
 -------------
@@ -744,9 +805,8 @@ beside the lookup ports and has their budget.
 
 Hold is closed at SS and at FF with 10 ps of uncertainty. The macro inputs
 need 50 ps of hold at every corner. The address, the new entry and the write
-enable are driven by flops, and their 2,202 macro inputs at eight ways (1,670
-at six) need hold buffers, which the channels have room for and the cell
-estimate counts.
+enable are driven by flops, and their 1,670 macro inputs need hold buffers,
+which the channels have room for.
 
 Targets
 -------
@@ -783,11 +843,27 @@ Targets
      - at most 3% per rail, fed at the strap ends
    * - clock slew
      - at most 60 ps at the clock pins of registers, at the typical corner
+   * - clock skew
+     - at most 5% of the period over all sinks of a clock at SS and FF, which
+       is 59 ps on ``core_clk`` and 83 ps on ``fabric_clk``
+   * - clock insertion delay
+     - at most 300 ps at SS and 210 ps at FF, from the clock port to every
+       sink
    * - layers
      - no shape above M7, no shape on a reserved M7 track
 
 The lookup rate is measured over a window in which both ports offer a request
 every cycle.
+
+The sinks of a clock are the clock pins of its registers and macros. Skew comes
+out of the setup or hold margin of every path, and 5% of the period is as much
+as the on-chip variation already takes. Every output leaves a port flop whose
+clock arrives with the insertion delay, and the port budgets are measured from
+the clock edge at the pin, so 300 ps at SS still leaves room for the flop's
+clock to output and its wire within the walker ports' inside figure of about
+580 ps. The inputs have a minimum delay of zero and hold is closed at FF, so
+every input path must be slower than the insertion delay there, and 210 ps
+keeps the hold buffers on the input paths few.
 
 Layer-use report
 ----------------
@@ -836,11 +912,11 @@ Model checking
 The message protocol (misses, fills, faults, the three invalidations and both
 resets) and the pipeline (lookup stages, fill read and write, sweep and valid
 flops) are model-checked in Murphi. :doc:`model` gives the models, their
-sizes, what they leave out and what they found.
+sizes, what they leave out and what they found. The rules that the findings
+changed are in :doc:`interface`, and :doc:`design_review` lists each finding
+with its fix.
 
 RTL freeze
 ----------
 
-The RTL is not frozen yet. At RTL freeze the way count is chosen from trial
-synthesis, the outline is fixed from the synthesized area, and the floorplan
-targets join the sign-off limits.
+The RTL is not frozen yet.
