@@ -40,7 +40,8 @@ define stamp
 	else mv $(STAMPS)/$(1).new $(STAMPS)/$(1).sum; echo "stamp: $(1) inputs changed"; fi
 endef
 
-.PHONY: FORCE platform synth floorplan place cts grt route final ci-flow check-floorplan check-floorplan-test timing power-sources model bench
+.PHONY: FORCE platform synth floorplan place cts grt route final eco views signoff \
+	check-fourstate check-slvt check-clock check-layers check-scan ci-flow check-floorplan check-floorplan-test timing power-sources model bench
 FORCE:
 
 # platform
@@ -163,6 +164,88 @@ define signoff_links
 	ln -sfn ../$(1)/6_final.gds $(RESULTS)/6_final.gds
 	ln -sfn ../$(1)/6_final.v $(RESULTS)/6_final.v
 endef
+
+# eco
+# a round of repair on the routed database, timed with sign-off's own SPEF
+# where it was extracted from that database, written as the variant "eco"
+ECO := $(WORK)/results/asap7/erat/eco
+ECO_LOGS := $(WORK)/logs/asap7/erat/eco
+ORFS_ECO = $(ORFS) FLOW_VARIANT=eco DONT_USE_CELLS="$(DONT_USE)"
+SIGNOFF_OUT := $(BUILD)/signoff/erat
+ERAT_PARASITICS ?= $(SIGNOFF_OUT)/parasitics
+
+$(STAMPS)/eco.sum: FORCE $(LAYOUT)/6_final.gds
+	$(call stamp,eco,$(LAYOUT)/6_final.odb flow/eco.tcl flow/config.mk constraints/erat_func.sdc,$(DONT_USE))
+
+$(ECO)/6_final.gds: $(STAMPS)/eco.sum
+	@mkdir -p $(ECO)
+	rm -f $(ECO)/6_1_fill.odb
+	$(ORFS_ECO) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=eco \
+		ERAT_ECO_ODB=$(LAYOUT)/6_final.odb ERAT_PARASITICS=$(ERAT_PARASITICS) > /dev/null 2>&1
+	@grep "^eco:" $(ECO_LOGS)/eco.log
+	@grep -q "^eco: done" $(ECO_LOGS)/eco.log
+	$(ORFS_ECO) do-6_report do-gds > $(WORK)/eco_final.log 2>&1 || { tail -40 $(WORK)/eco_final.log; exit 1; }
+	@grep "^final_corners:" $(ECO_LOGS)/6_report.log
+	$(call signoff_links,eco)
+
+eco: $(ECO)/6_final.gds
+
+# views
+# each Liberty file is written in a session with its corner alone, from a
+# copy of the SDC without set_driving_cell, because the driving cell would
+# be counted into every arc of the model. the RC rules of the kit have one
+# corner, so both SPEF files hold the same extraction
+VIEWS := $(BUILD)/views
+CHECK_OPENROAD := openroad -exit -no_init -threads 2
+
+views: $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds
+	@mkdir -p $(VIEWS)
+	grep -v "^set_driving_cell" constraints/erat_func.sdc > $(VIEWS)/erat_func_model.sdc
+	for corner in slow fast; do \
+		$(ORFS_LAYOUT) run RUN_SCRIPT=$(ROOT)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner \
+			ERAT_VIEW=liberty ERAT_VIEW_ODB=$(RESULTS)/6_final.odb ERAT_VIEWS=$(VIEWS) \
+			ERAT_SDC=$(VIEWS)/erat_func_model.sdc > /dev/null 2>&1; \
+		grep "^views:" $(LAYOUT_LOGS)/views_$$corner.log; \
+		test -s $(VIEWS)/erat_$$corner.lib || exit 1; \
+	done
+	$(ORFS_LAYOUT) run RUN_SCRIPT=$(ROOT)/flow/views.tcl RUN_LOG_NAME_STEM=views_abstract \
+		ERAT_VIEW=abstract ERAT_VIEW_ODB=$(RESULTS)/6_final.odb ERAT_VIEWS=$(VIEWS) > /dev/null 2>&1
+	@grep "^views:" $(LAYOUT_LOGS)/views_abstract.log
+	test -s $(VIEWS)/erat.lef -a -s $(VIEWS)/erat.v -a -s $(VIEWS)/erat_slow.spef
+	cp -L $(RESULTS)/6_final.gds $(VIEWS)/erat.gds
+	cp constraints/erat_func.sdc $(VIEWS)/erat_func.sdc
+	cp constraints/erat_shift.sdc $(VIEWS)/erat_shift.sdc
+	cp scripts/platform/derive.tcl $(VIEWS)/derive_platform.tcl
+	klayout -zz -r flow/picture.py -rd gds=$(VIEWS)/erat.gds \
+		-rd lyp=$(PLATFORM_OUT)/KLayout/asap7.lyp -rd png=$(VIEWS)/erat.png
+	ERAT_ODB=$(RESULTS)/6_final.odb ERAT_LAYER_REPORT=$(VIEWS)/layer_use.csv \
+		$(CHECK_OPENROAD) scripts/checks/layer_use.tcl > $(VIEWS)/layer_use.log 2>&1; \
+		grep "^layer_use:" $(VIEWS)/layer_use.log
+
+# sign-off
+# everything is rebuilt to the ECO's GDS, then the sign-off command and the
+# project's own checks run. every one runs, and a failure of any fails the
+# target
+signoff: eco
+	status=0; \
+	signoff run signoff/erat.toml --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory -k check-fourstate check-slvt check-clock check-layers check-scan || status=1; \
+	exit $$status
+
+check-fourstate:
+	python3 scripts/checks/fourstate.py
+
+check-slvt:
+	ERAT_DESIGN=$(RESULTS)/6_final.odb $(CHECK_OPENROAD) scripts/checks/slvt_share.tcl
+
+check-clock:
+	ERAT_ODB=$(RESULTS)/6_final.odb ERAT_SDC=constraints/erat_func.sdc $(CHECK_OPENROAD) scripts/checks/clock_tree.tcl
+
+check-layers:
+	ERAT_ODB=$(RESULTS)/6_final.odb $(CHECK_OPENROAD) scripts/checks/layer_use.tcl
+
+check-scan:
+	ERAT_NETLIST=$(RESULTS)/6_final.v $(CHECK_OPENROAD) scripts/checks/scan_flush.tcl
 
 # checks
 # the flow's effective settings are printed by the flow itself, so the

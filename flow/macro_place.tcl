@@ -8,12 +8,12 @@ set core_ux [$core xMax]
 set core_uy [$core yMax]
 
 # grids, in database units
-# macro origins sit on the site grid in x and on the row grid in y. in y
-# they also land on the 0.048 um M4 track grid, where their pins lie
+# macro origins sit on the site grid in x and on the row grid in y, and
+# their M4 pins must lie on M4 tracks
 set site [[lindex [$block getRows] 0] getSite]
 set site_width [$site getWidth]
 set row_height [$site getHeight]
-set m4_pitch [expr {round(0.048 * $unit)}]
+lassign [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridPatternY 0] m4_origin m4_count m4_pitch
 set channel [expr {round(20.0 * $unit)}]
 
 proc way_index {name bank} {
@@ -67,8 +67,23 @@ set step [expr {int(ceil(double($width + $channel) / $site_width)) * $site_width
 set east [expr {$core_lx + (($core_ux - $width - $core_lx) / $site_width) * $site_width}]
 set south $core_ly
 set north [expr {$core_ly + (($core_uy - $height - $core_ly) / $row_height) * $row_height}]
-if {($north - [$die yMin]) % $m4_pitch != 0} {
-    error "macro_place: bank 1 at y [expr {$north / double($unit)}] is off the M4 grid; the core height must be a multiple of 2.16 um"
+
+# pin tracks
+# a pin centre c above the origin lies at height - c above it once the
+# macro is mirrored about the x axis, which is half an M4 pitch off the
+# grid for this macro. bank 1 is raised by that offset, which still fits
+# below the core edge
+foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] eq "SIGNAL"} break
+}
+set pin [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
+set centre [expr {([$pin yMin] + [$pin yMax]) / 2}]
+if {($south + $centre - $m4_origin) % $m4_pitch != 0} {
+    error "macro_place: bank 0 pins at y [expr {($south + $centre) / double($unit)}] are off the M4 tracks"
+}
+set north [expr {$north + ($m4_pitch - ($north + $height - $centre - $m4_origin) % $m4_pitch) % $m4_pitch}]
+if {$north + $height > $core_uy} {
+    error "macro_place: bank 1 at y [expr {$north / double($unit)}] does not fit below the core edge with its pins on M4 tracks"
 }
 
 for {set k 0} {$k < $count} {incr k} {

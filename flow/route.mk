@@ -4,11 +4,11 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M4
 
-# detailed route
-# ASAP7 has no antenna rules, so the repair rounds find nothing and are
-# kept only so that a rule in the LEF would be honoured
-export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+# antennas
+# the kit's LEF has no antenna rules, so the repair rounds find nothing. the
+# one after global routing took ten minutes to report no violation
+export SKIP_ANTENNA_REPAIR = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # fill
 # plain fillers only. decap is not placed after routing, where it can break

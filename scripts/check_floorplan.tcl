@@ -120,7 +120,7 @@ if {$slvt_share > $slvt_max} { fail [format "SLVT share %.1f%% over %.0f%%" $slv
 set site [[lindex [$block getRows] 0] getSite]
 set site_width [$site getWidth]
 set row_height [$site getHeight]
-set m4_pitch [expr {round(0.048 * $unit)}]
+lassign [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridPatternY 0] m4_origin m4_count m4_pitch
 set bank0 {}
 set bank1 {}
 set backtag {}
@@ -150,12 +150,23 @@ if {[llength $bank0] < 3 || [llength $bank0] != [llength $bank1]} {
 }
 if {[llength $backtag] != 1} { fail "[llength $backtag] back-tag macros" }
 
+# a macro mirrored about the x axis keeps its pins on the M4 tracks only
+# off the row grid, so its pins are held to the tracks instead
 proc on_grids {inst} {
-    global core die site_width row_height m4_pitch
+    global core die site_width row_height m4_origin m4_pitch
     set box [$inst getBBox]
     if {([$box xMin] - [$core xMin]) % $site_width} { fail "[$inst getName] off the site grid in x" }
-    if {([$box yMin] - [$core yMin]) % $row_height} { fail "[$inst getName] off the row grid in y" }
-    if {([$box yMin] - [$die yMin]) % $m4_pitch} { fail "[$inst getName] off the M4 track grid in y" }
+    if {[$inst getOrient] ni {MX R180} && ([$box yMin] - [$core yMin]) % $row_height} {
+        fail "[$inst getName] off the row grid in y"
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] ne "SIGNAL"} continue
+        set pin [$iterm getBBox]
+        if {(([$pin yMin] + [$pin yMax]) / 2 - $m4_origin) % $m4_pitch} {
+            fail "[$inst getName] pin [[$iterm getMTerm] getName] off the M4 tracks"
+        }
+        break
+    }
     if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
         fail "[$inst getName] is [$inst getPlacementStatus], not fixed"
     }
