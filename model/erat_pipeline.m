@@ -129,7 +129,7 @@ var
   victim_due : boolean;
   offer_ready : boolean;
 
--- helpers
+-- functions
 
 function request_set(q : request_t) : set_t;
 begin

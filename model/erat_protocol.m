@@ -99,7 +99,7 @@ var
   fabric : fabric_state_t;
   slow_walker : boolean;
 
--- helpers
+-- functions
 
 function core_running() : boolean;
 begin

@@ -54,7 +54,7 @@ the stage that measures them is reached.
      - 282.5 x 235.4 um
      - :doc:`placement`
    * - first placement, 6 ways
-     - be88725 less the last RTL fixes
+     - 1f7e97c with the first RTL fixes
      - global and detailed placement
      - +123 ps
      - 0
@@ -63,4 +63,15 @@ the stage that measures them is reached.
      -
      - 45,904 and 6,178 taps
      - 248.8 x 207.4 um, 45.7%
+     - :doc:`placement`
+   * - CI flow, 6 ways
+     - c59e2ef
+     - global and detailed placement
+     - +104.8 ps
+     - 0
+     -
+     -
+     -
+     - 42,315 and taps
+     - 246.2 x 205.2 um, 46.1%
      - :doc:`placement`

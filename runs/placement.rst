@@ -52,3 +52,31 @@ the compare slices in the 20 um channels west of each macro.
 
 Not checked at this stage: hold, clock tree, routing, IR drop and
 everything after placement.
+
+Placement of the committed RTL
+------------------------------
+
+The CI flow (``bash .ci/run`` in a fresh clone, 8 threads) placed commit
+c59e2ef, which carries the RTL fixes found by the testbench and the model
+checks and raises bank 1 so that its pins lie on the M4 tracks. Synthesis gave
+43,775 cells, so the core shrank to 246.240 by 205.200 um. The whole CI run
+took 39 minutes and passed every step (``6 passed, 0 failed``).
+
+=====================  ===========
+figure                 c59e2ef
+=====================  ===========
+worst setup slack      +104.8 ps
+total negative slack   0
+core                   246.240 x 205.200 um
+utilization            46.2% at the floorplan, 46.1% placed
+placed cells           42,315 and taps
+SLVT cells             0
+=====================  ===========
+
+From ``make timing``::
+
+    report_place: WNS 104.8 ps, TNS 0.0 ps, 0 failing endpoints
+    report_place: macro read                      289.7 ps  u_bank0.gen_pair[2].u_sram.u_macro/rd_out[120] -> u_bank0.gen_pair[2].u_compare.candidate[0]$_DFF_P_/D
+    report_place: walker inputs                   209.5 ps  walk_miss_ready -> u_miss.walk_miss_data[51]$_SDFFCE_PP0P_/D
+
+``placed.png`` is this placement.

@@ -838,7 +838,7 @@ class erat_bench;
     repeat (n) cycle();
   endtask
 
-  // helpers for the tests
+  // shared test steps
 
   function automatic page_t make_page(int set, int segment, int index, int thread, int partition, int region);
     page_t p;
