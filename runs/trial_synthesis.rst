@@ -26,3 +26,23 @@ The lines, from each run's ``synth_stat.txt``::
 The eight-way run is the flow's own ``make synth``; the six-way one is the
 same Yosys step with ``VERILOG_TOP_PARAMS = WAYS 6``. Neither count includes
 scan, clock-tree, repair or hold buffers, which come later.
+
+Recount on the RTL of commit c59e2ef
+------------------------------------
+
+The RTL fixes that followed (whole-set parity clear, the miss ring, the
+back-tag merge without a variable part-select) removed logic at both way
+counts. The same synthesis step now gives:
+
+======  =======  ====================
+ways    cells    distance from 50,000
+======  =======  ====================
+8       55,826   +5,826
+6       43,775   -6,225
+======  =======  ====================
+
+The two are now almost equally far from the plan. ``WAYS`` stays 6: the count
+at the first synthesis decided it, and the clock-tree, hold and repair buffers
+still to come (each macro input alone needs about five hold buffers) move the
+six-way count toward 50,000 and the eight-way count away from it. The final
+count after routing is the figure to check this against.

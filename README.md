@@ -11,26 +11,30 @@ ASAP7 kit cut to seven metal layers at 850 MHz.
 ![placed block](runs/placed.png)
 
 The picture is the placed block at six ways (south bank of port 0, north bank
-of port 1, back-tag macro in the west band).
+of port 1, back-tag macro in the west band), from the CI flow on commit
+c59e2ef.
 
 ## Status
 
-**Not signed off.** The block is placed; clock tree, routing, GDS and the
-whole sign-off run are open. The RTL is not frozen.
+**Not signed off.** The block is placed and CI passes (`bash .ci/run`: 6
+passed, 0 failed, 39 minutes on commit c59e2ef). Clock tree, routing, GDS,
+the hand-off views and the whole sign-off run are open, and the RTL is not
+frozen. Figures below come from commit c59e2ef unless the run says otherwise.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| lookup rate, both ports offered every cycle | 2 a cycle less 2 cycles a fill (`lookup_rate_pct` at least 99.9) | 100.0% | bench `test=workload`, PENDING_COMMIT |
+| lookup rate, both ports offered every cycle | 2 a cycle less 2 cycles a fill (`lookup_rate_pct` at least 99.9) | 100.0% | bench `test=workload` |
 | lookup latency | result at most 5 cycles after sampling | 4 cycles, checked on every result | bench, all runs |
+| testbench quality | mutants 85% of 30, 70% of 20 in control; coverage 90% | 30 of 30, 19 of 20; lines 100%, branches 100% | CI `mutants`; `signoff --only coverage` |
 | segment sweep acknowledgment | 264 + 2 per fill accepted meanwhile | checked on every sweep | bench `test=sweep`, `test=random` |
-| cells | about 50,000 | 49,375 at synthesis | runs/trial_synthesis.rst |
-| setup at SS, 0.63 V, 100 C, 1,176 ps | slack at least 0 | +123 ps after placement, ideal clocks (estimate: macros typical-only) | runs/placement.rst |
+| cells | about 50,000 | 43,775 at synthesis (49,375 at the trial synthesis that chose six ways) | CI flow, runs/trial_synthesis.rst |
+| setup at SS, 0.63 V, 100 C, 1,176 ps | slack at least 0 | +104.8 ps after placement, ideal clocks, TNS 0 (estimate: macros typical-only) | CI flow, `make timing` |
 | hold at SS and FF | slack at least 0 | not measured | open |
-| SLVT share | at most 35% | 0.0% after placement | runs/placement.rst |
-| starting utilization | 46% | 45.9% | runs/placement.rst |
-| aspect | 1.2 | 1.2000 | runs/placement.rst |
+| SLVT share | at most 35% | 0 of 42,315 cells after placement | CI flow, `make check-floorplan` |
+| starting utilization | 46% | 46.2% (cells, taps and macros over the core) | CI flow, `make check-floorplan` |
+| aspect | 1.2 | 1.2000 (core 246.240 by 205.200 um) | CI flow, `make check-floorplan` |
 | static IR drop per rail | at most 3% | 2.3% estimated by hand, not measured | flow/pdn.tcl |
-| no shape above M7, M7 reservation empty | none | no shape on a reserved track after placement | runs/placement.rst |
+| no shape above M7, M7 reservation empty | none | no shape on a reserved track after placement | CI flow, `make check-floorplan` |
 | layer-use report | delivered | not yet (no routed database) | open |
 
 Open items are listed in `signoff/pending`.
