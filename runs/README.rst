@@ -75,3 +75,14 @@ the stage that measures them is reached.
      - 42,315 and taps
      - 246.2 x 205.2 um, 46.1%
      - :doc:`placement`
+   * - first routing, 6 ways
+     - earlier RTL and floorplan
+     - detailed route, not finished
+     - +41.7 ps after the tree
+     - 0
+     - +14.9 ps after the tree
+     - 0
+     - 10,875 in iteration 1
+     - 53,137
+     -
+     - :doc:`routing_first`
