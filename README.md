@@ -37,7 +37,10 @@ frozen. Figures below come from commit c59e2ef unless the run says otherwise.
 | no shape above M7, M7 reservation empty | none | no shape on a reserved track after placement | CI flow, `make check-floorplan` |
 | layer-use report | delivered | not yet (no routed database) | open |
 
-Open items are listed in `signoff/pending`.
+A first clock tree and global route of an earlier version had +41.7 ps of
+setup and +14.9 ps of hold slack and no overflow, and its detailed route did
+not finish (runs/routing_first.rst). Open items are listed in
+`signoff/pending`; the full sign-off rows join it once `make signoff` has run.
 
 ## Layout of the repository
 
