@@ -198,7 +198,7 @@ eco: $(ECO)/6_final.gds
 VIEWS := $(BUILD)/views
 CHECK_OPENROAD := openroad -exit -no_init -threads 2
 
-views: $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds
+views: final
 	@mkdir -p $(VIEWS)
 	grep -v "^set_driving_cell" constraints/erat_func.sdc > $(VIEWS)/erat_func_model.sdc
 	for corner in slow fast; do \

@@ -49,6 +49,7 @@ lassign [$enable_port getFirstPinLocation] found x y
 set unit [expr {double([$block getDbUnitsPerMicron])}]
 insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net scan_enable -buffer_name scan_enable_port_buffer \
     -location [list [expr {$x / $unit}] [expr {$y / $unit}]]
+estimate_parasitics -placement
 unset_case_analysis [get_ports scan_enable]
 repair_design -verbose
 set_case_analysis 0 [get_ports scan_enable]

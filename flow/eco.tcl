@@ -14,28 +14,26 @@ set_dont_use $::env(DONT_USE_CELLS)
 # parasitics
 # sign-off's own SPEF is read for each corner when it was extracted from
 # this database, else the database is extracted here with the same rules
-set corner_files {slow SS fast FF}
-set spef_dir [expr {[info exists ::env(ERAT_PARASITICS)] ? $::env(ERAT_PARASITICS) : ""}]
-set from_signoff 1
-foreach {corner name} $corner_files {
-    set path $spef_dir/$name.spef
-    if {$spef_dir eq "" || ![file exists $path] || [file mtime $path] < [file mtime $::env(ERAT_ECO_ODB)]} {
-        set from_signoff 0
+set spef {}
+if {[info exists ::env(ERAT_PARASITICS)]} {
+    foreach {corner name} {slow SS fast FF} {
+        set path $::env(ERAT_PARASITICS)/$name.spef
+        if {[file exists $path] && [file mtime $path] >= [file mtime $::env(ERAT_ECO_ODB)]} {
+            dict set spef $corner $path
+        }
     }
 }
-if {$from_signoff} {
-    foreach {corner name} $corner_files {
-        read_spef -corner $corner $spef_dir/$name.spef
-    }
-    puts "eco: parasitics from $spef_dir"
+define_process_corner -ext_model_index 0 X
+if {[dict size $spef] == 2} {
+    puts "eco: parasitics from $::env(ERAT_PARASITICS)"
 } else {
-    define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     write_spef $::env(RESULTS_DIR)/eco_start.spef
-    foreach {corner name} $corner_files {
-        read_spef -corner $corner $::env(RESULTS_DIR)/eco_start.spef
-    }
+    set spef [dict create slow $::env(RESULTS_DIR)/eco_start.spef fast $::env(RESULTS_DIR)/eco_start.spef]
     puts "eco: parasitics extracted from the routed database"
+}
+dict for {corner path} $spef {
+    read_spef -corner $corner $path
 }
 
 proc eco_figures {label} {
@@ -71,32 +69,29 @@ foreach net [$block getNets] {
 
 # repair
 global_route -start_incremental
-estimate_parasitics -global_routing
-if {$from_signoff} {
-    foreach {corner name} $corner_files {
-        read_spef -corner $corner $spef_dir/$name.spef
-    }
-} else {
-    foreach {corner name} $corner_files {
-        read_spef -corner $corner $::env(RESULTS_DIR)/eco_start.spef
-    }
-}
+
 # scan enable
 # repair_design passes over a net that case analysis holds constant, and
 # scan_enable is constant in both modes. the port gets its buffer and the
 # net its tree with the case analysis lifted for the repair
 set enable_port [$block findBTerm scan_enable]
-set enable_net [$enable_port getNet]
-if {[llength [$enable_net getITerms]] > 1} {
+if {[llength [[$enable_port getNet] getITerms]] > 1} {
     lassign [$enable_port getFirstPinLocation] found x y
     set unit [expr {double([$block getDbUnitsPerMicron])}]
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net scan_enable -buffer_name scan_enable_port_buffer \
         -location [list [expr {$x / $unit}] [expr {$y / $unit}]]
 }
+estimate_parasitics -placement
 unset_case_analysis [get_ports scan_enable]
 repair_design -verbose
 set_case_analysis 0 [get_ports scan_enable]
 
+# slack on the routed wires
+# new nets keep the placement estimate, and every net that kept its wires
+# takes its extracted parasitics again
+dict for {corner path} $spef {
+    read_spef -corner $corner $path
+}
 repair_design -verbose
 repair_timing_helper
 
@@ -129,7 +124,12 @@ foreach net [$block getNets] {
     if {!$moved} {
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
-            set old [dict get $before_insts [$inst getName]]
+            set name [$inst getName]
+            if {![dict exists $before_insts $name]} {
+                set moved 1
+                break
+            }
+            set old [dict get $before_insts $name]
             if {[lrange $old 1 2] ne [$inst getLocation] || [lindex $old 0] ne [[$inst getMaster] getName]} {
                 set moved 1
                 break
@@ -152,10 +152,9 @@ check_placement
 global_connect
 
 # figures on the new wires
-define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/eco_end.spef
-foreach {corner name} $corner_files {
+foreach corner {slow fast} {
     read_spef -corner $corner $::env(RESULTS_DIR)/eco_end.spef
 }
 eco_figures after
