@@ -38,3 +38,26 @@ It did not finish, so no routed database, GDS, hold figure after routing,
 DRC, LVS, IR drop or layer-use report exists yet. The next run starts from
 the committed RTL and floorplan, with the router's violations read from its
 first iterations before the run is let go on.
+
+Further findings of that pass
+-----------------------------
+
+- The first clock tree treated the 514 clock gates as macro sinks and gave
+  every set's gate two buffer levels; registers then arrived at 447 ps at SS
+  against 183 ps at the macros (``298.46 setup skew``) with 4,215 hold
+  endpoints. The tree hook now leaves the small gated nets (eight flops or
+  fewer) without a tree of their own, clusters the gates 10 to a cluster
+  within 50 um, and builds with BUFx12 alone. The next tree gave register
+  arrivals of 317 to 396 ps, gated flops 309 to 361 ps and macros 301 to
+  341 ps.
+- The project's clock check on that tree fails its targets:
+  ``FAIL core_clk slow skew 102/59 insertion 418/300; core_clk fast skew 91/59 insertion 306/210``.
+- ``scan_enable`` had no buffer tree, because its case analysis hides it from
+  repair (5,343 slew violations). The tree-repair hook and the ECO now buffer
+  it at the port and repair it with the case analysis lifted; the run above
+  predates that.
+- Hold repair after the tree added 6,430 buffers with a 20 ps margin; setup at
+  global route was +13.3 ps, TNS 0; SLVT 774 of 53,137 cells (1.5%).
+- The second detailed route fell from 32,623 to 10,875 and 10,254
+  violations in three iterations, mostly M3 shorts (3,545 after the first),
+  which points at the 20 um compare channels beside the macros.
