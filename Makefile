@@ -204,12 +204,14 @@ views: final
 	for corner in slow fast; do \
 		$(ORFS_LAYOUT) run RUN_SCRIPT=$(ROOT)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner \
 			ERAT_VIEW=liberty ERAT_VIEW_ODB=$(RESULTS)/6_final.odb ERAT_VIEWS=$(VIEWS) \
-			ERAT_SDC=$(VIEWS)/erat_func_model.sdc > /dev/null 2>&1; \
+			ERAT_SDC=$(VIEWS)/erat_func_model.sdc > /dev/null 2>&1 \
+			|| { grep "^views:" $(LAYOUT_LOGS)/views_$$corner.log; exit 1; }; \
 		grep "^views:" $(LAYOUT_LOGS)/views_$$corner.log; \
 		test -s $(VIEWS)/erat_$$corner.lib || exit 1; \
 	done
 	$(ORFS_LAYOUT) run RUN_SCRIPT=$(ROOT)/flow/views.tcl RUN_LOG_NAME_STEM=views_abstract \
-		ERAT_VIEW=abstract ERAT_VIEW_ODB=$(RESULTS)/6_final.odb ERAT_VIEWS=$(VIEWS) > /dev/null 2>&1
+		ERAT_VIEW=abstract ERAT_VIEW_ODB=$(RESULTS)/6_final.odb ERAT_VIEWS=$(VIEWS) > /dev/null 2>&1 \
+		|| { grep "^views:" $(LAYOUT_LOGS)/views_abstract.log; exit 1; }
 	@grep "^views:" $(LAYOUT_LOGS)/views_abstract.log
 	test -s $(VIEWS)/erat.lef -a -s $(VIEWS)/erat.v -a -s $(VIEWS)/erat_slow.spef
 	cp -L $(RESULTS)/6_final.gds $(VIEWS)/erat.gds
@@ -221,6 +223,7 @@ views: final
 	ERAT_ODB=$(RESULTS)/6_final.odb ERAT_LAYER_REPORT=$(VIEWS)/layer_use.csv \
 		$(CHECK_OPENROAD) scripts/checks/layer_use.tcl > $(VIEWS)/layer_use.log 2>&1; \
 		grep "^layer_use:" $(VIEWS)/layer_use.log
+	@grep -q "^layer_use: PASS" $(VIEWS)/layer_use.log
 
 # sign-off
 # everything is rebuilt to the ECO's GDS, then the sign-off command and the

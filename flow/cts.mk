@@ -15,3 +15,11 @@ export POST_CTS_TCL = $(ERAT_ROOT)/flow/cts_repair.tcl
 # project's SDC is read again after the tree and the repair runs there
 export SKIP_CTS_REPAIR_TIMING = 1
 export ERAT_SDC = $(ERAT_ROOT)/constraints/erat_func.sdc
+
+# repair
+# the macros' inputs must hold 50 ps after their clock at every corner (the
+# kit's Liberty). a 20 ps margin took 6,430 hold buffers into the channels
+# beside the macro pins; what 10 ps leaves is repaired on the routed
+# database with extracted parasitics (eco.tcl)
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0

@@ -15,6 +15,73 @@ foreach inst [$block getInsts] {
 }
 puts "cts_macro_clocks: $swapped clock gates made SLVT"
 
+# large gated nets
+# a gate with more than eight flops is copied beside each group of up to
+# eight within 30 um, found by halving the flops along the longer side. the fill's two gates
+# each had a three-level tree below them, which set the latency that every
+# other branch was padded to
+proc erat_split_loads {loads limit span} {
+    set xs [lmap load $loads {lindex $load 1}]
+    set ys [lmap load $loads {lindex $load 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $loads] == 1 || ([llength $loads] <= $limit && $width + $height <= $span)} {
+        return [list $loads]
+    }
+    set index [expr {$width >= $height ? 1 : 2}]
+    set sorted [lsort -integer -index $index $loads]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [erat_split_loads [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
+        [erat_split_loads [lrange $sorted $half end] $limit $span]]
+}
+
+set split 0
+set copies 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm GCLK] getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lassign [$iterm getAvgXY] found x y
+        lappend loads [list $iterm $x $y]
+    }
+    if {[llength $loads] <= 8} continue
+    set groups [erat_split_loads $loads 8 [expr {30 * [$block getDbUnitsPerMicron]}]]
+    set number 0
+    foreach group $groups {
+        set xs [lmap load $group {lindex $load 1}]
+        set ys [lmap load $group {lindex $load 2}]
+        set x [expr {int(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2)}]
+        set y [expr {int(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2)}]
+        if {$number == 0} {
+            set gate $inst
+        } else {
+            set gate [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_copy$number"]
+            foreach pin {CLK ENA SE} {
+                [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet]
+            }
+            set gated_net [odb::dbNet_create $block "[$net getName]_copy$number"]
+            [$gate findITerm GCLK] connect $gated_net
+            foreach load $group {
+                set iterm [lindex $load 0]
+                $iterm disconnect
+                $iterm connect $gated_net
+            }
+            incr copies
+        }
+        $gate setLocation $x $y
+        $gate setPlacementStatus PLACED
+        incr number
+    }
+    incr split
+}
+if {$copies > 0} {
+    detailed_placement
+    global_connect
+}
+puts "cts_macro_clocks: $split clock gates split into $copies more copies"
+
 # a set's gate drives its five or six flops directly, which it does within
 # the slew limit, instead of through two levels of buffers. the nets are
 # passed to the tree builder as objects, because set_cts_config -skip_nets

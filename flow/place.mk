@@ -7,10 +7,3 @@ export GPL_ROUTABILITY_DRIVEN = 0
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(ERAT_ROOT)/flow/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(ERAT_ROOT)/flow/global_connect.tcl
-
-# repair
-# the macros' inputs must hold 50 ps after their clock at every corner (the
-# kit's Liberty), and the channels beside their pins leave room for the
-# hold buffers
-export HOLD_SLACK_MARGIN = 20
-export SETUP_SLACK_MARGIN = 0

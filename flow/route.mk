@@ -14,3 +14,8 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # plain fillers only. decap is not placed after routing, where it can break
 # spacing to the wires
 export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
+
+# detailed route
+# a violation report after every iteration, so that the router's progress
+# can be read while it runs (the stock setting reports every fifth)
+export DETAILED_ROUTE_ARGS = -verbose 1 -drc_report_iter_step 1

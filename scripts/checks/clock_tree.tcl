@@ -1,5 +1,5 @@
 # usage: ERAT_ODB=4_cts.odb|6_final.odb [ERAT_SDC=constraints/erat_func.sdc] [ERAT_SPEF=6_final.spef]
-#        openroad -exit -no_init -threads 2 clock_tree.tcl
+#        [ERAT_WORK=folder] openroad -exit -no_init -threads 2 clock_tree.tcl
 
 # targets in ps: skew at each corner, insertion delay at slow and at fast
 set targets {
@@ -97,7 +97,8 @@ foreach net [$block getNets] {
 if {[info exists ::env(ERAT_SPEF)]} {
     if {[catch {read_spef $::env(ERAT_SPEF)} message]} { fail "read_spef: $message" }
 } elseif {$routed} {
-    set spef [file normalize "$root/build/checks/clock_tree_$corner.spef"]
+    set work [expr {[info exists ::env(ERAT_WORK)] ? $::env(ERAT_WORK) : "$root/build/checks"}]
+    set spef [file normalize "$work/clock_tree_$corner.spef"]
     file mkdir [file dirname $spef]
     if {[catch {
         define_process_corner -ext_model_index 0 X
