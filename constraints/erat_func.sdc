@@ -98,10 +98,10 @@ set_false_path -hold -from [get_clocks fabric_clk] -to $core_first_stages
 set_max_delay 1176 -ignore_clock_latency -from [get_clocks core_clk] -to $fabric_first_stages
 set_false_path -hold -from [get_clocks core_clk] -to $fabric_first_stages
 
-# a FIFO word is written at least one fabric cycle before the write pointer
-# that announces it, and the core side reads it two core cycles after that
-# pointer is synchronized. one core period bounds its read path, and hold
-# is not checked because the word is stable whenever it is read
+# a FIFO word is written at the fabric edge that advances the write pointer
+# announcing it, and the core side reads it only after that pointer has
+# passed its two-stage synchronizer. one core period bounds its read path,
+# and hold is not checked because the word is stable whenever it is read
 set fifo_words [get_cells {u_cdc.storage*}]
 set_max_delay 1176 -ignore_clock_latency -from $fifo_words -to [get_clocks core_clk]
 set_false_path -hold -from $fifo_words -to [get_clocks core_clk]
