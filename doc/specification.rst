@@ -492,6 +492,17 @@ at about eight flops. A set has ``WAYS`` valid flops and ``WAYS`` - 1
 replacement flops, and the two groups have separate gates, 512 set gates in
 all.
 
+Each clock enters through a BUFx16f beside its pin, and its tree is built of
+SLVT BUFx12. Clock wires route on M4 to M7. The set gates are the tree's
+macro sinks, in clusters of up to ten within 50 um, and each drives its flops
+without a buffer. The register tree clusters up to 30 flops within 60 um. The
+fill's two gates clock 128 and 124 flops, so each is copied beside every group
+of up to eight of its flops within 30 um, with the same enable and test enable.
+Left whole, each needed a subtree of its own, whose latency every other branch
+of the tree was padded to. Each macro's ``clk`` pin has a buffer of its own,
+fed from the net above the register tree's leaf buffer nearest to it, so that
+the macros are clocked with the flops beside them.
+
 Technology
 ----------
 

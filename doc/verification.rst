@@ -16,7 +16,9 @@ Testbench
 
 ``core_clk`` runs at the period that sign-off passes as ``+period_ns``
 (1.176 ns) and ``fabric_clk`` at 1.667 ns, started 0.3 ns later. Both resets
-are low from time zero. Inputs of the core domain are driven a quarter period
+are low from time zero. Registers may power up in any state, as in the
+gate-level runs, so no output is judged before the fourth core edge, the first
+at which the synchronized reset shows at the outputs. Inputs of the core domain are driven a quarter period
 after the falling edge of ``core_clk`` and outputs are sampled at the falling
 edge. The fabric inputs are driven on the falling edge of ``fabric_clk``, and
 fabric transfers are recorded on its rising edge.

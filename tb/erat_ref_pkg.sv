@@ -9,6 +9,11 @@ package erat_ref_pkg;
   localparam int MAX_HYPOTHESES = 256;
   localparam int MISS_LIVENESS = 64;
 
+  // the core reset is low from time zero, so the first core edge samples it. the
+  // logic enters reset by the third edge and shows it from the fourth, and no output
+  // before that edge is judged because registers power up at random
+  localparam int RESET_SETTLED_EDGE = 4;
+
   localparam bit [1:0] OP_FILL = 2'd0;
   localparam bit [1:0] OP_FAULT = 2'd1;
   localparam bit [1:0] OP_CFG_WRITE = 2'd2;
@@ -924,11 +929,10 @@ package erat_ref_pkg;
       rst_level = o.rst_n;
 
       if (mode == MODE_PRE) begin
-        if (k >= 6) begin
-          mode = MODE_RESET;
-          reset_state();
-        end
-        return;
+        if (k < RESET_SETTLED_EDGE)
+          return;
+        mode = MODE_RESET;
+        reset_state();
       end
 
       if (mode == MODE_RESET) begin

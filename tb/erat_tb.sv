@@ -105,8 +105,12 @@ class erat_bench;
   erat_checker models;
   int ways;
 
+  // $realtime is read into a variable first, because Verilator truncates it to
+  // whole nanoseconds inside an expression
   function automatic longint now_ps();
-    return longint'($realtime * 1000.0 + 0.5);
+    real t;
+    t = $realtime;
+    return longint'(t * 1000.0);
   endfunction
 
   // failure and random numbers
@@ -825,7 +829,8 @@ class erat_bench;
     deliver_fabric_events();
     if (!models.step(core_edge, obs))
       fail(models.error_text);
-    observe();
+    if (core_edge >= RESET_SETTLED_EDGE)
+      observe();
     prev_obs = obs;
     ->observed;
   endfunction
