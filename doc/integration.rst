@@ -229,10 +229,13 @@ hold 317 or 318 flops each and chain 15 holds 68.
 Open items
 ----------
 
-- The RTL is not frozen yet.
-- Timing has been measured only after placement, with ideal clocks. Hold, the
-  clock tree, routing, IR drop and layer use have not been measured on a
-  routed run, and their figures are still estimates.
-- The block's total power follows from the first routed run.
+- The routed block before its ECO round missed hold at FF by 9.5 ps, the
+  clock-pin slew at TT on one leaf (69.7 ps against 60), and the project's
+  skew and insertion targets of ``core_clk`` by 2 to 7 ps. The scan enable had
+  no buffer tree and 14 ``scan_out`` ports had no buffer. The ECO round
+  repairs these and is not signed off yet.
+- Power on the workload at TT was 53.2 mW, 42.8 mW of it in the macros,
+  whose figures are estimates from their typical view and the specification's
+  macro power. Static IR drop was 2.10% on VDD and 2.08% on VSS.
 - The Liberty figures for paths through the macros rest on the macros' typical
   view.

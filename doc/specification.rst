@@ -930,4 +930,7 @@ with its fix.
 RTL freeze
 ----------
 
-The RTL is not frozen yet.
+The RTL is frozen at commit d1591a1, the last commit that changed ``rtl/``.
+The routed block met setup at SS (+3.1 ps) and every logic check of sign-off
+passed on it, and no report called for an RTL change. From here on an RTL
+change needs a reason from a report, a review or a failing test.

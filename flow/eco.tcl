@@ -68,6 +68,8 @@ foreach net [$block getNets] {
 }
 
 # repair
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 global_route -start_incremental
 
 # scan enable
@@ -81,10 +83,30 @@ if {[llength [[$enable_port getNet] getITerms]] > 1} {
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net scan_enable -buffer_name scan_enable_port_buffer \
         -location [list [expr {$x / $unit}] [expr {$y / $unit}]]
 }
+# the constants are propagated again before the repair: after the tree,
+# repair_design found the net without its case analysis only once a check
+# had been run (5,389 loads and a 144 ns slew were left in the first
+# routed database)
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_enable]
+puts "eco: [sta::max_slew_violation_count] slew violations with scan_enable free"
 repair_design -verbose
+puts "eco: [sta::max_slew_violation_count] slew violations after its repair"
 set_case_analysis 0 [get_ports scan_enable]
+
+# fill clock gates
+# the copies of the fill's two gates clocked the latest flops of core_clk,
+# 302 ps at SS and 66 ps after the earliest on the first routed database,
+# against the 300 and 59 ps of the specification. as ICGx2 they took the
+# latest to 291 ps and the skew to 55 ps on the same parasitics
+set upsized 0
+foreach inst [$block getInsts] {
+    if {[string match "u_fill.u_*_gate.u_cell*" [$inst getName]] && [[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_SL"} {
+        replace_cell [get_cells [string map {\\ {}} [$inst getName]]] ICGx2_ASAP7_75t_SL
+        incr upsized
+    }
+}
+puts "eco: $upsized fill clock gates upsized to ICGx2"
 
 # slack on the routed wires
 # new nets keep the placement estimate, and every net that kept its wires
@@ -92,6 +114,93 @@ set_case_analysis 0 [get_ports scan_enable]
 dict for {corner path} $spef {
     read_spef -corner $corner $path
 }
+
+# long register leaves
+# a leaf net whose worst clock pin passes 65 ps at SS broke the 60 ps limit
+# at the typical corner (clknet_leaf_55, 74 ps at SS and 70 ps at TT, the
+# next leaf 61 and 55 ps). the loads beyond the median distance from its
+# buffer get a buffer of their own, fed from the same net
+set unit [$block getDbUnitsPerMicron]
+set clock_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
+set split_leaves 0
+foreach net [$block getNets] {
+    if {![string match "clknet_leaf_*_regs" [$net getName]]} continue
+    set driver ""
+    set loads {}
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+            continue
+        }
+        set pin [get_pins [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+        lappend loads $iterm
+    }
+    if {$driver eq "" || $worst <= 65.0} continue
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set ranked {}
+    foreach iterm $loads {
+        lassign [$iterm getAvgXY] found x y
+        lappend ranked [list $iterm [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y]
+    }
+    set ranked [lsort -integer -index 1 $ranked]
+    set far [lrange $ranked [expr {[llength $ranked] / 2}] end]
+    set feed ""
+    foreach input [[$driver getInst] getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} { set feed [$input getNet] }
+    }
+    set name "[$net getName]_far"
+    set buffer [odb::dbInst_create $block $clock_buffer "clkbuf_[string range $name 7 end]"]
+    set far_net [odb::dbNet_create $block $name]
+    $far_net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $far_net
+    set sum_x 0
+    set sum_y 0
+    foreach entry $far {
+        set iterm [lindex $entry 0]
+        $iterm disconnect
+        $iterm connect $far_net
+        incr sum_x [lindex $entry 2]
+        incr sum_y [lindex $entry 3]
+    }
+    $buffer setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+    $buffer setPlacementStatus PLACED
+    puts [format "eco: %s split, worst clock pin %.1f ps at SS, %d of %d loads moved to %s" \
+        [$net getName] $worst [llength $far] [llength $loads] $name]
+    incr split_leaves
+}
+puts "eco: $split_leaves register leaves split"
+
+# scan outputs
+# a chain's last flop drove its scan_out port directly, and sign-off wants
+# a buffer at every port that switches. the buffer takes the port alone,
+# beside its pin, and the flop's other loads stay where they are
+set port_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set buffered 0
+foreach bterm [$block getBTerms] {
+    if {![string match "scan_out*" [$bterm getName]]} continue
+    set net [$bterm getNet]
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || [[$driver getMaster] getType] ne "CORE" || ![string match "SDF*" [[$driver getMaster] getName]]} continue
+    set index [string map {[ {} ] {}} [string range [$bterm getName] 8 end]]
+    set buffer [odb::dbInst_create $block $port_buffer "scan_out_port_buffer_$index"]
+    set port_net [odb::dbNet_create $block "scan_out_port_$index"]
+    $bterm disconnect
+    $bterm connect $port_net
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_net
+    lassign [$bterm getFirstPinLocation] found x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr buffered
+}
+puts "eco: $buffered scan outputs buffered at their pins"
+
 repair_design -verbose
 repair_timing_helper
 
@@ -145,8 +254,7 @@ puts "eco: [llength $changed] instances added or resized, $rerouted nets to rout
 global_route -end_incremental
 
 # routing and fill
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-    -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1
 filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect

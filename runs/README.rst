@@ -86,3 +86,14 @@ the stage that measures them is reached.
      - 53,137
      -
      - :doc:`routing_first`
+   * - routing of the committed RTL
+     - d1591a1, flow dede474
+     - clock tree, detailed route, final
+     - +3.1 ps, routed, sign-off
+     - 0
+     - -9.5 ps at FF, sign-off
+     - 0
+     - 0 after 9 iterations
+     - 45,203 and fill
+     - 246.2 x 205.2 um, 46.1%
+     - :doc:`routing`

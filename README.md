@@ -8,39 +8,50 @@ macro. The table walker fills it, the core removes entries by segment, and the
 fabric removes them by page on its own 600 MHz clock. It is closed flat on the
 ASAP7 kit cut to seven metal layers at 850 MHz.
 
-![placed block](runs/placed.png)
+![routed block](runs/routed.png)
 
-The picture is the placed block at six ways (south bank of port 0, north bank
-of port 1, back-tag macro in the west band), from the CI flow on commit
-c59e2ef.
+The picture is the routed block before its ECO round (south bank of port 0,
+north bank of port 1, back-tag macro in the west band, fill cells hidden),
+made by `scripts/picture.tcl` from the database of `make final` on commit
+dede474.
 
 ## Status
 
-**Not signed off.** The block is placed and CI passes (`bash .ci/run`: 6
-passed, 0 failed, 39 minutes on commit c59e2ef). Clock tree, routing, GDS,
-the hand-off views and the whole sign-off run are open, and the RTL is not
-frozen. Figures below come from commit c59e2ef unless the run says otherwise.
+**Not signed off.** The block is routed with no DRC violation. The whole
+sign-off ran once on the routed database of `make final` (RTL d1591a1, flow
+dede474): 25 checks passed, and slack, clocks, electrical and record failed
+(`SIGNOFF FAIL`, runs/routing.rst). An ECO round (`make eco`, flow/eco.tcl)
+repairs the four misses and was routing when these figures were taken, so it
+is neither measured nor signed off. Each open item stands in
+`signoff/pending` with its figure. The RTL is frozen at d1591a1.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| lookup rate, both ports offered every cycle | 2 a cycle less 2 cycles a fill (`lookup_rate_pct` at least 99.9) | 100.0% | bench `test=workload` |
+| lookup rate, both ports offered every cycle | 2 a cycle less 2 cycles a fill (`lookup_rate_pct` at least 99.9) | 100.0% | sign-off `goals`, bench `test=workload` |
 | lookup latency | result at most 5 cycles after sampling | 4 cycles, checked on every result | bench, all runs |
-| testbench quality | mutants 85% of 30, 70% of 20 in control; coverage 90% | 30 of 30, 19 of 20; lines 100%, branches 100% | CI `mutants`; `signoff --only coverage` |
+| testbench quality | mutants 85% of 30, 70% of 20 in control; coverage 90% | 30 of 30, 19 of 20; lines 100%, branches 100% | sign-off `mutants`, `coverage` |
+| gate-level runs | bench passes on both netlists from random starts | 22 of 22 | sign-off `gatesim` |
 | segment sweep acknowledgment | 264 + 2 per fill accepted meanwhile | checked on every sweep | bench `test=sweep`, `test=random` |
-| cells | about 50,000 | 43,775 at synthesis (49,375 at the trial synthesis that chose six ways) | CI flow, runs/trial_synthesis.rst |
-| setup at SS, 0.63 V, 100 C, 1,176 ps | slack at least 0 | +104.8 ps after placement, ideal clocks, TNS 0 (estimate: macros typical-only) | CI flow, `make timing` |
-| hold at SS and FF | slack at least 0 | not measured | open |
-| SLVT share | at most 35% | 0 of 42,315 cells after placement | CI flow, `make check-floorplan` |
-| starting utilization | 46% | 46.2% (cells, taps and macros over the core) | CI flow, `make check-floorplan` |
-| aspect | 1.2 | 1.2000 (core 246.240 by 205.200 um) | CI flow, `make check-floorplan` |
-| static IR drop per rail | at most 3% | 2.3% estimated by hand, not measured | flow/pdn.tcl |
-| no shape above M7, M7 reservation empty | none | no shape on a reserved track after placement | CI flow, `make check-floorplan` |
-| layer-use report | delivered | not yet (no routed database) | open |
+| cells | about 50,000 | 43,775 at synthesis, 45,203 placed and routed (fill and taps aside) | sign-off `size`, `make check-slvt` |
+| setup at SS, 0.63 V, 100 C, 1,176 ps | slack at least 0 | +3.1 ps (estimate: macros typical-only) | sign-off `slack` |
+| hold at SS and FF | slack at least 0 | -9.5 ps at FF, 8 of 11,877 endpoints (open, ECO round) | sign-off `slack` |
+| clock skew, `core_clk` | at most 59 ps at SS and FF | 66 ps at SS, 51 ps at FF (open, ECO round) | `make check-clock` |
+| clock insertion delay, `core_clk` | at most 300 ps at SS, 210 ps at FF | 302 ps, 212 ps (open, ECO round) | `make check-clock` |
+| `fabric_clk` skew and insertion | 83 ps; 300 and 210 ps | 1 ps; 75 and 49 ps | `make check-clock` |
+| clock-pin slew at TT | at most 60 ps | 69.7 ps on 17 flops of one leaf (open, ECO round) | sign-off `clocks` |
+| SLVT share | at most 35% | 1.6% (741 of 45,203 cells) | `make check-slvt` |
+| starting utilization | 46% | 46.1% (cells, taps and macros over the core) | `make check-floorplan` |
+| aspect | 1.2 | 1.2000 (core 246.240 by 205.200 um) | `make check-floorplan` |
+| static IR drop per rail | at most 3% | VDD 2.10%, VSS 2.08% (estimate: macros typical-only) | sign-off `ir` |
+| DRC and LVS | clean | clean; 105 of 525 windows drawn by the deck | sign-off `drc`, `lvs` |
+| no shape above M7, M7 reservation empty | none | 0 shapes on the 1,294 reserved tracks | `make check-layers` |
+| layer-use report | delivered | M5 grid 19.4%, signal 10.1%; M6 11.8%, 12.9%; M7 grid 33.0%, reserved 33.3%, signal 0.7% | `make check-layers` |
+| scan | 16 chains flushed on the final netlist | 16 of 16 | `make check-scan` |
+| power on the workload at TT | reported | 53.2 mW, 42.8 mW of it in the macros (estimate) | sign-off `power` |
 
-A first clock tree and global route of an earlier version had +41.7 ps of
-setup and +14.9 ps of hold slack and no overflow, and its detailed route did
-not finish (runs/routing_first.rst). Open items are listed in
-`signoff/pending`; the full sign-off rows join it once `make signoff` has run.
+Every figure above except the placement figures comes from the database of
+`make final` on commit dede474, before the ECO round. The hand-off views
+(`make views`) have not been built from it yet.
 
 ## Layout of the repository
 
@@ -70,6 +81,10 @@ Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and Python 3.
 |---|---|
 | `bash .ci/run` | the test command: `signoff run signoff/erat.toml --only lock,design,bench,mutants`, the flow through placement with its checks, `signoff run --early` on the placed database, the floorplan and scan targets, and the four-state simulation |
 | `make synth floorplan place` | the flow, each stage from the saved database of the stage before |
+| `make cts grt route final` | clock tree, global and detailed route, fill, final report and GDS, in the variant `layout` |
+| `make eco` | the ECO round on the routed database, with sign-off's parasitics where they are newer |
+| `make signoff` | everything to the ECO's GDS, then `signoff run signoff/erat.toml` and the project's own checks |
+| `make views` | Liberty for each corner in its own session, LEF abstract, netlists, SPEF, GDS, picture and layer-use report |
 | `make model` | the Murphi models (outside CI) |
 | `make check-floorplan` | floorplan, pin, macro, reservation and scan targets on the floorplan and placed databases |
 
