@@ -113,6 +113,17 @@ from this database, and then
 
 Its first two attempts stopped before routing (a routing-layer option that
 this router no longer takes), so the round was run a third time with the
-leaf and port fixes added. When these records were written its detailed route
-was still running, and nothing after it has been measured: the ECO's slack,
-its clock figures and its sign-off run are open.
+leaf and port fixes added. Placing and repairing added or resized 369
+instances and left 286 nets to route again. Its detailed route fell from
+4,120 violations after the first iteration to 10 and then to 1, where it
+stayed for several iterations::
+
+    [INFO DRT-0199]   Number of violations = 4120.
+    ...
+    [INFO DRT-0199]   Number of violations = 10.
+    [INFO DRT-0199]   Number of violations = 1.
+
+The route was still running when these records were written, so the ECO's
+database, its slack, its clock figures and its sign-off run are not measured.
+Where the last violation lies has not been read yet (the ECO's router writes
+its report only at the end).

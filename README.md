@@ -50,8 +50,11 @@ is neither measured nor signed off. Each open item stands in
 | power on the workload at TT | reported | 53.2 mW, 42.8 mW of it in the macros (estimate) | sign-off `power` |
 
 Every figure above except the placement figures comes from the database of
-`make final` on commit dede474, before the ECO round. The hand-off views
-(`make views`) have not been built from it yet.
+`make final` on commit dede474, before the ECO round. `make views` built
+the hand-off views from that database too (Liberty at SS and FF, each in a
+session of its own, the LEF abstract with the 1,294 reserved M7 tracks left
+open, netlists, SPEF, GDS and the layer-use report); they are rebuilt from the
+ECO's database once it is signed off.
 
 ## Layout of the repository
 
