@@ -123,7 +123,20 @@ stayed for several iterations::
     [INFO DRT-0199]   Number of violations = 10.
     [INFO DRT-0199]   Number of violations = 1.
 
-The route was still running when these records were written, so the ECO's
-database, its slack, its clock figures and its sign-off run are not measured.
-Where the last violation lies has not been read yet (the ECO's router writes
-its report only at the end).
+The last violation cleared in a later iteration and the route ended at 0.
+The ECO's own session then extracted the new wires::
+
+    eco: after setup 20.1 ps (TNS 0.0), hold 6.0 ps, 8 slew and 0 capacitance violations
+
+and its final report (``make eco``, ``6_report.log``) and the project's clock
+check on its database gave::
+
+    final_corners: slow setup worst 20.1 ps, total 0.0 ps, 0 failing endpoints
+    final_corners: slow hold worst 28.9 ps, total 0.0 ps, 0 failing endpoints
+    final_corners: fast setup worst 349.5 ps, total 0.0 ps, 0 failing endpoints
+    final_corners: fast hold worst 6.0 ps, total 0.0 ps, 0 failing endpoints
+    clock_tree: PASS core_clk slow skew 56/59 insertion 292/300; core_clk fast skew 48/59 insertion 210/210
+
+The eight slew violations that the ECO's session still counts have not been
+read. Sign-off has not run on the ECO's database, so its slack, clock slew,
+electrical and record items stay open.

@@ -20,9 +20,11 @@ dede474.
 **Not signed off.** The block is routed with no DRC violation. The whole
 sign-off ran once on the routed database of `make final` (RTL d1591a1, flow
 dede474): 25 checks passed, and slack, clocks, electrical and record failed
-(`SIGNOFF FAIL`, runs/routing.rst). An ECO round (`make eco`, flow/eco.tcl)
-repairs the four misses and was routing when these figures were taken, so it
-is neither measured nor signed off. Each open item stands in
+(`SIGNOFF FAIL`, runs/routing.rst). The ECO round (`make eco`, flow/eco.tcl) then
+repaired them and routed with no violation. On its database the flow's own
+report gives setup +20.1 ps at SS and hold +6.0 ps at FF, and the project's
+clock check passes (`core_clk` skew 56 ps and insertion 292 ps at SS, 48 ps
+and 210 ps at FF), but sign-off has not yet run on it. Each open item stands in
 `signoff/pending` with its figure. The RTL is frozen at d1591a1.
 
 | target | specification | measured | run |
@@ -33,10 +35,10 @@ is neither measured nor signed off. Each open item stands in
 | gate-level runs | bench passes on both netlists from random starts | 22 of 22 | sign-off `gatesim` |
 | segment sweep acknowledgment | 264 + 2 per fill accepted meanwhile | checked on every sweep | bench `test=sweep`, `test=random` |
 | cells | about 50,000 | 43,775 at synthesis, 45,203 placed and routed (fill and taps aside) | sign-off `size`, `make check-slvt` |
-| setup at SS, 0.63 V, 100 C, 1,176 ps | slack at least 0 | +3.1 ps (estimate: macros typical-only) | sign-off `slack` |
-| hold at SS and FF | slack at least 0 | -9.5 ps at FF, 8 of 11,877 endpoints (open, ECO round) | sign-off `slack` |
-| clock skew, `core_clk` | at most 59 ps at SS and FF | 66 ps at SS, 51 ps at FF (open, ECO round) | `make check-clock` |
-| clock insertion delay, `core_clk` | at most 300 ps at SS, 210 ps at FF | 302 ps, 212 ps (open, ECO round) | `make check-clock` |
+| setup at SS, 0.63 V, 100 C, 1,176 ps | slack at least 0 | +3.1 ps; +20.1 ps after the ECO (flow extraction) (estimates: macros typical-only) | sign-off `slack`; `make eco` |
+| hold at SS and FF | slack at least 0 | -9.5 ps at FF, 8 of 11,877 endpoints; +6.0 ps after the ECO (flow extraction, not signed off) | sign-off `slack`; `make eco` |
+| clock skew, `core_clk` | at most 59 ps at SS and FF | 66 ps at SS, 51 ps at FF; 56 and 48 ps after the ECO | `make check-clock` |
+| clock insertion delay, `core_clk` | at most 300 ps at SS, 210 ps at FF | 302 ps, 212 ps; 292 and 210 ps after the ECO | `make check-clock` |
 | `fabric_clk` skew and insertion | 83 ps; 300 and 210 ps | 1 ps; 75 and 49 ps | `make check-clock` |
 | clock-pin slew at TT | at most 60 ps | 69.7 ps on 17 flops of one leaf (open, ECO round) | sign-off `clocks` |
 | SLVT share | at most 35% | 1.6% (741 of 45,203 cells) | `make check-slvt` |
