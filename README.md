@@ -52,7 +52,9 @@ and 210 ps at FF), but sign-off has not yet run on it. Each open item stands in
 | power on the workload at TT | reported | 53.2 mW, 42.8 mW of it in the macros (estimate) | sign-off `power` |
 
 Every figure above except the placement figures comes from the database of
-`make final` on commit dede474, before the ECO round. `make views` built
+`make final` on commit dede474, before the ECO round, unless it says "after
+the ECO": those come from the ECO's database (flow/eco.tcl of commit e5b5bc2)
+with the flow's own extraction. `make views` built
 the hand-off views from that database too (Liberty at SS and FF, each in a
 session of its own, the LEF abstract with the 1,294 reserved M7 tracks left
 open, netlists, SPEF, GDS and the layer-use report); they are rebuilt from the
