@@ -13,9 +13,20 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 # parasitics
 # sign-off's own SPEF is read for each corner when it was extracted from
-# this database, else the database is extracted here with the same rules
+# this database, else the database is extracted here with the same rules.
+# sign-off reads the base variant's 6_final.odb, a link to the latest of
+# the layout and the ECO: its SPEF belongs to this round's input only while
+# that link points at the input and the SPEF is newer than it
+proc eco_link_target {path} {
+    if {[file type $path] eq "link"} {
+        set path [file join [file dirname $path] [file readlink $path]]
+    }
+    return [file normalize $path]
+}
+set signoff_odb [file join [file dirname $::env(RESULTS_DIR)] base 6_final.odb]
 set spef {}
-if {[info exists ::env(ERAT_PARASITICS)]} {
+if {[info exists ::env(ERAT_PARASITICS)] && [file exists $signoff_odb]
+    && [eco_link_target $signoff_odb] eq [eco_link_target $::env(ERAT_ECO_ODB)]} {
     foreach {corner name} {slow SS fast FF} {
         set path $::env(ERAT_PARASITICS)/$name.spef
         if {[file exists $path] && [file mtime $path] >= [file mtime $::env(ERAT_ECO_ODB)]} {
@@ -266,6 +277,8 @@ foreach corner {slow fast} {
     read_spef -corner $corner $::env(RESULTS_DIR)/eco_end.spef
 }
 eco_figures after
+# the pins behind the slew and capacitance counts, for the log
+report_check_types -max_slew -max_capacitance -violators
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
