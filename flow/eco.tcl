@@ -12,11 +12,15 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
 # parasitics
-# sign-off's own SPEF is read for each corner when it was extracted from
-# this database, else the database is extracted here with the same rules.
-# sign-off reads the base variant's 6_final.odb, a link to the latest of
-# the layout and the ECO: its SPEF belongs to this round's input only while
-# that link points at the input and the SPEF is newer than it
+# the round never extracts before it routes: extract_parasitics rewrites the
+# wires of the database in memory (the routed database's total wire length
+# read 5,600,685 before it and 2,541,630 after), and the detailed route of a
+# round that did so started from 2,057,666 violations. sign-off's own SPEF is
+# read for each corner when it was extracted from this database, else the
+# final report's SPEF beside the database, written from it with the same
+# rules. sign-off reads the base variant's 6_final.odb, a link to the latest
+# of the layout and the ECO: its SPEF belongs to this round's input only
+# while that link points at the input and the SPEF is newer than it
 proc eco_link_target {path} {
     if {[file type $path] eq "link"} {
         set path [file join [file dirname $path] [file readlink $path]]
@@ -34,14 +38,15 @@ if {[info exists ::env(ERAT_PARASITICS)] && [file exists $signoff_odb]
         }
     }
 }
-define_process_corner -ext_model_index 0 X
 if {[dict size $spef] == 2} {
     puts "eco: parasitics from $::env(ERAT_PARASITICS)"
 } else {
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $::env(RESULTS_DIR)/eco_start.spef
-    set spef [dict create slow $::env(RESULTS_DIR)/eco_start.spef fast $::env(RESULTS_DIR)/eco_start.spef]
-    puts "eco: parasitics extracted from the routed database"
+    set path [file rootname $::env(ERAT_ECO_ODB)].spef
+    if {![file exists $path] || [file mtime $path] < [file mtime $::env(ERAT_ECO_ODB)]} {
+        error "eco: no SPEF extracted from $::env(ERAT_ECO_ODB)"
+    }
+    set spef [dict create slow $path fast $path]
+    puts "eco: parasitics from the final report's $path"
 }
 dict for {corner path} $spef {
     read_spef -corner $corner $path
@@ -270,7 +275,12 @@ filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
 
+# database first, figures after: extraction rewrites the wires in memory
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+
 # figures on the new wires
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/eco_end.spef
 foreach corner {slow fast} {
@@ -279,7 +289,4 @@ foreach corner {slow fast} {
 eco_figures after
 # the pins behind the slew and capacitance counts, for the log
 report_check_types -max_slew -max_capacitance -violators
-
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
 puts "eco: done"

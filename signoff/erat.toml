@@ -1,10 +1,15 @@
 include = ["signoff/erat.limits.toml", "signoff/erat_power.toml"]
 design = "design.json"
 
+# the base variant's 6_final.odb and .gds link to the latest of the layout
+# and the ECO rounds; -D final=eco names one round's database directly
+[vars]
+final = "base"
+
 [files]
 synth = "build/flow/results/asap7/erat/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/erat/base/6_final.odb"
-gds = "build/flow/results/asap7/erat/base/6_final.gds"
+odb = "build/flow/results/asap7/erat/$final/6_final.odb"
+gds = "build/flow/results/asap7/erat/$final/6_final.gds"
 
 [platform]
 lef = [
