@@ -131,6 +131,39 @@ dict for {corner path} $spef {
     read_spef -corner $corner $path
 }
 
+# slew on the routed wires
+# repair_design judges a net on its own estimate of its wire, and a routed
+# wire can be longer: three untouched nets of about 44 um, two driven by
+# AO22x1 and one by a scan flop's QN, read 320 to 339 ps at SS on the
+# extracted wires, against the 320 ps limit, and repair_design left them.
+# the driver of each pin over its limit takes the next drive strength that
+# the library has
+with_output_to_variable slew_report {report_check_types -max_slew -violators}
+set sized {}
+foreach line [split $slew_report "\n"] {
+    if {![string match "*(VIOLATED)*" $line]} continue
+    set pin [get_pins -quiet [lindex $line 0]]
+    if {$pin eq ""} { error "eco: slew report line not understood: $line" }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+        set cell [get_cells -of_objects $driver]
+        set name [get_full_name $cell]
+        if {[lsearch -exact $sized $name] >= 0} continue
+        if {![regexp {^(.*)x([0-9]+)(_ASAP7_75t_[A-Z]+)$} [get_property $cell ref_name] whole base drive flavor]} continue
+        foreach stronger [list [expr {$drive + 1}] [expr {$drive + 2}] [expr {$drive + 3}]] {
+            set master "${base}x${stronger}${flavor}"
+            if {[get_lib_cells -quiet */$master] ne ""} {
+                replace_cell $cell $master
+                lappend sized $name
+                puts "eco: [get_full_name $pin] over its slew limit, $name to $master"
+                break
+            }
+        }
+    }
+}
+puts "eco: [llength $sized] drivers sized up for slew on the routed wires"
+
 # long register leaves
 # a leaf net whose worst clock pin passes 65 ps at SS broke the 60 ps limit
 # at the typical corner (clknet_leaf_55, 74 ps at SS and 70 ps at TT, the
