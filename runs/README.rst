@@ -97,3 +97,14 @@ the stage that measures them is reached.
      - 45,203 and fill
      - 246.2 x 205.2 um, 46.1%
      - :doc:`routing`
+   * - ECO round of the rebuilt block
+     - d1591a1, flow 39de8bd
+     - ECO, sign-off
+     - +20.1 ps, sign-off
+     - 0
+     - +6.0 ps at FF, sign-off
+     - 0
+     - 0 after the round's route
+     - 45,526 and fill
+     - 246.2 x 205.2 um, 46.1%
+     - :doc:`routing`

@@ -4,6 +4,10 @@ Routing of the committed RTL
 The RTL of commit d1591a1 was taken from synthesis to GDS with the flow of
 commit dede474, at 8 threads (``make final``). Two changes before this run
 came from reading the first attempts, and one from a first route of this RTL.
+The same ``make`` on an empty build folder of another machine, with the flow
+of commit 39de8bd (no stage before the ECO changed), gave the same figures
+throughout: 43,775 cells at synthesis, the same tree, 0 violations at the end
+of detailed route, and the same ``final_corners`` lines below.
 
 Clock tree
 ----------
@@ -90,53 +94,75 @@ The latest 40 sinks were the flops of the fill's gate copies (294 to 302 ps at
 SS), against 236 ps at the earliest and 250 to 260 ps for most. Hold, slew,
 the scan outputs and these clock figures are repaired by the ECO below.
 
-ECO round
----------
+ECO rounds
+----------
 
-``make eco`` reads sign-off's SPEF of each corner, since it was extracted
-from this database, and then
+``make eco`` runs flow/eco.tcl on the routed database. It reads sign-off's
+SPEF of each corner where sign-off extracted this very database, else the
+final report's SPEF beside it, and then
 
 - lifts the case analysis of ``scan_enable`` and builds its buffer tree once a
   check has propagated the constants again (5,389 slew violations to 0 in the
   ECO's own session),
-- upsizes the 45 copies of the fill's gates to ICGx2, which gave 291 ps and
-  55 ps of skew at SS, and 208 ps and 47 ps at FF, in a trial session on
-  sign-off's parasitics,
+- upsizes the 45 copies of the fill's gates to ICGx2,
 - gives the far half of every register leaf whose worst clock pin passes
   65 ps at SS a buffer of its own (only ``clknet_leaf_55``, 74.2 ps, 15 of 30
   loads),
 - puts a BUFx4 beside each of the 14 ``scan_out`` pins that a chain's last
   flop drove,
-- repairs hold with the 10 ps margin (184 hold buffers in its first attempt),
-  places the new and resized cells with the others locked, and routes the
-  nets whose pins changed again.
+- repairs slew and hold (10 ps margin), places the new and resized cells with
+  the others locked, and routes the nets whose pins changed again.
 
-Its first two attempts stopped before routing (a routing-layer option that
-this router no longer takes), so the round was run a third time with the
-leaf and port fixes added. Placing and repairing added or resized 369
-instances and left 286 nets to route again. Its detailed route fell from
-4,120 violations after the first iteration to 10 and then to 1, where it
-stayed for several iterations::
+The round must not extract before it routes. ``extract_parasitics`` rewrites
+the routed wires in memory: on the routed database the total of
+``dbWire::length`` over all nets read 5,600,685 before it and 2,541,630
+after. A round that extracted its input first started its detailed route from
+2,057,666 violations (shorts and rect-only on M2 to M7) and stopped with
+DRT-0255. The script now reads a SPEF extracted in another session and writes
+its database before its own closing extraction. The ECO database of the
+earlier record was written after that closing extraction; it is superseded by
+the rounds below.
 
-    [INFO DRT-0199]   Number of violations = 4120.
-    ...
-    [INFO DRT-0199]   Number of violations = 10.
-    [INFO DRT-0199]   Number of violations = 1.
-
-The last violation cleared in a later iteration and the route ended at 0.
-The ECO's own session then extracted the new wires::
+First round (``make eco``, flow/eco.tcl of commit 39de8bd, on the final
+report's SPEF): 369 instances added or resized, 286 nets routed again, from
+4,120 violations after the first iteration to 0. Its session's closing
+extraction::
 
     eco: after setup 20.1 ps (TNS 0.0), hold 6.0 ps, 8 slew and 0 capacitance violations
 
-and its final report (``make eco``, ``6_report.log``) and the project's clock
-check on its database gave::
+The eight were pins of four nets over the 320 ps limit at SS, three of them
+nets that the round had not touched: about 44 um each, two driven by AO22x1
+(worst ``u_bank0.gen_pair[0].u_compare.candidate[1]$_DFF_P_/D``, 338.5 ps)
+and one by a scan flop's QN. The round's repair_design had judged them on its
+own wire estimate, after the scan-enable step had set the parasitics to
+placement estimates, and left them. The whole sign-off on this database
+(``signoff run signoff/erat.toml -D final=eco -j 7 --record``, 39 minutes)
+failed on these eight pins alone, in both modes; hold at FF, the clock-pin
+slew at TT and the port buffers passed, and the other pending rows had
+nothing left under them::
 
-    final_corners: slow setup worst 20.1 ps, total 0.0 ps, 0 failing endpoints
-    final_corners: slow hold worst 28.9 ps, total 0.0 ps, 0 failing endpoints
-    final_corners: fast setup worst 349.5 ps, total 0.0 ps, 0 failing endpoints
-    final_corners: fast hold worst 6.0 ps, total 0.0 ps, 0 failing endpoints
-    clock_tree: PASS core_clk slow skew 56/59 insertion 292/300; core_clk fast skew 48/59 insertion 210/210
+    FAIL  electrical   11 of 14 items passed, 811 s
+            fail slew/func/SS: 8 pins over; worst u_bank0.gen_pair[0].u_compare.candidate[1]$_DFF_P_/D 0.3385 ns (at most 0.32), _46363_/Y 0.3319 ns (at most 0.32)
+            fail slew/shift/SS: 8 pins over; (the same pins)
+    SIGNOFF FAIL erat (not signed off): 25 passed; failed: slack, clocks, electrical, record
 
-The eight slew violations that the ECO's session still counts have not been
-read. Sign-off has not run on the ECO's database, so its slack, clock slew,
-electrical and record items stay open.
+Slack, clocks and record failed only because their pending rows had nothing
+left under them. Its figures: setup +20.1 ps at SS, hold +6.0 ps at FF
+(+28.9 at SS), clock skew 56.8 ps, clock-pin slew 54.2 ps at TT, static IR
+drop 2.10% (14.7 mV), power 53.2 mW at TT (42.8 mW in the macros), 0 DRC
+violations in the deck's 105 windows, 595,838 um of wire; setup and power
+rest on the macros' typical-only views (estimates).
+
+A second round of the same script on that database (its final report's SPEF)
+found nothing left for its scan-enable, gate, leaf and port edits, but its
+repair_design again left the three untouched nets: 7 pins were still over
+after its route. flow/eco.tcl now reads the pins over their limit on the
+routed parasitics, before any estimate, and gives each one's driver the next
+drive strength that the library has. A trial of that step by hand on the
+first round's database (variant ``eco_trial``, stopped after the step, since
+the first round was then run again with it) sized the four drivers::
+
+    eco: u_bank0.gen_pair[0].u_compare.candidate[1]$_DFF_P_/D over its slew limit, _46363_ to AO22x2_ASAP7_75t_L
+    eco: place11524/A over its slew limit, place11526 to BUFx3_ASAP7_75t_L
+    eco: u_fill.fill_entry[121]$_DFF_P_/SI over its slew limit, u_fill.fill_entry[14]$_DFF_P_ to SDFHx2_ASAP7_75t_L
+    eco: u_bank0.gen_pair[0].u_compare.candidate[31]$_DFF_P_/D over its slew limit, _46329_ to AO22x2_ASAP7_75t_L

@@ -17,15 +17,17 @@ dede474.
 
 ## Status
 
-**Not signed off.** The block is routed with no DRC violation. The whole
-sign-off ran once on the routed database of `make final` (RTL d1591a1, flow
-dede474): 25 checks passed, and slack, clocks, electrical and record failed
-(`SIGNOFF FAIL`, runs/routing.rst). The ECO round (`make eco`, flow/eco.tcl) then
-repaired them and routed with no violation. On its database the flow's own
-report gives setup +20.1 ps at SS and hold +6.0 ps at FF, and the project's
-clock check passes (`core_clk` skew 56 ps and insertion 292 ps at SS, 48 ps
-and 210 ps at FF), but sign-off has not yet run on it. Each open item stands in
-`signoff/pending` with its figure. The RTL is frozen at d1591a1.
+**Not signed off.** The block is routed with no DRC violation. On an empty
+build folder, `make eco` rebuilt it from committed files (RTL d1591a1, flow
+39de8bd) with the same figures as the first build, and the whole sign-off
+then ran on the ECO round's database (`signoff run signoff/erat.toml -D
+final=eco -j 7 --record`, 39 minutes): every check passed except the slew
+limit at SS, where 8 pins of 4 nets read 320.5 to 338.5 ps against 320 ps
+(`SIGNOFF FAIL`; slack, clocks and record failed only because their pending
+rows had nothing left under them, and those rows are removed). flow/eco.tcl
+now sizes up the drivers of such pins on the routed parasitics (commit
+94896d8); its database has not been signed off yet (runs/routing.rst). The
+RTL is frozen at d1591a1.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -34,14 +36,15 @@ and 210 ps at FF), but sign-off has not yet run on it. Each open item stands in
 | testbench quality | mutants 85% of 30, 70% of 20 in control; coverage 90% | 30 of 30, 19 of 20; lines 100%, branches 100% | sign-off `mutants`, `coverage` |
 | gate-level runs | bench passes on both netlists from random starts | 22 of 22 | sign-off `gatesim` |
 | segment sweep acknowledgment | 264 + 2 per fill accepted meanwhile | checked on every sweep | bench `test=sweep`, `test=random` |
-| cells | about 50,000 | 43,775 at synthesis, 45,203 placed and routed (fill and taps aside) | sign-off `size`, `make check-slvt` |
-| setup at SS, 0.63 V, 100 C, 1,176 ps | slack at least 0 | +3.1 ps; +20.1 ps after the ECO (flow extraction) (estimates: macros typical-only) | sign-off `slack`; `make eco` |
-| hold at SS and FF | slack at least 0 | -9.5 ps at FF, 8 of 11,877 endpoints; +6.0 ps after the ECO (flow extraction, not signed off) | sign-off `slack`; `make eco` |
-| clock skew, `core_clk` | at most 59 ps at SS and FF | 66 ps at SS, 51 ps at FF; 56 and 48 ps after the ECO | `make check-clock` |
-| clock insertion delay, `core_clk` | at most 300 ps at SS, 210 ps at FF | 302 ps, 212 ps; 292 and 210 ps after the ECO | `make check-clock` |
+| cells | about 50,000 | 43,775 at synthesis, 45,526 placed and routed (fill and taps aside) | sign-off `size`, `make check-slvt` |
+| setup at SS, 0.63 V, 100 C, 1,176 ps | slack at least 0 | +20.1 ps (estimate: macros typical-only) | sign-off `slack` |
+| hold at SS and FF | slack at least 0 | +28.9 ps at SS, +6.0 ps at FF | sign-off `slack` |
+| clock skew, `core_clk` | at most 59 ps at SS and FF | 56 ps at SS, 48 ps at FF | `make check-clock` |
+| clock insertion delay, `core_clk` | at most 300 ps at SS, 210 ps at FF | 292 ps, 210 ps | `make check-clock` |
 | `fabric_clk` skew and insertion | 83 ps; 300 and 210 ps | 1 ps; 75 and 49 ps | `make check-clock` |
-| clock-pin slew at TT | at most 60 ps | 69.7 ps on 17 flops of one leaf (open, ECO round) | sign-off `clocks` |
-| SLVT share | at most 35% | 1.6% (741 of 45,203 cells) | `make check-slvt` |
+| clock-pin slew at TT | at most 60 ps | 54.2 ps | sign-off `clocks` |
+| slew at SS | at most 320 ps | 8 pins over, worst 338.5 ps (open: ECO sizing step not yet signed off) | sign-off `electrical` |
+| SLVT share | at most 35% | 1.6% (743 of 45,526 cells) | `make check-slvt` |
 | starting utilization | 46% | 46.1% (cells, taps and macros over the core) | `make check-floorplan` |
 | aspect | 1.2 | 1.2000 (core 246.240 by 205.200 um) | `make check-floorplan` |
 | static IR drop per rail | at most 3% | VDD 2.10%, VSS 2.08% (estimate: macros typical-only) | sign-off `ir` |
@@ -52,13 +55,12 @@ and 210 ps at FF), but sign-off has not yet run on it. Each open item stands in
 | power on the workload at TT | reported | 53.2 mW, 42.8 mW of it in the macros (estimate) | sign-off `power` |
 
 Every figure above except the placement figures comes from the database of
-`make final` on commit dede474, before the ECO round, unless it says "after
-the ECO": those come from the ECO's database (flow/eco.tcl of commit e5b5bc2)
-with the flow's own extraction. `make views` built
-the hand-off views from that database too (Liberty at SS and FF, each in a
-session of its own, the LEF abstract with the 1,294 reserved M7 tracks left
-open, netlists, SPEF, GDS and the layer-use report); they are rebuilt from the
-ECO's database once it is signed off.
+the ECO round (`make eco`, flow/eco.tcl of commit 39de8bd) and the sign-off
+run named in the status. The hand-off views (`make views`: Liberty at SS and
+FF, each in a session of its own, the LEF abstract with the 1,294 reserved M7
+tracks left open, netlists, SPEF, GDS and the layer-use report) were last built
+from the database before the ECO, and are rebuilt from the ECO's database once
+it is signed off.
 
 ## Layout of the repository
 
@@ -89,7 +91,7 @@ Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and Python 3.
 | `bash .ci/run` | the test command: `signoff run signoff/erat.toml --only lock,design,bench,mutants`, the flow through placement with its checks, `signoff run --early` on the placed database, the floorplan and scan targets, and the four-state simulation |
 | `make synth floorplan place` | the flow, each stage from the saved database of the stage before |
 | `make cts grt route final` | clock tree, global and detailed route, fill, final report and GDS, in the variant `layout` |
-| `make eco` | the ECO round on the routed database, with sign-off's parasitics where they are newer |
+| `make eco` | the ECO round on the routed database, on sign-off's SPEF where sign-off extracted that database, else the final report's |
 | `make signoff` | everything to the ECO's GDS, then `signoff run signoff/erat.toml` and the project's own checks |
 | `make views` | Liberty for each corner in its own session, LEF abstract, netlists, SPEF, GDS, picture and layer-use report |
 | `make model` | the Murphi models (outside CI) |
