@@ -108,3 +108,14 @@ the stage that measures them is reached.
      - 45,526 and fill
      - 246.2 x 205.2 um, 46.1%
      - :doc:`routing`
+   * - ECO round with the sizing step (SIGNOFF PASS)
+     - d1591a1, flow 94896d8
+     - ECO, sign-off
+     - +19.9 ps, sign-off
+     - 0
+     - +6.0 ps at FF, sign-off
+     - 0
+     - 0 after the round's route
+     - 45,502 and fill
+     - 246.2 x 205.2 um, 46.1%
+     - :doc:`routing`

@@ -166,3 +166,44 @@ the first round was then run again with it) sized the four drivers::
     eco: place11524/A over its slew limit, place11526 to BUFx3_ASAP7_75t_L
     eco: u_fill.fill_entry[121]$_DFF_P_/SI over its slew limit, u_fill.fill_entry[14]$_DFF_P_ to SDFHx2_ASAP7_75t_L
     eco: u_bank0.gen_pair[0].u_compare.candidate[31]$_DFF_P_/D over its slew limit, _46329_ to AO22x2_ASAP7_75t_L
+
+ECO round with the sizing step
+------------------------------
+
+``make eco`` with flow/eco.tcl of commit 94896d8, from the routed database
+and its final report's SPEF. Before any estimate, the step found the pins over
+their limit on the routed parasitics (with ``scan_enable`` held at 0) and
+sized up 26 drivers: 15 BUFx3, 3 NAND2x2, 2 AND3x2, 2 AO22x2, 2 SDFHx2, one
+AND5x2 and one INVx2. The scan-enable tree took 91 buffers, repair_design 2
+more, and hold repair 191 buffers for 208 endpoints. 371 instances added or
+resized, 333 nets routed again; the route went from 4,343 violations after
+its first iteration to 0 after 24, with 1 or 2 left for 14 of them::
+
+    eco: after setup 19.9 ps (TNS 0.0), hold 6.0 ps, 0 slew and 0 capacitance violations
+
+    final_corners: slow setup worst 19.9 ps, total 0.0 ps, 0 failing endpoints
+    final_corners: slow hold worst 28.9 ps, total 0.0 ps, 0 failing endpoints
+    final_corners: fast setup worst 350.5 ps, total 0.0 ps, 0 failing endpoints
+    final_corners: fast hold worst 6.0 ps, total 0.0 ps, 0 failing endpoints
+
+The whole sign-off on this database (``signoff run signoff/erat.toml -j 14
+--record``, 31 minutes) passed::
+
+    PASS  electrical   13 of 13 items passed, 834 s
+    PASS  slack        36 of 36 items passed, 840 s
+    PASS  clocks       16 of 16 items passed, 1398 s
+    PASS  drc          3 of 3 items passed, 1559 s
+    PASS  routing      7 of 7 items passed, 1807 s
+    PASS  ir           2 of 2 items passed, 1846 s
+    figures: ... setup_slack_ns=0.019863 hold_slack_ns=0.006043 power_mw=53.246 wire_length_um=5.9676e+05
+    SIGNOFF PASS erat: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The project's checks on the same database: SLVT 1.6% (742 of 45,502) PASS,
+layer use PASS (0 shapes on the 1,294 reserved M7 tracks), scan flush 16 of
+16 PASS, and the clock check FAIL by 0.1 ps::
+
+    clock_tree: core_clk at fast: 4770 sinks, insertion 161.9 to 210.1 ps (mean 178.1), earliest u_state.gen_set[20].tree[2]$_SDFF_PN0_/CLK, latest u_port0.stage_page[1][15]$_DFF_P_/CLK
+    clock_tree: FAIL core_clk slow skew 56/59 insertion 293/300; core_clk fast skew 48/59 insertion 210/210; ... (over: core_clk insertion at fast)
+
+The same sink read 209.6 ps on the round without the sizing step. The target
+of 210 ps at FF stays open; sign-off's own clock checks pass.

@@ -10,24 +10,21 @@ ASAP7 kit cut to seven metal layers at 850 MHz.
 
 ![routed block](runs/routed.png)
 
-The picture is the routed block before its ECO round (south bank of port 0,
+The picture is the routed block after its ECO round (south bank of port 0,
 north bank of port 1, back-tag macro in the west band, fill cells hidden),
-made by `scripts/picture.tcl` from the database of `make final` on commit
-dede474.
+made by `scripts/picture.tcl` from the database of `make eco` on commit
+94896d8.
 
 ## Status
 
-**Not signed off.** The block is routed with no DRC violation. On an empty
-build folder, `make eco` rebuilt it from committed files (RTL d1591a1, flow
-39de8bd) with the same figures as the first build, and the whole sign-off
-then ran on the ECO round's database (`signoff run signoff/erat.toml -D
-final=eco -j 7 --record`, 39 minutes): every check passed except the slew
-limit at SS, where 8 pins of 4 nets read 320.5 to 338.5 ps against 320 ps
-(`SIGNOFF FAIL`; slack, clocks and record failed only because their pending
-rows had nothing left under them, and those rows are removed). flow/eco.tcl
-now sizes up the drivers of such pins on the routed parasitics (commit
-94896d8); its database has not been signed off yet (runs/routing.rst). The
-RTL is frozen at d1591a1.
+**Signed off: `SIGNOFF PASS`.** On an empty build folder, `make eco` rebuilt the
+block from committed files (RTL d1591a1, flow/eco.tcl of commit 94896d8), and
+the whole sign-off ran on the ECO round's database (`signoff run
+signoff/erat.toml -j 14 --record`, runs/signoff.csv, runs/routing.rst). One
+target of the specification is still missed, by the project's own clock
+check: the latest `core_clk` sink at FF reads 210.1 ps of insertion against
+210 ps (it read 209.6 ps before the ECO's sizing step). The hand-off views have
+not yet been rebuilt from this database. The RTL is frozen at d1591a1.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -36,18 +33,18 @@ RTL is frozen at d1591a1.
 | testbench quality | mutants 85% of 30, 70% of 20 in control; coverage 90% | 30 of 30, 19 of 20; lines 100%, branches 100% | sign-off `mutants`, `coverage` |
 | gate-level runs | bench passes on both netlists from random starts | 22 of 22 | sign-off `gatesim` |
 | segment sweep acknowledgment | 264 + 2 per fill accepted meanwhile | checked on every sweep | bench `test=sweep`, `test=random` |
-| cells | about 50,000 | 43,775 at synthesis, 45,526 placed and routed (fill and taps aside) | sign-off `size`, `make check-slvt` |
-| setup at SS, 0.63 V, 100 C, 1,176 ps | slack at least 0 | +20.1 ps (estimate: macros typical-only) | sign-off `slack` |
+| cells | about 50,000 | 43,775 at synthesis, 45,502 placed and routed (fill and taps aside) | sign-off `size`, `make check-slvt` |
+| setup at SS, 0.63 V, 100 C, 1,176 ps | slack at least 0 | +19.9 ps (estimate: macros typical-only) | sign-off `slack` |
 | hold at SS and FF | slack at least 0 | +28.9 ps at SS, +6.0 ps at FF | sign-off `slack` |
 | clock skew, `core_clk` | at most 59 ps at SS and FF | 56 ps at SS, 48 ps at FF | `make check-clock` |
-| clock insertion delay, `core_clk` | at most 300 ps at SS, 210 ps at FF | 292 ps, 210 ps | `make check-clock` |
+| clock insertion delay, `core_clk` | at most 300 ps at SS, 210 ps at FF | 293.3 ps; 210.1 ps at FF (missed by 0.1 ps, open) | `make check-clock` |
 | `fabric_clk` skew and insertion | 83 ps; 300 and 210 ps | 1 ps; 75 and 49 ps | `make check-clock` |
-| clock-pin slew at TT | at most 60 ps | 54.2 ps | sign-off `clocks` |
-| slew at SS | at most 320 ps | 8 pins over, worst 338.5 ps (open: ECO sizing step not yet signed off) | sign-off `electrical` |
-| SLVT share | at most 35% | 1.6% (743 of 45,526 cells) | `make check-slvt` |
+| clock-pin slew at TT | at most 60 ps | 54.3 ps | sign-off `clocks` |
+| slew at SS | at most 320 ps | no pin over | sign-off `electrical` |
+| SLVT share | at most 35% | 1.6% (742 of 45,502 cells) | `make check-slvt` |
 | starting utilization | 46% | 46.1% (cells, taps and macros over the core) | `make check-floorplan` |
 | aspect | 1.2 | 1.2000 (core 246.240 by 205.200 um) | `make check-floorplan` |
-| static IR drop per rail | at most 3% | VDD 2.10%, VSS 2.08% (estimate: macros typical-only) | sign-off `ir` |
+| static IR drop per rail | at most 3% | VDD 2.10%, VSS 2.09% (estimate: macros typical-only) | sign-off `ir` |
 | DRC and LVS | clean | clean; 105 of 525 windows drawn by the deck | sign-off `drc`, `lvs` |
 | no shape above M7, M7 reservation empty | none | 0 shapes on the 1,294 reserved tracks | `make check-layers` |
 | layer-use report | delivered | M5 grid 19.4%, signal 10.1%; M6 11.8%, 12.9%; M7 grid 33.0%, reserved 33.3%, signal 0.7% | `make check-layers` |
@@ -55,12 +52,12 @@ RTL is frozen at d1591a1.
 | power on the workload at TT | reported | 53.2 mW, 42.8 mW of it in the macros (estimate) | sign-off `power` |
 
 Every figure above except the placement figures comes from the database of
-the ECO round (`make eco`, flow/eco.tcl of commit 39de8bd) and the sign-off
-run named in the status. The hand-off views (`make views`: Liberty at SS and
-FF, each in a session of its own, the LEF abstract with the 1,294 reserved M7
-tracks left open, netlists, SPEF, GDS and the layer-use report) were last built
-from the database before the ECO, and are rebuilt from the ECO's database once
-it is signed off.
+the ECO round (`make eco`, flow/eco.tcl of commit 94896d8), the sign-off run
+named in the status and the project's checks on the same database. The
+hand-off views (`make views`: Liberty at SS and FF, each in a session of its
+own, the LEF abstract with the 1,294 reserved M7 tracks left open, netlists,
+SPEF, GDS and the layer-use report) were last built from the database before
+the ECO, and have not been rebuilt from this one.
 
 ## Layout of the repository
 
