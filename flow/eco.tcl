@@ -222,6 +222,36 @@ foreach net [$block getNets] {
 }
 puts "eco: $split_leaves register leaves split"
 
+# late register leaves
+# the signed-off round of the frozen RTL missed the fast corner's 210 ps
+# insertion by 0.1 ps at one BUFx12 leaf of 30 flops (293.3 ps at SS).
+# as BUFx16f on the same parasitics that leaf read 206.6 ps at FF and
+# 289.5 at SS, where a BUFx24's larger input made it later. every register
+# leaf whose latest clock pin passes 290 ps at SS is driven by a BUFx16f.
+# arrivals here are the slow corner's and carry the late derate of 1.05
+set late_limit [expr {290.0 * 1.05}]
+set late_leaves 0
+foreach net [$block getNets] {
+    if {![string match "clknet_leaf_*_regs*" [$net getName]]} continue
+    set driver ""
+    set latest 0.0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+            continue
+        }
+        set pin [get_pins [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+        set arrival [get_property $pin arrival_max_rise]
+        if {[string is double -strict $arrival]} { set latest [expr {max($latest, $arrival)}] }
+    }
+    if {$driver eq "" || $latest <= $late_limit || [[$driver getMaster] getName] ne "BUFx12_ASAP7_75t_SL"} continue
+    replace_cell [get_cells [string map {\\ {}} [$driver getName]]] BUFx16f_ASAP7_75t_SL
+    puts [format "eco: %s latest clock pin %.1f ps (derated), driver %s to BUFx16f" \
+        [$net getName] $latest [$driver getName]]
+    incr late_leaves
+}
+puts "eco: $late_leaves late register leaves driven by BUFx16f"
+
 # scan outputs
 # a chain's last flop drove its scan_out port directly, and sign-off wants
 # a buffer at every port that switches. the buffer takes the port alone,
