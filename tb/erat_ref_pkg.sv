@@ -759,7 +759,7 @@ package erat_ref_pkg;
     endfunction
 
     function bit same_outcome(lookup_t a, lookup_t b);
-      return a.hit == b.hit && a.result == b.result && a.errors == b.errors;
+      return a.hit == b.hit && a.result == b.result && a.errors == b.errors && a.multi == b.multi;
     endfunction
 
     function void compute_lookup(int i);
