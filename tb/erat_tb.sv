@@ -874,6 +874,37 @@ class erat_bench;
     return -1;
   endfunction
 
+  // the result that a hit on p must return, from the page table as it stands
+  function automatic lookup_rsp_t expected_hit(page_t p, int way);
+    lookup_rsp_t r;
+    bit fault;
+    bit [5:0] slot;
+    bit [1:0] size;
+    bit [43:0] ra;
+    bit [5:0] attr;
+    translate(p, fault, slot, size, ra, attr);
+    r.hit = 1;
+    r.way = 3'(way);
+    r.ra = fracture(ra, size, p.ea);
+    r.size = size;
+    r.attr = attr;
+    return r;
+  endfunction
+
+  function automatic int ways_holding(page_t p);
+    erat_model m;
+    int s;
+    int n;
+    m = models.model();
+    s = p.ea[7:0];
+    n = 0;
+    for (int w = 0; w < ways; w++)
+      if (m.entries[s][w].valid && m.entries[s][w].tag == p.ea[51:8] && m.entries[s][w].thread == p.thread &&
+          m.entries[s][w].partition == p.partition)
+        n++;
+    return n;
+  endfunction
+
   task automatic wait_quiet(int limit);
     int n;
     n = 0;
@@ -2198,6 +2229,142 @@ class erat_bench;
     segment_queue.push_back({slot, 2'd0});
     wait_done(done0 + 1);
     $display("sweep: accepted at %0d, acknowledged at %0d", segment_accept_edge, segment_done_edge);
+    test_last_clear();
+  endtask
+
+  // Both ports look up a swept page of set 255, the last set that the sweep
+  // clears, on every cycle from 20 edges before that clear to 6 after it. With
+  // refill 0 the page stays in its swept way. With refill 1 it is walked again
+  // early in the sweep under another slot, so that two ways hold it up to the
+  // clear, one of them hidden. With refill 2 the lookups start late, and the
+  // refill's write lands within a few edges of the clear.
+  task automatic case_last_clear(int refill, int offset);
+    page_t p;
+    page_t r;
+    bit [5:0] swept;
+    int segment;
+    lookup_rsp_t old;
+    lookup_rsp_t renewed;
+    int done0;
+    int prior;
+    int accept;
+    int start;
+    int last_clear;
+    int fills0;
+    int refill_edge;
+    int refill_way;
+    bit [1:0] sampled [int];
+
+    fresh();
+    walk_latency_min = 1;
+    walk_latency_max = 1;
+    p = make_page(255, 82, 16 * refill + offset, 1, 8'h3c, 0);
+    swept = page_slot(p.ea, 1);
+    segment = 83;
+    while (page_slot(make_page(255, segment, 0, 1, 8'h3c, 0).ea, 1) == swept)
+      segment++;
+    r = make_page(255, segment, 0, 1, 8'h3c, 0);
+    install(r);
+    install(p);
+    old = seen[0][seen[0].size() - 1].rsp;
+    if (old.way != 3'd1)
+      fail($sformatf("swept page installed in way %0d of set 255, expected way 1", old.way));
+
+    done0 = segment_done_count;
+    prior = segment_accept_edge;
+    segment_queue.push_back({swept, 2'd1});
+    while (segment_accept_edge == prior)
+      cycle();
+    accept = segment_accept_edge;
+    if (refill > 0)
+      slot_override[{2'd1, p.ea[51:16]}] = swept ^ 6'd5;
+
+    refill_edge = NONE;
+    if (refill == 1) begin
+      fills0 = fills_accepted;
+      lookup(0, p);
+      while (fills_accepted == fills0) begin
+        cycle();
+        if (core_edge > accept + 100)
+          fail("refill of the swept page not accepted");
+      end
+      refill_edge = fill_accepted_edge;
+      idle(8);
+      if (ways_holding(p) != 2)
+        fail($sformatf("swept page valid in %0d ways of set 255 after its refill, expected two", ways_holding(p)));
+    end
+
+    // lookups on every cycle until the acknowledgment
+    walker_hold = (refill == 0);
+    start = accept + ((refill == 2) ? 240 + offset : 236);
+    while (core_edge < start)
+      cycle();
+    pool.delete();
+    pool.push_back(p);
+    pool_window = 0;
+    collected[0].delete();
+    collected[1].delete();
+    collect = 1;
+    fills0 = fills_accepted;
+    lsu_rate = '{100, 100};
+    wait_done(done0 + 1);
+    idle(4);
+    lsu_rate = '{0, 0};
+    while (lookup0_req_valid || lookup1_req_valid || in_flight[0].size() > 0 || in_flight[1].size() > 0)
+      cycle();
+    collect = 0;
+    if (refill == 2) begin
+      if (fills_accepted != fills0 + 1)
+        fail($sformatf("%0d fills accepted while the swept page was looked up, expected one", fills_accepted - fills0));
+      refill_edge = fill_accepted_edge;
+    end
+
+    // The refill takes way 2 if it chose its way at a+2 before the clear of set
+    // 255, else the swept way 1. A hit before the refill's write, or in way 1 while
+    // the refill is in way 2, is the swept entry.
+    last_clear = segment_done_edge - 2;
+    refill_way = (refill_edge != NONE && last_clear > refill_edge + 1) ? 2 : 1;
+    renewed = expected_hit(p, refill_way);
+    for (int port = 0; port < 2; port++)
+      foreach (collected[port][i]) begin
+        lookup_rsp_t x;
+        int e;
+        x = collected[port][i].rsp;
+        e = collected[port][i].e;
+        sampled[e][port] = 1;
+        if (!x.hit || e + 4 <= accept)
+          continue;
+        if (refill_edge == NONE || e < refill_edge + 4 || (x.way == old.way && refill_way != old.way))
+          fail($sformatf("port %0d lookup sampled at %0d, %0d edges from the last clear at %0d, hit the swept entry (result %014h)",
+                         port, e, e - last_clear, last_clear, x));
+        if (x != renewed)
+          fail($sformatf("port %0d lookup sampled at %0d, %0d edges from the last clear at %0d, returned %014h, expected the refill in way %0d (%014h)",
+                         port, e, e - last_clear, last_clear, x, refill_way, renewed));
+      end
+
+    // the edge whose valid registers still hold the swept way, and its neighbours
+    if (refill < 2)
+      for (int e = last_clear - 3; e <= last_clear + 2; e++)
+        if (!sampled.exists(e) || sampled[e] != 2'b11)
+          fail($sformatf("no lookup of the swept page on both ports sampled at %0d, beside the last clear at %0d", e,
+                         last_clear));
+    note($sformatf("sweep accepted at %0d, last clear of set 255 at %0d, lookups on both ports at %0d: %0d, refill %0d written at %0d into way %0d",
+                   accept, last_clear, last_clear - 1, sampled.exists(last_clear - 1) && sampled[last_clear - 1] == 2'b11,
+                   refill, (refill_edge != NONE) ? refill_edge + 4 : NONE, refill_way));
+
+    release_walks();
+    pool.delete();
+    slot_override.delete({2'd1, p.ea[51:16]});
+    wait_quiet(3000);
+    lookup_pair(request(p, 0), 1, request(p, 0), 1);
+    wait_quiet(3000);
+  endtask
+
+  task automatic test_last_clear();
+    case_last_clear(0, 0);
+    case_last_clear(1, 0);
+    for (int d = 0; d < 10; d++)
+      case_last_clear(2, d);
     fresh();
   endtask
 
@@ -2626,6 +2793,7 @@ class erat_bench;
       "sweep": test_sweep();
       "backpressure": test_backpressure();
       "sets": test_sets();
+      "sweep_last_clear": test_last_clear();
       default: fail({"unknown test ", test_name});
     endcase
   endtask
