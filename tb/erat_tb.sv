@@ -2479,7 +2479,81 @@ class erat_bench;
     wait_quiet(2000);
     lookup_pair(request(w[1], 0), 1, request(w[2], 0), 1);
     wait_quiet(2000);
+    case_parity_other_way();
     fresh();
+  endtask
+
+  // Way 1 holds p and way 2 holds q, and q has an error in copy 0 only. Port 0
+  // looks up p, so the set is cleared and p comes back only from its walk.
+  task automatic case_parity_other_way();
+    page_t p;
+    page_t q;
+    page_t r;
+    page_t x [3];
+    page_t y;
+    lookup_rsp_t want_p;
+    erat_model m;
+
+    fresh();
+    config_write(0, 1);
+    walk_latency_min = 2;
+    walk_latency_max = 2;
+    r = make_page(75, 27, 0, 2, 8'ha5, 0);
+    p = make_page(75, 27, 1, 2, 8'ha5, 0);
+    q = make_page(75, 27, 2, 2, 8'ha5, 0);
+    install(r);
+    install(p);
+    install(q);
+    probe('{r, p, q}, '{0, 1, 2}, '{1, 0, 1});
+
+    // the error on port 0 clears every way, which port 1 then sees
+    flip(1, q);
+    walker_hold = 1;
+    probe('{p}, '{PROBE_MISS}, '{0});
+    probe('{r, p, q}, '{PROBE_MISS, PROBE_MISS, PROBE_MISS}, '{1, 1, 1});
+    while (walks.size() < 3)
+      cycle();
+    release_walks();
+    wait_quiet(2000);
+    read_expect(2, 1);
+    read_expect(3, 0);
+
+    // the walks refill ways 0, 1 and 2 in miss order, p first, and p is held once
+    if (ways_holding(p) != 1)
+      fail($sformatf("page %013h held in %0d ways of set 75 after its refill, expected one", p.ea, ways_holding(p)));
+    m = models.model();
+    for (int w = 0; w < ways; w++)
+      if (m.entries[75][w].valid && m.entries[75][w].corrupt != 0)
+        fail($sformatf("way %0d of set 75 is valid with a parity error after the refill", w));
+    probe('{r, q}, '{1, 2}, '{1, 0});
+    probe('{p, p}, '{0, 0}, '{0, 1});
+    lookup_pair(request(p, 0), 1, request(p, 3), 1);
+    idle(6);
+    want_p = expected_hit(p, 0);
+    for (int port = 0; port < 2; port++) begin
+      lookup_rsp_t got;
+      got = seen[port][seen[port].size() - 1].rsp;
+      if (page_of(seen[port][seen[port].size() - 1].req) != p || got != want_p)
+        fail($sformatf("port %0d result %014h for the refilled page, expected %014h", port, got, want_p));
+    end
+
+    // The hits on p made way 0 most recently used, so p[3] points to way 1. Fills
+    // into ways 3 to 5 and their hits set p[0] and p[1] to point to ways 0 to 3 and
+    // 0 to 1, and leave p[3]. The next fill must take way 1. Had the hits on p updated
+    // way 1, or nothing, p[3] would still point to way 0 from the fill of way 1.
+    for (int i = 0; i < 3; i++) begin
+      x[i] = make_page(75, 28, i, 2, 8'ha5, 0);
+      install(x[i]);
+    end
+    probe('{x[0], x[1], x[2]}, '{3, 4, 5}, '{0, 1, 0});
+    y = make_page(75, 29, 0, 2, 8'ha5, 0);
+    converge('{y}, '{1});
+    walker_hold = 1;
+    probe('{p, r, q}, '{0, PROBE_MISS, 2}, '{0, 1, 0});
+    release_walks();
+    wait_quiet(2000);
+    walk_latency_min = 4;
+    walk_latency_max = 30;
   endtask
 
   // configuration
@@ -2794,6 +2868,12 @@ class erat_bench;
       "backpressure": test_backpressure();
       "sets": test_sets();
       "sweep_last_clear": test_last_clear();
+      "parity_other_way": begin
+        fresh();
+        calibrate_copies();
+        case_parity_other_way();
+        fresh();
+      end
       default: fail({"unknown test ", test_name});
     endcase
   endtask
