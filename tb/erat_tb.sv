@@ -337,6 +337,11 @@ class erat_bench;
   int fill_busy_until [SETS];
   int hold_all_until = NONE;
   int fill_gap_percent = 0;
+  int walker_slots = 0;
+  int slots_taken = 0;
+  bit one_read = 0;
+  int reads_accepted = 0;
+  int channel_transfers = 0;
 
   // segment invalidation source
   bit [7:0] segment_queue [$];
@@ -600,7 +605,8 @@ class erat_bench;
         if (raw_fill_queue.size() > 0) begin
           walk_fill_valid = 1;
           walk_fill_data = raw_fill_queue[0];
-        end else if (config_queue.size() > 0) begin
+        end else if (config_queue.size() > 0 &&
+                     !(one_read && config_queue[0][159:158] == OP_CFG_READ && reads_accepted != replies)) begin
           walk_fill_valid = 1;
           walk_fill_data = config_queue[0];
         end else if (!walker_hold && !(fill_gap_percent > 0 && chance(fill_gap_percent))) begin
@@ -646,6 +652,8 @@ class erat_bench;
           end
         end
       endcase
+      if (walker_slots > 0 && slots_taken >= walker_slots)
+        walk_miss_ready = 0;
     end
 
     // segment invalidation source
@@ -739,12 +747,18 @@ class erat_bench;
         fill_busy_until[f.ea[7:0]] = k + 8;
       end else if (f.opcode == OP_FAULT) begin
         fill_busy_until[f.ea[7:0]] = k + 8;
+      end else if (f.opcode == OP_CFG_READ) begin
+        reads_accepted++;
       end
+      if (f.opcode <= OP_FAULT && slots_taken > 0)
+        slots_taken--;
+      channel_transfers++;
       walk_fill_valid = 0;
     end
     if (prev_obs.miss_valid && obs.miss_ready && core_rst_n) begin
       miss_pkt_t m;
       m = prev_obs.miss_data;
+      channel_transfers++;
       if (m.opcode == 2'd1) begin
         reply_value = prev_obs.miss_data[31:0];
         reply_register = prev_obs.miss_data[73:66];
@@ -771,6 +785,7 @@ class erat_bench;
         endcase
         walks.push_back(w);
         misses_received++;
+        slots_taken++;
       end
     end
 
@@ -1029,6 +1044,8 @@ class erat_bench;
     last_reset_activity_ps = now_ps();
     walks.delete();
     config_queue.delete();
+    slots_taken = 0;
+    reads_accepted = replies;
     segment_queue.delete();
     segment_inval_valid = 0;
     walk_fill_valid = 0;
@@ -2688,7 +2705,88 @@ class erat_bench;
     idle(20);
     miss_ready_mode = 0;
     wait_quiet(3000);
+    for (int reads = 1; reads <= 2; reads++)
+      case_read_ahead_of_fills(reads);
     fresh();
+  endtask
+
+  // The walker has two walk slots and holds walk_miss_ready low while both are
+  // taken. A slot frees when its fill is accepted. Both slots hold finished walks
+  // and a third miss waits when one or two configuration reads are queued ahead of
+  // the fills. The walker sends a second read only after the first reply.
+  task automatic case_read_ahead_of_fills(int reads);
+    localparam int STALL_LIMIT = 100;
+    page_t p [3];
+    int fills0;
+    int replies0;
+    int reads0;
+    int transfers;
+    int stalled;
+    int start;
+    bit [7:0] last_register;
+
+    fresh();
+    walk_latency_min = 2;
+    walk_latency_max = 2;
+    walker_slots = 2;
+    one_read = 1;
+    walker_hold = 1;
+    fills0 = fills_accepted;
+    for (int i = 0; i < 3; i++) begin
+      p[i] = make_page(170 + i, 34, i, 0, 8'h3c, 0);
+      lookup(i % 2, p[i]);
+    end
+    start = core_edge;
+    while (slots_taken < 2 || !walk_miss_valid) begin
+      cycle();
+      if (core_edge > start + 100)
+        fail("walker slots not taken with a third miss waiting");
+    end
+    idle(4);
+
+    replies0 = replies;
+    reads0 = reads_accepted;
+    for (int i = 0; i < reads; i++) begin
+      fill_pkt_t f;
+      f = '0;
+      f.opcode = OP_CFG_READ;
+      f.partition = (i == 0) ? 8'd4 : 8'd1;
+      config_queue.push_back(f);
+      last_register = f.partition;
+    end
+    walker_hold = 0;
+
+    // every fill and reply must get through; a stall of STALL_LIMIT cycles with
+    // packets waiting and no transfer on either channel is a deadlock
+    transfers = channel_transfers;
+    stalled = 0;
+    start = core_edge;
+    while (replies < replies0 + reads || fills_accepted < fills0 + 3) begin
+      cycle();
+      if (channel_transfers != transfers || !(walk_fill_valid || walk_miss_valid || walks.size() > 0 ||
+                                              config_queue.size() > 0))
+        stalled = 0;
+      else
+        stalled++;
+      transfers = channel_transfers;
+      if (stalled >= STALL_LIMIT)
+        fail($sformatf("deadlock: no transfer on walk_fill or walk_miss for %0d cycles with packets waiting (walk_fill_valid %0d opcode %0d walk_fill_ready %0d, walk_miss_valid %0d opcode %0d walk_miss_ready %0d, %0d of %0d reads accepted, %0d replies, %0d of 3 fills)",
+                       STALL_LIMIT, walk_fill_valid, walk_fill_data[159:158], walk_fill_ready, walk_miss_valid,
+                       walk_miss_data[79:78], walk_miss_ready, reads_accepted - reads0, reads, replies - replies0,
+                       fills_accepted - fills0));
+      if (core_edge > start + 1000)
+        fail("walker channels did not finish within 1000 cycles");
+    end
+    if (reply_register != last_register)
+      fail($sformatf("last reply for register %0d, expected %0d", reply_register, last_register));
+    note($sformatf("%0d configuration reads ahead of the fills: all replies and fills through after %0d cycles", reads,
+                   core_edge - start));
+    walker_slots = 0;
+    one_read = 0;
+    wait_quiet(2000);
+    for (int i = 0; i < 3; i++)
+      lookup_pair(request(p[i], 0), 1, request(p[i], 1), 1);
+    wait_quiet(2000);
   endtask
 
   // resets
@@ -2872,6 +2970,11 @@ class erat_bench;
         fresh();
         calibrate_copies();
         case_parity_other_way();
+        fresh();
+      end
+      "config_read_ahead": begin
+        for (int reads = 1; reads <= 2; reads++)
+          case_read_ahead_of_fills(reads);
         fresh();
       end
       default: fail({"unknown test ", test_name});
