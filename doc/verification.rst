@@ -39,7 +39,11 @@ fabric transfers are recorded on its rising edge.
        request is received. Large pages are sent with random low bits in the
        page base. It sends configuration packets and takes the replies, holds
        ``walk_miss_ready`` low in random cycles or in long stretches, leaves
-       gaps between fills, and forgets every walk at a core reset.
+       gaps between fills, and forgets every walk at a core reset. In the
+       read-ahead case it has two walk slots and holds ``walk_miss_ready``
+       low while both are taken. A slot is freed when its fill is accepted,
+       and a queued configuration read is held back while an earlier reply
+       has not been received, with fills sent past it.
    * - segment source
      - Offers one invalidation at a time and changes the page table's segment
        when it offers it. It drops its offer at a core reset.
@@ -153,6 +157,17 @@ Checks
      - A waiting miss request or reply is presented within 64 edges, and
        ``fabric_inval_ready`` is never low for more than 24 fabric cycles
        outside resets. These two bounds are the testbench's own.
+   * - walker channels
+     - In the read-ahead case every reply and fill must get through. A stall
+       of 100 cycles with packets waiting and no transfer on ``walk_fill`` or
+       ``walk_miss`` fails the run as a deadlock, and so does a case that has
+       not finished after 1,000 cycles.
+   * - swept entry
+     - In the last-clear case no result loaded after the accepting edge
+       returns the swept entry, and every hit returns the refill in the way
+       that it must take, with the page table's translation. Unless a fill
+       takes the lookup slots there, the edge before the last clear and two
+       edges on either side of it must have been sampled on both ports.
    * - watchdog
      - Every run ends within 200 us of simulated time.
 
@@ -221,7 +236,12 @@ invalidation by the sample edge is the model's own rule.
      - Flips in a hitting way and in a way that does not hit, in one copy and
        in both, on both ports at one edge, in a way that is not valid, at the
        edge of a counter write, and in the set of a fill at its write edge.
-       An error in another way while the looked-up page stays valid.
+       An error in another way while the looked-up page stays valid. The
+       other-way case: way 1 holds the page and way 2, with an error in copy
+       0, another page. Port 0 looks the page up, port 1 must then miss
+       every page of the set, the refill must be the only copy, in way 0,
+       with the page table's translation, and the next fill must take way 1,
+       the victim only if the hits after the refill updated way 0.
      - minor (parity)
      - a parity clear and a fill's write, a write to a parity counter and an
        error
@@ -230,7 +250,9 @@ invalidation by the sample edge is the model's own rule.
        unknown registers, the selector driven to 1023 by LRU leaders and to 0
        by bimodal leaders, other leader selects, each mode, a mode change at a
        fill's write edge and three edges before, and a read while misses wait
-       on a stalled ``walk_miss``.
+       on a stalled ``walk_miss``. The read-ahead case: one, then two,
+       configuration reads queued ahead of the fills of the two-slot walker,
+       with both slots holding finished walks and a third miss waiting.
      - none
      - a configuration write and a fill, a configuration read and a waiting
        miss
@@ -244,7 +266,13 @@ invalidation by the sample edge is the model's own rule.
        accepted at each edge from a fill's write to ``a+8`` while a lookup
        sampled at ``a+3`` joins the written miss. A page walked again during
        the sweep that returns in another slot and is valid in two ways, one
-       hidden, until the sweep reaches its set. A sweep with no traffic.
+       hidden, until the sweep reaches its set. A sweep with no traffic. The
+       last-clear case: both ports look up a swept page of set 255, the last
+       set swept, on every cycle from at least 8 edges before its clear to 6
+       after it, with the page only in its swept way, with the
+       segment reloaded in another slot and the page walked again early in
+       the sweep, so that two ways hold it, and with the refill written at
+       each of ten edges from 6 before to 5 after the clear.
      - 1, 4, minor (fills in progress)
      - a segment invalidation and a fill, the sweep and a fill on the back-tag
        port, a sweep read and a fill's write, a segment invalidation offered
@@ -271,6 +299,10 @@ invalidation by the sample edge is the model's own rule.
        accepted.
      - none
      - a lookup and an invalidation, page invalidations and the sweep
+
+The three cases also run alone as ``+test=sweep_last_clear``,
+``+test=parity_other_way`` and ``+test=config_read_ahead``. These runs are not
+part of sign-off.
 
 Results
 -------
@@ -401,6 +433,70 @@ took a way that the sweep should already have cleared, while the
 acknowledgment came at the same edge as in the source RTL. Every run now
 passes on that RTL with no mutant on, which the mutation check requires before
 it starts.
+
+Last clear, parity in another way and read-ahead
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The three cases were run alone on the RTL at commit bbbc15c, with the
+testbench built by Verilator with the flags of sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - run
+     - last line
+   * - ``+test=sweep_last_clear``
+     - ``BENCH PASS``
+   * - ``+test=parity_other_way``
+     - ``BENCH PASS``
+   * - ``+test=config_read_ahead``
+     - ``BENCH FAIL: deadlock: no transfer on walk_fill or walk_miss for 100
+       cycles with packets waiting (walk_fill_valid 1 opcode 0
+       walk_fill_ready 0, walk_miss_valid 1 opcode 0 walk_miss_ready 0, 1 of
+       1 reads accepted, 0 replies, 0 of 3 fills)``
+
+In sign-off the config run fails with the same line, at core edge 15,512, and
+the other ten runs pass. That RTL holds ``walk_fill_ready`` low while a reply
+waits, as :doc:`interface` then required, and the walker holds
+``walk_miss_ready`` low until one of its fills is taken, so neither channel
+can move. The deadlock is a fault of the interface and not of the testbench,
+because each side obeys valid and ready.
+
+In the last-clear case the last clear came 257 edges after acceptance with no
+fill during the sweep and 259 with one, and the acknowledgment two edges
+later. The lookups sampled at the edge
+before the last clear missed with the page in its swept way alone and hit the
+refill with the page in two ways. The refill's write landed at every edge from
+6 before the clear to 5 after it except the clear edge and the one before,
+which the back-tag port leaves to the sweep's read.
+
+The last-clear case first failed on the reference model, not on the RTL. The
+model asked whether the sweep had already cleared a set only when the answer
+changed the result, and a lookup sampled at the last clear found the page in
+the refill's way either way. The lookup was then taken to hit two ways. The
+model now also asks when the answer changes the number of hitting ways.
+
+Each new check was seen to fail on a copy of the RTL changed on purpose,
+built and run alone. The reference model reported each change first. With
+its verdict only printed, the testbench's own check reported it next.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - change to a copy of the RTL
+     - first failure
+   * - the segment filter dropped one edge early
+     - ``sweep_last_clear``: the lookup sampled at the edge before the last
+       clear hits the swept entry (model), ``hit the swept entry`` (own
+       check). With the page in two ways, the result is the OR of both
+       ways, way 3, against way 2
+   * - a parity error clears no way
+     - ``parity_other_way``: port 1 hits the first page of the set after the
+       error (model), ``which must miss in set 75`` (own check)
+   * - hits do not update the pseudo-LRU
+     - ``parity_other_way``: the next fill takes way 0, not way 1
 
 Each check was also seen to fail, with the reference model changed on
 purpose in a build of its own:
