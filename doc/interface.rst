@@ -386,10 +386,11 @@ edge       action
 =========  ===========================================================
 
 The target way is the lowest-numbered invalid way of the set, or, with every
-way valid, the pseudo-LRU victim. ``walk_fill_ready`` is low in reset, in the
-two cycles after every accepted packet of any opcode, and while a
-configuration reply waits to be sent, so a second fill is accepted at
-``a+3`` at the earliest and chooses its way after the first one's write.
+way valid, the pseudo-LRU victim. ``walk_fill_ready`` is low in reset and in
+the two cycles after every accepted packet of any opcode, so a second fill is
+accepted at ``a+3`` at the earliest and chooses its way after the first one's
+write. It never depends on ``walk_miss``: packets are taken while a reply or a
+miss request waits there.
 
 The fill writes nothing, and frees its ID at ``a+4``, when at edge ``a+4``
 or earlier its miss has been made stale, or when its slot and thread equal
@@ -482,7 +483,12 @@ Configuration registers
 A configuration write accepted at ``a`` takes effect at ``a+1``. A
 configuration read accepted at ``a`` returns, in a reply on ``walk_miss``, the
 value that the register holds in the cycle after ``a``. A reply is sent ahead
-of waiting misses.
+of waiting misses. It is held in a reply register until the ``walk_miss``
+output register is free, and that output register holds it until
+``walk_miss_ready``. The walker must not send a configuration read while the
+reply to an earlier read has not been accepted on ``walk_miss``. A read that
+breaks this rule can overwrite the earlier reply in the reply register, so
+that only its own reply is sent.
 
 ======  ==================  ====  ======  ============================================
 number  name                bits  reset   function
@@ -559,6 +565,10 @@ Where requests meet
      - a fill uses the settings held in the cycle before its write edge
    * - a configuration read and a miss waiting on ``walk_miss``
      - the reply goes first
+   * - a reply or miss waiting on ``walk_miss`` and a fill offered on
+       ``walk_fill``
+     - the fill is accepted, because ``walk_fill_ready`` never waits for
+       ``walk_miss_ready``
    * - a write to a parity counter and an error at one edge
      - the write wins
 

@@ -296,8 +296,12 @@ given in :doc:`interface`, sections Misses and Fills.
 Configuration packets ride the fill channel under their own opcodes. They set
 the replacement mode and the leader select, and they read or clear the two
 parity-error counters. A read is answered on ``walk_miss`` ahead of waiting
-misses. The registers are listed in :doc:`interface`, section Configuration
-registers.
+misses, from a reply register of its own. The walker sends no configuration
+read while the reply to an earlier one has not been taken, so the register is
+always free for a new reply. ``walk_fill_ready`` never depends on
+``walk_miss_ready``. A walker that holds ``walk_miss_ready`` low until its own
+fills are taken therefore cannot deadlock the two channels. The registers are
+listed in :doc:`interface`, section Configuration registers.
 
 Invalidation and ordering
 -------------------------

@@ -73,7 +73,6 @@ module erat
   logic release_valid;
   logic [1:0] release_id;
   logic release_hold;
-  logic reply_sent;
   logic reply_valid;
   logic [7:0] reply_number;
   logic [15:0] reply_value;
@@ -276,7 +275,6 @@ module erat
     .release_valid(release_valid),
     .release_id(release_id),
     .release_hold(release_hold),
-    .reply_sent(reply_sent),
     .config_write(config_write),
     .config_read(config_read),
     .config_number(config_number),
@@ -340,8 +338,7 @@ module erat
     .reply_taken(reply_taken),
     .walk_miss_valid(walk_miss_valid),
     .walk_miss_data(walk_miss_data),
-    .walk_miss_ready(walk_miss_ready),
-    .reply_sent(reply_sent)
+    .walk_miss_ready(walk_miss_ready)
   );
 
   // segment invalidation

@@ -15,7 +15,6 @@ module erat_fill
   output logic release_valid,
   output logic [1:0] release_id,
   output logic release_hold,
-  input logic reply_sent,
   output logic config_write,
   output logic config_read,
   output logic [7:0] config_number,
@@ -71,9 +70,6 @@ module erat_fill
   } context_t;
 
   logic accept;
-  logic accept_read;
-  logic reply_wait;
-  logic reply_wait_next;
   logic packet_valid;
   staging_t packet;
   logic staging_clock;
@@ -92,18 +88,14 @@ module erat_fill
 
   // fill channel
   assign accept = walk_fill_valid & walk_fill_ready;
-  assign accept_read = accept & (walk_fill_data.opcode == FILL_OPCODE_READ);
-  assign reply_wait_next = (reply_wait | accept_read) & ~reply_sent;
   assign lookup_stall = (accept & (walk_fill_data.opcode == FILL_OPCODE_FILL)) | (packet_valid & (packet.opcode == FILL_OPCODE_FILL));
 
   always_ff @(posedge clock) begin
     if (reset) begin
       walk_fill_ready <= 1'b0;
-      reply_wait <= 1'b0;
       packet_valid <= 1'b0;
     end else begin
-      walk_fill_ready <= ~accept & ~packet_valid & ~reply_wait_next;
-      reply_wait <= reply_wait_next;
+      walk_fill_ready <= ~accept & ~packet_valid;
       packet_valid <= accept;
     end
   end

@@ -24,8 +24,7 @@ module erat_miss_tracker
   output logic reply_taken,
   output logic walk_miss_valid,
   output miss_packet_t walk_miss_data,
-  input logic walk_miss_ready,
-  output logic reply_sent
+  input logic walk_miss_ready
 );
 
   logic [MISS_COUNT-1:0] stale;
@@ -53,7 +52,6 @@ module erat_miss_tracker
   logic output_free;
   logic take_reply;
   logic take_miss;
-  logic reply_loaded;
   page_t head_page;
   miss_packet_t head_packet;
 
@@ -203,10 +201,8 @@ module erat_miss_tracker
   always_ff @(posedge clock) begin
     if (reset) begin
       walk_miss_valid <= 1'b0;
-      reply_loaded <= 1'b0;
     end else if (output_free) begin
       walk_miss_valid <= take_reply | take_miss;
-      reply_loaded <= take_reply;
     end
   end
 
@@ -220,7 +216,5 @@ module erat_miss_tracker
       end
     end
   end
-
-  assign reply_sent = walk_miss_valid & walk_miss_ready & reply_loaded;
 
 endmodule
