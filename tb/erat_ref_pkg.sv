@@ -1017,6 +1017,10 @@ package erat_ref_pkg;
           fl[i].filter_thread = filter_before_thread;
         end
 
+      // the walker sends no configuration read while an earlier reply waits
+      if (o.fill_valid && o.fill_data[159:158] == OP_CFG_READ && reply_pending)
+        kill("stimulus error: configuration read offered on walk_fill before the reply to the previous read was accepted on walk_miss");
+
       // walk_miss transfer
       if (miss_xfer) begin
         if (p.miss_data[79:78] == 2'd1) begin
@@ -1353,8 +1357,8 @@ package erat_ref_pkg;
         fill_slot = last_fill_edge != NONE && (k == last_fill_edge || k == last_fill_edge + 1);
         expect_bit(o.lk_ready[0], !fill_slot, "lookup0_req_ready");
         expect_bit(o.lk_ready[1], !fill_slot, "lookup1_req_ready");
-        expect_bit(o.fill_ready, !(last_packet_edge != NONE && (k == last_packet_edge || k == last_packet_edge + 1)) &&
-                   !reply_pending, "walk_fill_ready");
+        expect_bit(o.fill_ready, !(last_packet_edge != NONE && (k == last_packet_edge || k == last_packet_edge + 1)),
+                   "walk_fill_ready");
         expect_bit(o.seg_ready, o_now, "segment_inval_ready");
       end
       for (int port = 0; port < 2; port++) begin

@@ -339,7 +339,6 @@ class erat_bench;
   int fill_gap_percent = 0;
   int walker_slots = 0;
   int slots_taken = 0;
-  bit one_read = 0;
   int reads_accepted = 0;
   int channel_transfers = 0;
 
@@ -601,12 +600,13 @@ class erat_bench;
       walk_fill_valid = 0;
       walk_miss_ready = 0;
     end else begin
+      // a configuration read waits for the previous reply, and fills may pass it
       if (!walk_fill_valid) begin
         if (raw_fill_queue.size() > 0) begin
           walk_fill_valid = 1;
           walk_fill_data = raw_fill_queue[0];
         end else if (config_queue.size() > 0 &&
-                     !(one_read && config_queue[0][159:158] == OP_CFG_READ && reads_accepted != replies)) begin
+                     !(config_queue[0][159:158] == OP_CFG_READ && reads_accepted != replies)) begin
           walk_fill_valid = 1;
           walk_fill_data = config_queue[0];
         end else if (!walker_hold && !(fill_gap_percent > 0 && chance(fill_gap_percent))) begin
@@ -2729,7 +2729,6 @@ class erat_bench;
     walk_latency_min = 2;
     walk_latency_max = 2;
     walker_slots = 2;
-    one_read = 1;
     walker_hold = 1;
     fills0 = fills_accepted;
     for (int i = 0; i < 3; i++) begin
@@ -2782,7 +2781,6 @@ class erat_bench;
     note($sformatf("%0d configuration reads ahead of the fills: all replies and fills through after %0d cycles", reads,
                    core_edge - start));
     walker_slots = 0;
-    one_read = 0;
     wait_quiet(2000);
     for (int i = 0; i < 3; i++)
       lookup_pair(request(p[i], 0), 1, request(p[i], 1), 1);
