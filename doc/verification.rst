@@ -39,11 +39,12 @@ fabric transfers are recorded on its rising edge.
        request is received. Large pages are sent with random low bits in the
        page base. It sends configuration packets and takes the replies, holds
        ``walk_miss_ready`` low in random cycles or in long stretches, leaves
-       gaps between fills, and forgets every walk at a core reset. In the
-       read-ahead case it has two walk slots and holds ``walk_miss_ready``
-       low while both are taken. A slot is freed when its fill is accepted,
-       and a queued configuration read is held back while an earlier reply
-       has not been received, with fills sent past it.
+       gaps between fills, and forgets every walk at a core reset. A queued
+       configuration read is not offered until the reply to the previous
+       read has been accepted, and fills are sent past it meanwhile. In the
+       read-ahead case the walker has two walk slots and holds
+       ``walk_miss_ready`` low while both are taken. A slot is freed when its
+       fill is accepted.
    * - segment source
      - Offers one invalidation at a time and changes the page table's segment
        when it offers it. It drops its offer at a core reset.
@@ -106,8 +107,13 @@ Checks
      - ``lookupN_req_ready`` is low in reset and exactly at edges ``a+1`` and
        ``a+2`` after every packet with the fill opcode, high otherwise.
    * - fill ready
-     - ``walk_fill_ready`` is low in reset, for two cycles after every packet
-       and while a reply waits, high otherwise.
+     - ``walk_fill_ready`` is low in reset and for two cycles after every
+       packet, high otherwise. It does not wait for ``walk_miss``.
+   * - walker rule
+     - The model fails the run if the testbench offers a configuration read
+       before the reply to the previous read has been accepted on
+       ``walk_miss``. This check guards the stimulus, because
+       :doc:`interface` leaves the outcome of such a read open.
    * - segment ready
      - ``segment_inval_ready`` is high exactly in the cycle after a filter load
        and the transfer follows at the next edge.
@@ -307,12 +313,14 @@ part of sign-off.
 Results
 -------
 
-Measured with ``signoff run signoff/erat.toml --only design,bench`` on the
-six-way RTL: ``PASS design 14 of 14 items``, ``PASS bench 15 of 15 items``,
-``bench_lookup_rate_pct=100`` and ``bench_cycles=12000``. The eleven runs took
-24 to 31 s of simulation together (``rtl_simulation_s``), depending on the load
-of the machine. ``--only coverage`` reported 435 of 435 lines and 144 of 144
-branches covered.
+Measured with ``signoff run signoff/erat.toml --only design,bench -j 4`` on
+the six-way RTL of commit 7b639b8, in which ``walk_fill_ready`` no longer
+waits for a configuration reply: ``PASS design 14 of 14 items``, ``PASS bench
+15 of 15 items``, ``bench_lookup_rate_pct=100`` and ``bench_cycles=12000``. The
+eleven runs took 18.1 s of simulation together (``rtl_simulation_s``), and
+earlier runs took 24 to 31 s, depending on the load of the machine. On the RTL
+before that commit ``--only coverage`` reported 435 of 435 lines and 144 of
+144 branches covered. Coverage and mutation were not run again on the new RTL.
 
 .. list-table::
    :header-rows: 1
@@ -333,7 +341,7 @@ branches covered.
      - 1,146
      - 375
      - 0
-     - 3.1
+     - 1.9
    * - ordering
      - pass
      - 18,075
@@ -341,79 +349,79 @@ branches covered.
      - 478
      - 105
      - 0
-     - 4.0
+     - 2.0
    * - random, seed 1
      - pass
-     - 14,308
-     - 14,213
-     - 1,540
-     - 168
-     - 14
-     - 3.3
+     - 14,081
+     - 14,166
+     - 1,491
+     - 162
+     - 11
+     - 1.7
    * - random, seed 2
      - pass
-     - 14,078
-     - 14,097
-     - 1,569
-     - 175
-     - 16
-     - 3.0
+     - 14,080
+     - 14,162
+     - 1,555
+     - 172
+     - 15
+     - 1.8
    * - random, seed 3
      - pass
-     - 14,083
+     - 14,077
      - 14,229
-     - 1,495
-     - 175
-     - 8
-     - 3.1
+     - 1,537
+     - 160
+     - 14
+     - 1.6
    * - resets
      - pass
-     - 8,289
-     - 7,216
-     - 328
-     - 235
+     - 8,747
+     - 7,178
+     - 310
+     - 230
      - 3
-     - 1.7
+     - 1.5
    * - parity
      - pass
-     - 2,294
-     - 110
-     - 62
+     - 2,562
+     - 171
+     - 73
      - 1
      - 0
-     - 0.4
+     - 0.2
    * - config
      - pass
-     - 15,418
-     - 20,055
-     - 2,345
+     - 15,523
+     - 20,087
+     - 2,348
      - 0
      - 0
-     - 2.9
+     - 1.9
    * - sweep
      - pass
-     - 11,354
-     - 2,177
-     - 582
+     - 15,406
+     - 2,712
+     - 618
      - 12
-     - 20
-     - 2.3
+     - 32
+     - 2.1
    * - backpressure
      - pass
-     - 7,557
-     - 11,681
-     - 380
-     - 55
-     - 9
-     - 1.9
+     - 7,559
+     - 11,776
+     - 372
+     - 52
+     - 8
+     - 0.8
    * - sets
      - pass
-     - 26,213
+     - 26,212
      - 30,842
      - 4,370
      - 532
      - 1
-     - 4.2
+     - 2.8
 
 In the workload window the block accepted 20,356 lookups in 12,000 cycles
 with 911 fills, which is 100% of ``2 x (cycles - 2 x fills)``, and all 911
@@ -437,39 +445,60 @@ it starts.
 Last clear, parity in another way and read-ahead
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The three cases were run alone on the RTL at commit bbbc15c, with the
-testbench built by Verilator with the flags of sign-off.
+The three cases were run alone, with the testbench built by Verilator with
+the flags of sign-off. The frozen RTL (commit bbbc15c) was run with the
+testbench of that time, which expected ``walk_fill_ready`` to wait for a
+reply. The RTL of commit 7b639b8 was run with the present testbench.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 26 40 34
 
    * - run
-     - last line
+     - bbbc15c
+     - 7b639b8
    * - ``+test=sweep_last_clear``
      - ``BENCH PASS``
+     - ``BENCH PASS``
    * - ``+test=parity_other_way``
+     - ``BENCH PASS``
      - ``BENCH PASS``
    * - ``+test=config_read_ahead``
      - ``BENCH FAIL: deadlock: no transfer on walk_fill or walk_miss for 100
        cycles with packets waiting (walk_fill_valid 1 opcode 0
        walk_fill_ready 0, walk_miss_valid 1 opcode 0 walk_miss_ready 0, 1 of
        1 reads accepted, 0 replies, 0 of 3 fills)``
+     - ``BENCH PASS``, all replies and fills through 10 cycles after the
+       walker was released with one read ahead and 16 with two
 
-In sign-off the config run fails with the same line, at core edge 15,512, and
-the other ten runs pass. That RTL holds ``walk_fill_ready`` low while a reply
-waits, as :doc:`interface` then required, and the walker holds
+In sign-off on bbbc15c the config run failed with the same line, at core edge
+15,512, and the other ten runs passed. That RTL held ``walk_fill_ready`` low
+while a reply waited, as :doc:`interface` then required, and the walker holds
 ``walk_miss_ready`` low until one of its fills is taken, so neither channel
-can move. The deadlock is a fault of the interface and not of the testbench,
-because each side obeys valid and ready.
+could move. Each side obeys valid and ready, so the deadlock lay in the
+interface. With two reads ahead on 7b639b8, the first read, a fill, the
+waiting miss, a fill, the first reply, the last fill, the second read and its
+reply were transferred in that order.
+
+The present testbench was also run on the RTL of bbbc15c. Seven of the
+eleven sign-off runs failed at the fill-ready check, each at its first
+configuration read (``+test=config``: ``BENCH FAIL: edge 37: walk_fill_ready
+is 0, expected 1``), and so did ``+test=parity_other_way`` and
+``+test=config_read_ahead``. The workload, ordering, sweep and sets runs,
+which send no configuration read, and ``+test=sweep_last_clear`` passed.
+
+A copy of the testbench whose walker offers the second read at once failed
+``+test=config_read_ahead`` on 7b639b8 with ``stimulus error: configuration
+read offered on walk_fill before the reply to the previous read was accepted
+on walk_miss``.
 
 In the last-clear case the last clear came 257 edges after acceptance with no
 fill during the sweep and 259 with one, and the acknowledgment two edges
-later. The lookups sampled at the edge
-before the last clear missed with the page in its swept way alone and hit the
-refill with the page in two ways. The refill's write landed at every edge from
-6 before the clear to 5 after it except the clear edge and the one before,
-which the back-tag port leaves to the sweep's read.
+later. The lookups sampled at the edge before the last clear missed with the
+page in its swept way alone and hit the refill with the page in two ways. The
+refill's write landed at every edge from 6 before the clear to 5 after it
+except the clear edge and the one before, which the back-tag port leaves to
+the sweep's read.
 
 The last-clear case first failed on the reference model, not on the RTL. The
 model asked whether the sweep had already cleared a set only when the answer
@@ -477,9 +506,10 @@ changed the result, and a lookup sampled at the last clear found the page in
 the refill's way either way. The lookup was then taken to hit two ways. The
 model now also asks when the answer changes the number of hitting ways.
 
-Each new check was seen to fail on a copy of the RTL changed on purpose,
-built and run alone. The reference model reported each change first. With
-its verdict only printed, the testbench's own check reported it next.
+Each new check was seen to fail on a copy of the RTL of bbbc15c changed on
+purpose, built with the testbench of that time and run alone. The reference
+model reported each change first. With its verdict only printed, the
+testbench's own check reported it next.
 
 .. list-table::
    :header-rows: 1
@@ -496,7 +526,8 @@ its verdict only printed, the testbench's own check reported it next.
      - ``parity_other_way``: port 1 hits the first page of the set after the
        error (model), ``which must miss in set 75`` (own check)
    * - hits do not update the pseudo-LRU
-     - ``parity_other_way``: the next fill takes way 0, not way 1
+     - ``parity_other_way``: the next fill takes way 0, not way 1 (model),
+       ``filled into way 0 of set 75, expected way 1`` (own check)
 
 Each check was also seen to fail, with the reference model changed on
 purpose in a build of its own:
@@ -586,6 +617,12 @@ Not checked
   interface does not say whether it is stale. The model takes the rule that it
   gives for page invalidations (not stale), and no run has made the outcome
   visible.
+- A configuration read offered while the reply to an earlier read waits,
+  which :doc:`interface` forbids the walker. The model stops the run instead
+  of predicting which reply is sent.
+- A walker with limited walk slots outside the read-ahead case. The random
+  and back-pressure runs use a walker that takes every miss request that
+  ``walk_miss_ready`` lets through.
 - Saturation of the parity-error counters at 65,535.
 - Scan ports, which stay at zero in functional mode.
 - Core reset pulses shorter than 8 cycles and fabric reset pulses shorter
