@@ -337,6 +337,10 @@ class erat_bench;
   int fill_busy_until [SETS];
   int hold_all_until = NONE;
   int fill_gap_percent = 0;
+  int walker_slots = 0;
+  int slots_taken = 0;
+  int reads_accepted = 0;
+  int channel_transfers = 0;
 
   // segment invalidation source
   bit [7:0] segment_queue [$];
@@ -596,11 +600,13 @@ class erat_bench;
       walk_fill_valid = 0;
       walk_miss_ready = 0;
     end else begin
+      // a configuration read waits for the previous reply, and fills may pass it
       if (!walk_fill_valid) begin
         if (raw_fill_queue.size() > 0) begin
           walk_fill_valid = 1;
           walk_fill_data = raw_fill_queue[0];
-        end else if (config_queue.size() > 0) begin
+        end else if (config_queue.size() > 0 &&
+                     !(config_queue[0][159:158] == OP_CFG_READ && reads_accepted != replies)) begin
           walk_fill_valid = 1;
           walk_fill_data = config_queue[0];
         end else if (!walker_hold && !(fill_gap_percent > 0 && chance(fill_gap_percent))) begin
@@ -646,6 +652,8 @@ class erat_bench;
           end
         end
       endcase
+      if (walker_slots > 0 && slots_taken >= walker_slots)
+        walk_miss_ready = 0;
     end
 
     // segment invalidation source
@@ -739,12 +747,18 @@ class erat_bench;
         fill_busy_until[f.ea[7:0]] = k + 8;
       end else if (f.opcode == OP_FAULT) begin
         fill_busy_until[f.ea[7:0]] = k + 8;
+      end else if (f.opcode == OP_CFG_READ) begin
+        reads_accepted++;
       end
+      if (f.opcode <= OP_FAULT && slots_taken > 0)
+        slots_taken--;
+      channel_transfers++;
       walk_fill_valid = 0;
     end
     if (prev_obs.miss_valid && obs.miss_ready && core_rst_n) begin
       miss_pkt_t m;
       m = prev_obs.miss_data;
+      channel_transfers++;
       if (m.opcode == 2'd1) begin
         reply_value = prev_obs.miss_data[31:0];
         reply_register = prev_obs.miss_data[73:66];
@@ -771,6 +785,7 @@ class erat_bench;
         endcase
         walks.push_back(w);
         misses_received++;
+        slots_taken++;
       end
     end
 
@@ -872,6 +887,37 @@ class erat_bench;
           m.entries[s][w].partition == p.partition)
         return w;
     return -1;
+  endfunction
+
+  // the result that a hit on p must return, from the page table as it stands
+  function automatic lookup_rsp_t expected_hit(page_t p, int way);
+    lookup_rsp_t r;
+    bit fault;
+    bit [5:0] slot;
+    bit [1:0] size;
+    bit [43:0] ra;
+    bit [5:0] attr;
+    translate(p, fault, slot, size, ra, attr);
+    r.hit = 1;
+    r.way = 3'(way);
+    r.ra = fracture(ra, size, p.ea);
+    r.size = size;
+    r.attr = attr;
+    return r;
+  endfunction
+
+  function automatic int ways_holding(page_t p);
+    erat_model m;
+    int s;
+    int n;
+    m = models.model();
+    s = p.ea[7:0];
+    n = 0;
+    for (int w = 0; w < ways; w++)
+      if (m.entries[s][w].valid && m.entries[s][w].tag == p.ea[51:8] && m.entries[s][w].thread == p.thread &&
+          m.entries[s][w].partition == p.partition)
+        n++;
+    return n;
   endfunction
 
   task automatic wait_quiet(int limit);
@@ -998,6 +1044,8 @@ class erat_bench;
     last_reset_activity_ps = now_ps();
     walks.delete();
     config_queue.delete();
+    slots_taken = 0;
+    reads_accepted = replies;
     segment_queue.delete();
     segment_inval_valid = 0;
     walk_fill_valid = 0;
@@ -2198,6 +2246,142 @@ class erat_bench;
     segment_queue.push_back({slot, 2'd0});
     wait_done(done0 + 1);
     $display("sweep: accepted at %0d, acknowledged at %0d", segment_accept_edge, segment_done_edge);
+    test_last_clear();
+  endtask
+
+  // Both ports look up a swept page of set 255, the last set that the sweep
+  // clears, on every cycle from 20 edges before that clear to 6 after it. With
+  // refill 0 the page stays in its swept way. With refill 1 it is walked again
+  // early in the sweep under another slot, so that two ways hold it up to the
+  // clear, one of them hidden. With refill 2 the lookups start late, and the
+  // refill's write lands within a few edges of the clear.
+  task automatic case_last_clear(int refill, int offset);
+    page_t p;
+    page_t r;
+    bit [5:0] swept;
+    int segment;
+    lookup_rsp_t old;
+    lookup_rsp_t renewed;
+    int done0;
+    int prior;
+    int accept;
+    int start;
+    int last_clear;
+    int fills0;
+    int refill_edge;
+    int refill_way;
+    bit [1:0] sampled [int];
+
+    fresh();
+    walk_latency_min = 1;
+    walk_latency_max = 1;
+    p = make_page(255, 82, 16 * refill + offset, 1, 8'h3c, 0);
+    swept = page_slot(p.ea, 1);
+    segment = 83;
+    while (page_slot(make_page(255, segment, 0, 1, 8'h3c, 0).ea, 1) == swept)
+      segment++;
+    r = make_page(255, segment, 0, 1, 8'h3c, 0);
+    install(r);
+    install(p);
+    old = seen[0][seen[0].size() - 1].rsp;
+    if (old.way != 3'd1)
+      fail($sformatf("swept page installed in way %0d of set 255, expected way 1", old.way));
+
+    done0 = segment_done_count;
+    prior = segment_accept_edge;
+    segment_queue.push_back({swept, 2'd1});
+    while (segment_accept_edge == prior)
+      cycle();
+    accept = segment_accept_edge;
+    if (refill > 0)
+      slot_override[{2'd1, p.ea[51:16]}] = swept ^ 6'd5;
+
+    refill_edge = NONE;
+    if (refill == 1) begin
+      fills0 = fills_accepted;
+      lookup(0, p);
+      while (fills_accepted == fills0) begin
+        cycle();
+        if (core_edge > accept + 100)
+          fail("refill of the swept page not accepted");
+      end
+      refill_edge = fill_accepted_edge;
+      idle(8);
+      if (ways_holding(p) != 2)
+        fail($sformatf("swept page valid in %0d ways of set 255 after its refill, expected two", ways_holding(p)));
+    end
+
+    // lookups on every cycle until the acknowledgment
+    walker_hold = (refill == 0);
+    start = accept + ((refill == 2) ? 240 + offset : 236);
+    while (core_edge < start)
+      cycle();
+    pool.delete();
+    pool.push_back(p);
+    pool_window = 0;
+    collected[0].delete();
+    collected[1].delete();
+    collect = 1;
+    fills0 = fills_accepted;
+    lsu_rate = '{100, 100};
+    wait_done(done0 + 1);
+    idle(4);
+    lsu_rate = '{0, 0};
+    while (lookup0_req_valid || lookup1_req_valid || in_flight[0].size() > 0 || in_flight[1].size() > 0)
+      cycle();
+    collect = 0;
+    if (refill == 2) begin
+      if (fills_accepted != fills0 + 1)
+        fail($sformatf("%0d fills accepted while the swept page was looked up, expected one", fills_accepted - fills0));
+      refill_edge = fill_accepted_edge;
+    end
+
+    // The refill takes way 2 if it chose its way at a+2 before the clear of set
+    // 255, else the swept way 1. A hit before the refill's write, or in way 1 while
+    // the refill is in way 2, is the swept entry.
+    last_clear = segment_done_edge - 2;
+    refill_way = (refill_edge != NONE && last_clear > refill_edge + 1) ? 2 : 1;
+    renewed = expected_hit(p, refill_way);
+    for (int port = 0; port < 2; port++)
+      foreach (collected[port][i]) begin
+        lookup_rsp_t x;
+        int e;
+        x = collected[port][i].rsp;
+        e = collected[port][i].e;
+        sampled[e][port] = 1;
+        if (!x.hit || e + 4 <= accept)
+          continue;
+        if (refill_edge == NONE || e < refill_edge + 4 || (x.way == old.way && refill_way != old.way))
+          fail($sformatf("port %0d lookup sampled at %0d, %0d edges from the last clear at %0d, hit the swept entry (result %014h)",
+                         port, e, e - last_clear, last_clear, x));
+        if (x != renewed)
+          fail($sformatf("port %0d lookup sampled at %0d, %0d edges from the last clear at %0d, returned %014h, expected the refill in way %0d (%014h)",
+                         port, e, e - last_clear, last_clear, x, refill_way, renewed));
+      end
+
+    // the edge whose valid registers still hold the swept way, and its neighbours
+    if (refill < 2)
+      for (int e = last_clear - 3; e <= last_clear + 2; e++)
+        if (!sampled.exists(e) || sampled[e] != 2'b11)
+          fail($sformatf("no lookup of the swept page on both ports sampled at %0d, beside the last clear at %0d", e,
+                         last_clear));
+    note($sformatf("sweep accepted at %0d, last clear of set 255 at %0d, lookups on both ports at %0d: %0d, refill %0d written at %0d into way %0d",
+                   accept, last_clear, last_clear - 1, sampled.exists(last_clear - 1) && sampled[last_clear - 1] == 2'b11,
+                   refill, (refill_edge != NONE) ? refill_edge + 4 : NONE, refill_way));
+
+    release_walks();
+    pool.delete();
+    slot_override.delete({2'd1, p.ea[51:16]});
+    wait_quiet(3000);
+    lookup_pair(request(p, 0), 1, request(p, 0), 1);
+    wait_quiet(3000);
+  endtask
+
+  task automatic test_last_clear();
+    case_last_clear(0, 0);
+    case_last_clear(1, 0);
+    for (int d = 0; d < 10; d++)
+      case_last_clear(2, d);
     fresh();
   endtask
 
@@ -2312,7 +2496,81 @@ class erat_bench;
     wait_quiet(2000);
     lookup_pair(request(w[1], 0), 1, request(w[2], 0), 1);
     wait_quiet(2000);
+    case_parity_other_way();
     fresh();
+  endtask
+
+  // Way 1 holds p and way 2 holds q, and q has an error in copy 0 only. Port 0
+  // looks up p, so the set is cleared and p comes back only from its walk.
+  task automatic case_parity_other_way();
+    page_t p;
+    page_t q;
+    page_t r;
+    page_t x [3];
+    page_t y;
+    lookup_rsp_t want_p;
+    erat_model m;
+
+    fresh();
+    config_write(0, 1);
+    walk_latency_min = 2;
+    walk_latency_max = 2;
+    r = make_page(75, 27, 0, 2, 8'ha5, 0);
+    p = make_page(75, 27, 1, 2, 8'ha5, 0);
+    q = make_page(75, 27, 2, 2, 8'ha5, 0);
+    install(r);
+    install(p);
+    install(q);
+    probe('{r, p, q}, '{0, 1, 2}, '{1, 0, 1});
+
+    // the error on port 0 clears every way, which port 1 then sees
+    flip(1, q);
+    walker_hold = 1;
+    probe('{p}, '{PROBE_MISS}, '{0});
+    probe('{r, p, q}, '{PROBE_MISS, PROBE_MISS, PROBE_MISS}, '{1, 1, 1});
+    while (walks.size() < 3)
+      cycle();
+    release_walks();
+    wait_quiet(2000);
+    read_expect(2, 1);
+    read_expect(3, 0);
+
+    // the walks refill ways 0, 1 and 2 in miss order, p first, and p is held once
+    if (ways_holding(p) != 1)
+      fail($sformatf("page %013h held in %0d ways of set 75 after its refill, expected one", p.ea, ways_holding(p)));
+    m = models.model();
+    for (int w = 0; w < ways; w++)
+      if (m.entries[75][w].valid && m.entries[75][w].corrupt != 0)
+        fail($sformatf("way %0d of set 75 is valid with a parity error after the refill", w));
+    probe('{r, q}, '{1, 2}, '{1, 0});
+    probe('{p, p}, '{0, 0}, '{0, 1});
+    lookup_pair(request(p, 0), 1, request(p, 3), 1);
+    idle(6);
+    want_p = expected_hit(p, 0);
+    for (int port = 0; port < 2; port++) begin
+      lookup_rsp_t got;
+      got = seen[port][seen[port].size() - 1].rsp;
+      if (page_of(seen[port][seen[port].size() - 1].req) != p || got != want_p)
+        fail($sformatf("port %0d result %014h for the refilled page, expected %014h", port, got, want_p));
+    end
+
+    // The hits on p made way 0 most recently used, so p[3] points to way 1. Fills
+    // into ways 3 to 5 and their hits set p[0] and p[1] to point to ways 0 to 3 and
+    // 0 to 1, and leave p[3]. The next fill must take way 1. Had the hits on p updated
+    // way 1, or nothing, p[3] would still point to way 0 from the fill of way 1.
+    for (int i = 0; i < 3; i++) begin
+      x[i] = make_page(75, 28, i, 2, 8'ha5, 0);
+      install(x[i]);
+    end
+    probe('{x[0], x[1], x[2]}, '{3, 4, 5}, '{0, 1, 0});
+    y = make_page(75, 29, 0, 2, 8'ha5, 0);
+    converge('{y}, '{1});
+    walker_hold = 1;
+    probe('{p, r, q}, '{0, PROBE_MISS, 2}, '{0, 1, 0});
+    release_walks();
+    wait_quiet(2000);
+    walk_latency_min = 4;
+    walk_latency_max = 30;
   endtask
 
   // configuration
@@ -2447,7 +2705,86 @@ class erat_bench;
     idle(20);
     miss_ready_mode = 0;
     wait_quiet(3000);
+    for (int reads = 1; reads <= 2; reads++)
+      case_read_ahead_of_fills(reads);
     fresh();
+  endtask
+
+  // The walker has two walk slots and holds walk_miss_ready low while both are
+  // taken. A slot frees when its fill is accepted. Both slots hold finished walks
+  // and a third miss waits when one or two configuration reads are queued ahead of
+  // the fills. The walker sends a second read only after the first reply.
+  task automatic case_read_ahead_of_fills(int reads);
+    localparam int STALL_LIMIT = 100;
+    page_t p [3];
+    int fills0;
+    int replies0;
+    int reads0;
+    int transfers;
+    int stalled;
+    int start;
+    bit [7:0] last_register;
+
+    fresh();
+    walk_latency_min = 2;
+    walk_latency_max = 2;
+    walker_slots = 2;
+    walker_hold = 1;
+    fills0 = fills_accepted;
+    for (int i = 0; i < 3; i++) begin
+      p[i] = make_page(170 + i, 34, i, 0, 8'h3c, 0);
+      lookup(i % 2, p[i]);
+    end
+    start = core_edge;
+    while (slots_taken < 2 || !walk_miss_valid) begin
+      cycle();
+      if (core_edge > start + 100)
+        fail("walker slots not taken with a third miss waiting");
+    end
+    idle(4);
+
+    replies0 = replies;
+    reads0 = reads_accepted;
+    for (int i = 0; i < reads; i++) begin
+      fill_pkt_t f;
+      f = '0;
+      f.opcode = OP_CFG_READ;
+      f.partition = (i == 0) ? 8'd4 : 8'd1;
+      config_queue.push_back(f);
+      last_register = f.partition;
+    end
+    walker_hold = 0;
+
+    // every fill and reply must get through; a stall of STALL_LIMIT cycles with
+    // packets waiting and no transfer on either channel is a deadlock
+    transfers = channel_transfers;
+    stalled = 0;
+    start = core_edge;
+    while (replies < replies0 + reads || fills_accepted < fills0 + 3) begin
+      cycle();
+      if (channel_transfers != transfers || !(walk_fill_valid || walk_miss_valid || walks.size() > 0 ||
+                                              config_queue.size() > 0))
+        stalled = 0;
+      else
+        stalled++;
+      transfers = channel_transfers;
+      if (stalled >= STALL_LIMIT)
+        fail($sformatf("deadlock: no transfer on walk_fill or walk_miss for %0d cycles with packets waiting (walk_fill_valid %0d opcode %0d walk_fill_ready %0d, walk_miss_valid %0d opcode %0d walk_miss_ready %0d, %0d of %0d reads accepted, %0d replies, %0d of 3 fills)",
+                       STALL_LIMIT, walk_fill_valid, walk_fill_data[159:158], walk_fill_ready, walk_miss_valid,
+                       walk_miss_data[79:78], walk_miss_ready, reads_accepted - reads0, reads, replies - replies0,
+                       fills_accepted - fills0));
+      if (core_edge > start + 1000)
+        fail("walker channels did not finish within 1000 cycles");
+    end
+    if (reply_register != last_register)
+      fail($sformatf("last reply for register %0d, expected %0d", reply_register, last_register));
+    note($sformatf("%0d configuration reads ahead of the fills: all replies and fills through after %0d cycles", reads,
+                   core_edge - start));
+    walker_slots = 0;
+    wait_quiet(2000);
+    for (int i = 0; i < 3; i++)
+      lookup_pair(request(p[i], 0), 1, request(p[i], 1), 1);
+    wait_quiet(2000);
   endtask
 
   // resets
@@ -2626,6 +2963,18 @@ class erat_bench;
       "sweep": test_sweep();
       "backpressure": test_backpressure();
       "sets": test_sets();
+      "sweep_last_clear": test_last_clear();
+      "parity_other_way": begin
+        fresh();
+        calibrate_copies();
+        case_parity_other_way();
+        fresh();
+      end
+      "config_read_ahead": begin
+        for (int reads = 1; reads <= 2; reads++)
+          case_read_ahead_of_fills(reads);
+        fresh();
+      end
       default: fail({"unknown test ", test_name});
     endcase
   endtask
