@@ -934,7 +934,13 @@ with its fix.
 RTL freeze
 ----------
 
-The RTL is frozen at commit d1591a1, the last commit that changed ``rtl/``.
-The routed block met setup at SS (+3.1 ps) and every logic check of sign-off
-passed on it, and no report called for an RTL change. From here on an RTL
-change needs a reason from a report, a review or a failing test.
+The RTL was frozen at commit d1591a1. The routed block met setup at SS
+(+3.1 ps) and every logic check of sign-off passed on it, and no report called
+for an RTL change. From then on an RTL change needs a reason from a report, a
+review or a failing test.
+
+One change has followed, at commit 7b639b8, for a case of the second review in
+:doc:`design_review` that failed in the testbench: ``walk_fill_ready`` no
+longer waits for a configuration reply, so a walker that holds
+``walk_miss_ready`` low until its fills are taken cannot deadlock the two
+channels. The RTL is frozen again at that commit.

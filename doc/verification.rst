@@ -318,9 +318,11 @@ the six-way RTL of commit 7b639b8, in which ``walk_fill_ready`` no longer
 waits for a configuration reply: ``PASS design 14 of 14 items``, ``PASS bench
 15 of 15 items``, ``bench_lookup_rate_pct=100`` and ``bench_cycles=12000``. The
 eleven runs took 18.1 s of simulation together (``rtl_simulation_s``), and
-earlier runs took 24 to 31 s, depending on the load of the machine. On the RTL
-before that commit ``--only coverage`` reported 435 of 435 lines and 144 of
-144 branches covered. Coverage and mutation were not run again on the new RTL.
+earlier runs took 24 to 31 s, depending on the load of the machine. On the
+same RTL, ``signoff run signoff/erat.toml --only
+lock,design,bench,coverage,mutants -j 3`` reported 431 of 431 lines and 144 of
+144 branches covered, 30 of 30 mutants caught and 19 of 20 in control logic.
+The one survivor is described under Mutation.
 
 .. list-table::
    :header-rows: 1
