@@ -1,9 +1,10 @@
 Protocol models
 ===============
 
-The miss, fill and invalidation protocol of ``erat`` is model-checked in
-Murphi. Two models are kept in ``model/``. In the message model
-(``erat_protocol.m``) every lookup, fill, invalidation and reset is one step,
+The miss, fill, configuration and invalidation protocol of ``erat`` is
+model-checked in Murphi. Two models are kept in ``model/``. In the message
+model (``erat_protocol.m``) every lookup, fill, configuration read,
+invalidation and reset is one step,
 and the order of steps is free. In the pipeline model (``erat_pipeline.m``)
 one step is one edge of ``core_clk``, and every table computes its next state
 from the state before the edge, at the stages that :doc:`interface` gives.
@@ -25,7 +26,7 @@ Running the models
    * - command
      - runs
    * - ``make model``, or ``make -C model model``
-     - the four runs of the table under `Results`_; each must end with
+     - the seven runs of the table under `Results`_; each must end with
        rumur's ``No error found`` and a nonzero state count
    * - ``make -C model model-faults``
      - every variant of the table under `Variants`_; each must stop on the
@@ -53,8 +54,13 @@ The model holds these tables:
      - valid bit, thread and segment slot of each way
    * - miss tracker
      - state of each miss ID (free, walking, filling), page, stale mark
+   * - miss channel
+     - the misses not yet sent, in allocation order, the reply register and
+       the ``walk_miss`` output register, which holds one miss request or
+       one reply
    * - table walker
-     - the page of each miss ID that it holds
+     - the page of each miss ID that it holds, one a walk slot, and the
+       register numbers of its configuration reads that have no reply yet
    * - fill engine
      - one accepted fill or fault with its miss ID and slot
    * - fabric queue
@@ -66,8 +72,10 @@ The model holds these tables:
      - the loaded filter and the sets swept so far
 
 The steps are: a lookup, which hits, misses and joins or allocates, or finds
-a parity error in one valid way; a fill or fault accepted from the walker,
-which reads the tables at that step; the fill's write at ``a+4``; a page
+a parity error in one valid way; the walker taking the packet in the
+``walk_miss`` output register; a fill or fault accepted from the walker,
+which reads the tables at that step; a configuration read accepted from the
+walker; the fill's write at ``a+4``; a page
 invalidation, a large-page invalidation or an invalidate-all sent by the
 fabric; its application on the core side; a segment invalidation accepted,
 after which its segment may return in either slot; one set swept; the sweep's
@@ -122,19 +130,57 @@ waits, which is what the ordering rules allow, and never a dead one.
      - every miss ID, the fill, the sweep and the queue drain
      - liveness run: from every state a state with nothing in flight is
        reachable
+   * - replies
+     - every configuration read gets exactly one reply
+     - invariant: the walker's reads without a reply equal the replies in the
+       reply register and the output register
+   * - replies
+     - a reply carries the register number of the oldest read
+     - assertion when the walker takes a reply
+   * - replies
+     - every configuration read is answered
+     - liveness: from every state a state with no read outstanding is
+       reachable; it holds trivially in a run with resets
+   * - order
+     - a reply is sent ahead of the misses waiting when its read was accepted
+     - assertion when the walker takes a miss request
+   * - order
+     - misses are sent in allocation order
+     - assertion when the walker takes a miss request
    * - deadlock
      - rumur's deadlock check
      - every state has a step that changes it
+
+The table walker has two walk slots. It takes a miss request into a free
+slot, and it holds ``walk_miss_ready`` low, for replies too, while both slots
+are busy. A slot frees when its fill or fault is accepted on ``walk_fill``.
+The walker sends a configuration read only when the reply to its last read
+has been taken. The block answers a read at its acceptance step, into the
+reply register, over any reply still there. The output register is loaded at
+the step at which it frees, with the reply if one waits and otherwise with
+the oldest miss. ``walk_fill_ready`` depends only on reset and on the fill in
+progress, and ``SPEC_FILL_WAITS_FOR_REPLY`` also holds it low while a reply
+waits in either register. A register number is 0 or 1.
 
 A message that no state expects, such as a fill for a free miss ID or a walk
 request for an ID that the walker still holds, can only follow a state in which
 the walker holds an ID that the tracker does not, and the ownership invariant
 fails in that state.
 
-The model is run twice. The safety run has every step, with resets at any
-time but never overlapping. The liveness run has no resets, because a reset
-would reach the drained state from anywhere, no parity errors, and a segment
-returns to its own slot.
+The model is run five times. The safety run has every step, with resets at
+any time but never overlapping. The liveness run has no resets, because a
+reset would reach the drained state from anywhere, no parity errors, and a
+segment returns to its own slot. In these two runs the walker takes each
+miss at its allocation, and no configuration read is sent.
+
+The three runs with ``WITH_CONFIGURATION_READS`` add the miss channel, the
+walk slots and configuration reads. The channel run has only lookups, fills,
+faults and reads, so that a stuck channel leaves no step that changes the
+state and rumur's deadlock check sees it. The reset run adds resets, page
+invalidations, invalidate-all and parity errors, and the configuration
+liveness run is the liveness run with the channel. Segment invalidations and
+resets are not combined with the channel, because that run took 778 s on 4
+threads (13,215,812 states).
 
 Pipeline model
 --------------
@@ -259,23 +305,37 @@ Results
    * - ``protocol``
      -
      - 1,902,432
-     - 101 s
+     - 41 s
    * - ``protocol-liveness``
      - ``LIVENESS_RUN``
      - 183,768
-     - 13 s
+     - 7 s
+   * - ``protocol-configuration``
+     - channel run
+     - 1,464
+     - 0 s
+   * - ``protocol-configuration-resets``
+     - reset run
+     - 123,409
+     - 5 s
+   * - ``protocol-liveness-configuration``
+     - configuration liveness run
+     - 1,449,770
+     - 61 s
    * - ``pipeline-page``
      - no segment invalidations
      - 621,365
-     - 59 s
+     - 24 s
    * - ``pipeline-segment``
      - no page invalidations
      - 2,266,074
-     - 158 s
+     - 69 s
 
-Every run ends with ``No error found``. Times are wall-clock on 2 threads of a
-shared machine and vary with its load (an earlier run took 96, 9, 49 and
-138 s). Every variant of ``make model-faults`` stops within 51 s.
+Every run ends with ``No error found``. The figures come from
+``make model THREADS=4``, which took 4 min 40 s. Times are wall-clock on 4
+threads of a shared machine and vary with its load (the configuration
+liveness run took 57 s once). Every variant of ``make model-faults`` stops
+within 67 s, and the whole target took 7 min 50 s.
 
 The latest done pulse that the pipeline model reaches is SETS + 5 + 2F edges
 after acceptance. It comes from one fill accepted at the load edge ``o``,
@@ -329,6 +389,18 @@ that it stops on the property named.
      - the fabric side empties its side after a core reset only once the
        queue has drained
      - deadlock
+   * - ``FAULT_WALKER_OVERLAPPING_READS``
+     - the walker sends a second read before the first reply is taken
+       (channel run)
+     - every configuration read gets exactly one reply; with that invariant
+       off, a reply carries the register number of the oldest read
+   * - ``FAULT_MISSES_BEFORE_REPLY``
+     - the output register takes a waiting miss before the reply
+       (channel run)
+     - a reply is sent ahead of the misses waiting when its read was accepted
+   * - ``FAULT_NEWEST_MISS_FIRST``
+     - the output register takes the newest waiting miss (channel run)
+     - misses are sent in allocation order
    * - ``FAULT_FILTER_AT_STAGE1``
      - the filter is taken at ``e+1`` instead of at the compare stage
      - no result loaded after a sweep's accepting edge hits an entry the
@@ -368,6 +440,10 @@ that it stops on the property named.
    * - ``SPEC_RESET_AS_WRITTEN``
      - the core runs before the fabric side has seen its reset
      - no valid entry holds a translation removed by an applied invalidation
+   * - ``SPEC_FILL_WAITS_FOR_REPLY``
+     - ``walk_fill_ready`` is low while a reply waits to be sent
+     - deadlock in the channel run; every configuration read is answered in
+       the configuration liveness run
    * - ``SPEC_SEGMENT_STALES_WRITTEN``
      - a segment invalidation makes a held miss stale
      - no page installed twice in one set
@@ -376,14 +452,14 @@ that it stops on the property named.
        entry it clears
      - that check
 
-The variants named ``SPEC_`` restore the first text of :doc:`interface`, and
+The variants named ``SPEC_`` restore an earlier text of :doc:`interface`, and
 ``PROPERTY_RESULT_EDGE_PAGE_ORDER`` adds a check that it never promised; they
 are the findings below.
 
 Findings
 --------
 
-Each finding below is a counterexample against the first text of
+Each finding below is a counterexample against an earlier text of
 :doc:`interface`. Its switch in the table under `Variants`_ restores that
 text, and the rule that replaced it is in :doc:`interface`.
 
@@ -422,6 +498,29 @@ entry that it clears: a lookup sampled at ``c-1`` returns the old entry at
 the window of three edges. Only the segment invalidation promises the order
 from its accepting edge on, and that holds too.
 
+A table walker that holds ``walk_miss_ready`` low while its walk slots are
+busy deadlocked the two channels when ``walk_fill_ready`` was low while a
+configuration reply waited. The channel run stops after five steps:
+
+1. a lookup of set 1, thread 1 misses and allocates ID 0, whose request is
+   loaded into the output register;
+2. a lookup of set 1, thread 0 misses and allocates ID 1, which waits;
+3. the walker takes ID 0 into its first slot, and ID 1 is loaded;
+4. the walker takes ID 1 into its second slot and lowers ``walk_miss_ready``;
+5. the walker sends a read of register 0, and its reply is loaded into the
+   output register.
+
+The reply waits for ``walk_miss_ready``, no fill is accepted while it waits,
+and without a fill no slot frees. In the configuration liveness run the
+invalidations still move, so rumur sees no deadlock there, but no state with
+the read answered is reachable. ``walk_fill_ready`` now depends only on reset
+and on the two cycles after an accepted packet, and a reply waits in a reply
+register of its own. That register holds one reply, so the walker must not
+send a read before the earlier reply is taken. A walker that breaks the rule
+loses a reply in three steps: a miss request waits in the output register,
+the first reply waits behind it in the reply register, and the second read's
+reply overwrites it.
+
 The models also confirm the rule that a parity error clears every way of its
 set. With the earlier rule, which cleared only the erring ways, a lookup of P
 that hits cleanly but finds an error in the other way misses, and the walk that
@@ -430,12 +529,20 @@ its miss starts installs P into the cleared way beside the old copy.
 What the models leave out
 -------------------------
 
-- Partitions, large-page fracturing, configuration packets, parity counters
-  and the replacement state. A full set evicts any way.
-- In the message model, the send order of misses (the walker takes a request
-  at allocation), the hold of a written miss to ``a+8``, queues deeper than
-  one packet, a second segment invalidation while a sweep runs, and more than
-  one segment per thread. The offer, load and acceptance of a segment
+- Partitions, large-page fracturing, configuration writes, register values,
+  parity counters and the replacement state. A full set evicts any way.
+- In the message model, the send order of misses outside the three
+  configuration runs (the walker takes a request at allocation), segment
+  invalidations in a configuration run with resets, and more than two
+  register numbers. The reply is formed at the read's acceptance step, and
+  no step stands for the two cycles in which ``walk_fill_ready`` is low
+  after a read. The walker's ready depends only on its slots, and with two
+  miss IDs the slots are full only when both IDs are walking, so a miss
+  request never waits for a slot. A fill is accepted only while no other fill
+  is in progress.
+- In the message model, the hold of a written miss to ``a+8``, queues deeper
+  than one packet, a second segment invalidation while a sweep runs, and
+  more than one segment per thread. The offer, load and acceptance of a segment
   invalidation are one step, and the segment table changes at acceptance,
   which supersedes more copies than the block needs.
 - In the pipeline model, more than one lookup in flight: a request is sampled

@@ -21,12 +21,23 @@ RESULT_ORDER := no result loaded after an invalidation's applying edge hits an e
 CLEAR := an invalidation leaves no valid way in the sets it covers
 STALE_FILL := a fill whose miss an invalidation covered never sets a valid bit
 BOUND := the sweep is done within SETS + 8 + 2F edges of its acceptance
+REPLY := invariant "every configuration read gets exactly one reply" failed
+NUMBER := a reply carries the register number of the oldest read
+REPLY_FIRST := a reply is sent ahead of the misses waiting when its read was accepted
+MISS_ORDER := misses are sent in allocation order
+ANSWER := liveness property "every configuration read is answered" violated
+
+# walk_miss and walk_fill alone, so that a stuck channel stops every step
+CHANNELS := WITH_CONFIGURATION_READS '!WITH_RESETS' '!WITH_PAGE_INVALIDATIONS' '!WITH_SEGMENT_INVALIDATIONS' '!WITH_PARITY_ERRORS'
 
 .PHONY: model model-faults
 
 model:
 	$(RUN) protocol $(PROTOCOL) pass
 	$(RUN) protocol-liveness $(PROTOCOL) pass LIVENESS_RUN
+	$(RUN) protocol-configuration $(PROTOCOL) pass $(CHANNELS)
+	$(RUN) protocol-configuration-resets $(PROTOCOL) pass WITH_CONFIGURATION_READS '!WITH_SEGMENT_INVALIDATIONS'
+	$(RUN) protocol-liveness-configuration $(PROTOCOL) pass LIVENESS_RUN WITH_CONFIGURATION_READS
 	$(RUN) pipeline-page $(PIPELINE) pass '!WITH_SEGMENT_INVALIDATIONS'
 	$(RUN) pipeline-segment $(PIPELINE) pass '!WITH_PAGE_INVALIDATIONS'
 
@@ -45,6 +56,12 @@ model-faults:
 	$(RUN) protocol-reset-waits-for-queue $(PROTOCOL) 'deadlock' FAULT_RESET_WAITS_FOR_QUEUE
 	$(RUN) protocol-liveness-stale-all $(PROTOCOL) '$(STARVE)' LIVENESS_RUN FAULT_STALE_ALL '!CHECK_DROP_CAUSE'
 	$(RUN) protocol-liveness-fault-keeps-id $(PROTOCOL) '$(DRAIN)' LIVENESS_RUN FAULT_FAULT_KEEPS_ID
+	$(RUN) protocol-fill-waits-for-reply $(PROTOCOL) 'deadlock' $(CHANNELS) SPEC_FILL_WAITS_FOR_REPLY
+	$(RUN) protocol-liveness-fill-waits-for-reply $(PROTOCOL) '$(ANSWER)' LIVENESS_RUN WITH_CONFIGURATION_READS SPEC_FILL_WAITS_FOR_REPLY
+	$(RUN) protocol-walker-overlapping-reads $(PROTOCOL) '$(REPLY)' $(CHANNELS) FAULT_WALKER_OVERLAPPING_READS
+	$(RUN) protocol-walker-overlapping-reads-number $(PROTOCOL) '$(NUMBER)' $(CHANNELS) FAULT_WALKER_OVERLAPPING_READS '!CHECK_REPLY_COUNT'
+	$(RUN) protocol-misses-before-reply $(PROTOCOL) '$(REPLY_FIRST)' $(CHANNELS) FAULT_MISSES_BEFORE_REPLY
+	$(RUN) protocol-newest-miss-first $(PROTOCOL) '$(MISS_ORDER)' $(CHANNELS) FAULT_NEWEST_MISS_FIRST
 	$(RUN) pipeline-filter-at-stage1 $(PIPELINE) "$(SWEEP_ORDER)" '!WITH_PAGE_INVALIDATIONS' FAULT_FILTER_AT_STAGE1
 	$(RUN) pipeline-done-early $(PIPELINE) "$(SWEEP_ORDER)" '!WITH_PAGE_INVALIDATIONS' FAULT_DONE_EARLY
 	$(RUN) pipeline-sweep-fill-not-dropped $(PIPELINE) "$(SWEEP_ORDER)" '!WITH_PAGE_INVALIDATIONS' FAULT_SWEEP_FILL_NOT_DROPPED

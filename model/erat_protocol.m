@@ -1,10 +1,16 @@
--- switches: the Makefile sets one of them to true to build a variant
+-- switches: the Makefile sets them by name to build a run or a variant
 const
   LIVENESS_RUN : false;
+  WITH_CONFIGURATION_READS : false;
+  WITH_RESETS : true;
+  WITH_PAGE_INVALIDATIONS : true;
+  WITH_SEGMENT_INVALIDATIONS : true;
+  WITH_PARITY_ERRORS : true;
 
   SPEC_PARITY_ERRING_WAYS_ONLY : false;
   SPEC_UNIQUE_AS_WRITTEN : false;
   SPEC_RESET_AS_WRITTEN : false;
+  SPEC_FILL_WAITS_FOR_REPLY : false;
 
   FAULT_STALE_ALL : false;
   FAULT_WALKER_KEEPS_WALKS : false;
@@ -15,7 +21,13 @@ const
   FAULT_NO_JOIN : false;
   FAULT_FAULT_KEEPS_ID : false;
   FAULT_RESET_WAITS_FOR_QUEUE : false;
+  FAULT_WALKER_OVERLAPPING_READS : false;
+  FAULT_MISSES_BEFORE_REPLY : false;
+  FAULT_NEWEST_MISS_FIRST : false;
   CHECK_DROP_CAUSE : true;
+  CHECK_REPLY_COUNT : true;
+
+  WALK_SLOTS : 2;
 
 type
   set_t : scalarset(2);
@@ -23,6 +35,8 @@ type
   slot_t : scalarset(2);
   id_t : 0..1;
   way_t : 0..1;
+  number_t : 0..1;
+  count_t : 0..2;
 
   -- one EA tag per set, so a page is its set and thread
   page_t : record
@@ -84,6 +98,18 @@ type
 
   fabric_state_t : enum { NORMAL, LOST, CLEARED };
 
+  output_kind_t : enum { EMPTY, MISS_REQUEST, REPLY };
+  output_t : record
+    kind : output_kind_t;
+    id : id_t;
+    number : number_t;
+  end;
+
+  reply_t : record
+    valid : boolean;
+    number : number_t;
+  end;
+
 var
   entries : array [set_t] of array [way_t] of entry_t;
   misses : array [id_t] of miss_t;
@@ -98,6 +124,22 @@ var
   core_lag : boolean;
   fabric : fabric_state_t;
   slow_walker : boolean;
+
+  -- walk_miss: misses not yet loaded, oldest first, the reply register and
+  -- the output register
+  waiting : array [0..1] of id_t;
+  waiting_count : count_t;
+  reply : reply_t;
+  output : output_t;
+
+  -- the walker's reads without a reply, oldest first
+  reads : array [0..1] of number_t;
+  read_count : count_t;
+
+  -- ghosts for the send order: a miss that waited when a read was accepted,
+  -- and a miss allocated before another that is still unsent
+  behind_reply : array [id_t] of boolean;
+  ahead : array [id_t] of array [id_t] of boolean;
 
 -- functions
 
@@ -176,6 +218,100 @@ begin
   undefine fill.slot;
   undefine fill.copy;
   undefine fill.stale_at_accept;
+end;
+
+-- walk_miss loads its output register at the edge at which it is free, so
+-- a packet never waits behind an empty output register
+procedure load_output();
+var
+  pick : 0..1;
+begin
+  if output.kind = EMPTY then
+    if reply.valid & !(FAULT_MISSES_BEFORE_REPLY & waiting_count > 0) then
+      output.kind := REPLY;
+      output.number := reply.number;
+      reply.valid := false;
+      undefine reply.number;
+    elsif waiting_count > 0 then
+      pick := 0;
+      if FAULT_NEWEST_MISS_FIRST then
+        pick := waiting_count - 1;
+      end;
+      output.kind := MISS_REQUEST;
+      output.id := waiting[pick];
+      if pick = 0 & waiting_count = 2 then
+        waiting[0] := waiting[1];
+      end;
+      waiting_count := waiting_count - 1;
+      undefine waiting[waiting_count];
+    end;
+  end;
+end;
+
+procedure queue_miss(i : id_t);
+begin
+  for j : id_t do
+    ahead[j][i] := j != i & misses[j].state = WALKING & !walks[j].busy;
+  end;
+  waiting[waiting_count] := i;
+  waiting_count := waiting_count + 1;
+  load_output();
+end;
+
+procedure reset_channels();
+begin
+  undefine waiting;
+  waiting_count := 0;
+  reply.valid := false;
+  undefine reply.number;
+  output.kind := EMPTY;
+  undefine output.id;
+  undefine output.number;
+  undefine reads;
+  read_count := 0;
+  for i : id_t do
+    behind_reply[i] := false;
+    for j : id_t do
+      ahead[i][j] := false;
+    end;
+  end;
+end;
+
+function reply_waits() : boolean;
+begin
+  return reply.valid | output.kind = REPLY;
+end;
+
+function replies_in_flight() : count_t;
+var
+  n : count_t;
+begin
+  n := 0;
+  if reply.valid then
+    n := n + 1;
+  end;
+  if output.kind = REPLY then
+    n := n + 1;
+  end;
+  return n;
+end;
+
+function fill_ready() : boolean;
+begin
+  return core_running() & !(SPEC_FILL_WAITS_FOR_REPLY & reply_waits());
+end;
+
+function walker_ready() : boolean;
+var
+  busy : count_t;
+begin
+  busy := 0;
+  for i : id_t do
+    if walks[i].busy then
+      busy := busy + 1;
+    end;
+  end;
+  return busy < WALK_SLOTS;
 end;
 
 procedure empty_queue();
@@ -257,9 +393,13 @@ begin
         misses[i].page := p;
         misses[i].stale := false;
         misses[i].cause := false;
-        walks[i].busy := true;
-        walks[i].crossed := false;
-        walks[i].page := p;
+        if WITH_CONFIGURATION_READS then
+          queue_miss(i);
+        else
+          walks[i].busy := true;
+          walks[i].crossed := false;
+          walks[i].page := p;
+        end;
       end;
     end;
   end;
@@ -270,7 +410,7 @@ end;
 
 ruleset s : set_t; t : thread_t; err : 0..2 do
   rule "lookup"
-    core_running() & (err = 2 | (entries[s][err].valid & !LIVENESS_RUN))
+    core_running() & (err = 2 | (entries[s][err].valid & WITH_PARITY_ERRORS & !LIVENESS_RUN))
   ==>
   var
     hits : 0..2;
@@ -303,11 +443,12 @@ ruleset s : set_t; t : thread_t; err : 0..2 do
   end;
 end;
 
--- table walker, which reads the tables when it answers
+-- table walker, which reads the tables when it answers and holds
+-- walk_miss_ready low while every walk slot is busy
 
 ruleset i : id_t; f : boolean do
   rule "fill or fault accepted"
-    walks[i].busy & (!slow_walker | walks[i].crossed) & !fill.busy & core_running()
+    walks[i].busy & (!slow_walker | walks[i].crossed) & !fill.busy & fill_ready()
   ==>
   begin
     fill.busy := true;
@@ -321,6 +462,61 @@ ruleset i : id_t; f : boolean do
     fill.stale_at_accept := misses[i].stale;
     misses[i].state := FILLING;
     free_walk(i);
+  end;
+end;
+
+rule "walk_miss packet taken"
+  WITH_CONFIGURATION_READS & output.kind != EMPTY & core_running() & walker_ready()
+==>
+var
+  i : id_t;
+begin
+  if output.kind = MISS_REQUEST then
+    i := output.id;
+    assert !behind_reply[i] "a reply is sent ahead of the misses waiting when its read was accepted";
+    assert forall j : id_t do !ahead[j][i] end "misses are sent in allocation order";
+    for j : id_t do
+      ahead[i][j] := false;
+    end;
+    walks[i].busy := true;
+    walks[i].crossed := false;
+    walks[i].page := misses[i].page;
+  else
+    assert reads[0] = output.number "a reply carries the register number of the oldest read";
+    if read_count = 2 then
+      reads[0] := reads[1];
+    end;
+    read_count := read_count - 1;
+    undefine reads[read_count];
+    for j : id_t do
+      behind_reply[j] := false;
+    end;
+  end;
+  output.kind := EMPTY;
+  undefine output.id;
+  undefine output.number;
+  load_output();
+end;
+
+-- the walker sends a read only once the reply to its last read is taken;
+-- the design answers at acceptance, into the reply register, over any reply
+-- still waiting there
+ruleset n : number_t do
+  rule "configuration read accepted"
+    WITH_CONFIGURATION_READS & fill_ready()
+    & (read_count = 0 | (FAULT_WALKER_OVERLAPPING_READS & read_count < 2))
+  ==>
+  begin
+    reads[read_count] := n;
+    read_count := read_count + 1;
+    for k : 0..1 do
+      if k < waiting_count then
+        behind_reply[waiting[k]] := true;
+      end;
+    end;
+    reply.valid := true;
+    reply.number := n;
+    load_output();
   end;
 end;
 
@@ -409,7 +605,7 @@ end;
 
 ruleset s : set_t do
   rule "page invalidation sent"
-    !queued & fabric = NORMAL
+    WITH_PAGE_INVALIDATIONS & !queued & fabric = NORMAL
   ==>
   var
     p : packet_t;
@@ -436,7 +632,7 @@ ruleset s : set_t do
 end;
 
 rule "invalidate-all sent"
-  !queued & fabric = NORMAL
+  WITH_PAGE_INVALIDATIONS & !queued & fabric = NORMAL
 ==>
 var
   p : packet_t;
@@ -477,7 +673,7 @@ end;
 
 ruleset t : thread_t; n : slot_t do
   rule "segment invalidation accepted"
-    !sweeping & core_running() & (!LIVENESS_RUN | n = segment_map[t])
+    WITH_SEGMENT_INVALIDATIONS & !sweeping & core_running() & (!LIVENESS_RUN | n = segment_map[t])
   ==>
   begin
     filter.slot := segment_map[t];
@@ -544,7 +740,7 @@ end;
 -- resets, each alone
 
 rule "core reset"
-  !LIVENESS_RUN & !core_lag & fabric = NORMAL
+  WITH_RESETS & !LIVENESS_RUN & !core_lag & fabric = NORMAL
 ==>
 begin
   for s : set_t do
@@ -561,6 +757,7 @@ begin
   free_fill();
   end_sweep();
   empty_queue();
+  reset_channels();
   core_lag := true;
 end;
 
@@ -576,7 +773,7 @@ begin
 end;
 
 rule "fabric reset"
-  !LIVENESS_RUN & fabric = NORMAL & !core_lag
+  WITH_RESETS & !LIVENESS_RUN & fabric = NORMAL & !core_lag
 ==>
 begin
   fabric := LOST;
@@ -618,6 +815,7 @@ ruleset n : slot_t; slow : boolean do
     end;
     free_fill();
     empty_queue();
+    reset_channels();
     for t : thread_t do
       segment_map[t] := n;
     end;
@@ -656,6 +854,12 @@ invariant "one live miss per page"
         & !misses[i].stale & !misses[j].stale) -> misses[i].page != misses[j].page
     end
   end;
+
+invariant "every configuration read gets exactly one reply"
+  !CHECK_REPLY_COUNT | read_count = replies_in_flight();
+
+liveness "every configuration read is answered"
+  read_count = 0;
 
 liveness "every miss ID, the fill, the sweep and the queue drain"
   !LIVENESS_RUN
