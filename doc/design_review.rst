@@ -203,3 +203,59 @@ run of the models in :doc:`model` or by a run of the flow.
        keeps the order from the result edge.
      - ``+test=ordering``, lookups across a page invalidation, and the
        ``pipeline-page`` run
+
+Second review
+-------------
+
+A second reading of the architecture against the requirements gave three
+more cases. Each held for the text of the architecture. Each was made a
+directed test and run on the RTL frozen at d1591a1, where the first two
+passed and the third deadlocked. The third was fixed at commit 7b639b8, and
+the channels with configuration reads were added to the message model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 22
+     - The sweep clears its last matching way, in set 255, at edge T. A lookup
+       whose valid bits are registered at T still holds valid = 1, reads the
+       macro at T+1 and registers its compare at T+2. Had the filter dropped
+       at T+1 with the done pulse, the swept entry would hit at T+3, and with
+       the page walked again in another slot two ways would be merged.
+     - serious
+     - None needed. The filter drops two edges after the last clear, at T+2,
+       so the compare registered at T+2 still sees it. The done pulse comes at
+       the same edge.
+     - ``+test=sweep``, the last-clear case, which samples both ports on every
+       edge around T, with the page in one way and in two
+   * - 23
+     - Way 1 holds page P and way 2 page Q. A parity error in Q makes port 0's
+       lookup of P a miss. Had only way 2 been cleared, P's refill would take
+       way 2 while way 1 still held P.
+     - serious
+     - None needed. A parity error clears every way of its set, a rule that
+       the model checking had already set (finding of :doc:`model`), so the
+       refill is the only copy.
+     - ``+test=parity``, the other-way case, which also checks the way that
+       the next fill takes
+   * - 24
+     - The walker has two walk slots, both holding finished walks, and keeps
+       ``walk_miss_ready`` low until a fill frees one. A configuration read
+       ahead of those fills is accepted, and its reply waits on
+       ``walk_miss``. ``walk_fill_ready`` stayed low while a reply waited, so
+       the fills were never taken and both channels hung. The testbench
+       stopped with ``deadlock: no transfer on walk_fill or walk_miss for 100
+       cycles with packets waiting``.
+     - serious
+     - ``walk_fill_ready`` never depends on ``walk_miss``. The reply waits in
+       a register of its own, and the walker sends no configuration read
+       before the reply to the previous one has been accepted.
+     - ``+test=config``, the read-ahead case with one and two reads, and the
+       ``protocol-configuration`` runs, which stop on a deadlock with the old
+       rule

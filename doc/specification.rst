@@ -924,8 +924,8 @@ through a macro are estimates.
 Model checking
 --------------
 
-The message protocol (misses, fills, faults, the three invalidations and both
-resets) and the pipeline (lookup stages, fill read and write, sweep and valid
+The message protocol (misses, fills, faults, configuration reads, the three
+invalidations and both resets) and the pipeline (lookup stages, fill read and write, sweep and valid
 flops) are model-checked in Murphi. :doc:`model` gives the models, their
 sizes, what they leave out and what they found. The rules that the findings
 changed are in :doc:`interface`, and :doc:`design_review` lists each finding
