@@ -229,9 +229,11 @@ views: eco
 # everything is rebuilt to the ECO's GDS, then the sign-off command and the
 # project's own checks run. every one runs, and a failure of any fails the
 # target
+SIGNOFF_ARGS ?= -j $(NUM_CORES)
+
 signoff: eco
 	status=0; \
-	signoff run signoff/erat.toml --out $(SIGNOFF_OUT) || status=1; \
+	signoff run signoff/erat.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory -k check-fourstate check-slvt check-clock check-layers check-scan || status=1; \
 	exit $$status
 
