@@ -40,7 +40,7 @@ define stamp
 	else mv $(STAMPS)/$(1).new $(STAMPS)/$(1).sum; echo "stamp: $(1) inputs changed"; fi
 endef
 
-.PHONY: FORCE platform synth floorplan place cts grt route final eco views signoff \
+.PHONY: FORCE platform synth floorplan place cts grt route final eco eco2 views signoff \
 	check-fourstate check-slvt check-clock check-layers check-scan ci-flow check-floorplan check-floorplan-test timing power-sources model bench
 FORCE:
 
@@ -190,6 +190,32 @@ $(ECO)/6_final.gds: $(STAMPS)/eco.sum
 
 eco: $(ECO)/6_final.gds
 
+# second round
+# the same script on the first round's routed database and its extracted
+# SPEF. the first round times its own new nets on estimates, and on the
+# reviewed RTL it left 3 scan-shift hold misses at FF (-5.2 ps) behind split
+# clock leaves and 8 pins 2 ps over the slew limit. this round sees them on
+# routed wires
+ECO2 := $(WORK)/results/asap7/erat/eco2
+ECO2_LOGS := $(WORK)/logs/asap7/erat/eco2
+ORFS_ECO2 = $(ORFS) FLOW_VARIANT=eco2 DONT_USE_CELLS="$(DONT_USE)"
+
+$(STAMPS)/eco2.sum: FORCE $(ECO)/6_final.gds
+	$(call stamp,eco2,$(ECO)/6_final.odb flow/eco.tcl flow/config.mk constraints/erat_func.sdc,$(DONT_USE))
+
+$(ECO2)/6_final.gds: $(STAMPS)/eco2.sum
+	@mkdir -p $(ECO2)
+	rm -f $(ECO2)/6_1_fill.odb
+	$(ORFS_ECO2) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=eco \
+		ERAT_ECO_ODB=$(ECO)/6_final.odb ERAT_PARASITICS=$(ERAT_PARASITICS) > /dev/null 2>&1
+	@grep "^eco:" $(ECO2_LOGS)/eco.log
+	@grep -q "^eco: done" $(ECO2_LOGS)/eco.log
+	$(ORFS_ECO2) do-6_report do-gds > $(WORK)/eco2_final.log 2>&1 || { tail -40 $(WORK)/eco2_final.log; exit 1; }
+	@grep "^final_corners:" $(ECO2_LOGS)/6_report.log
+	$(call signoff_links,eco2)
+
+eco2: $(ECO2)/6_final.gds
+
 # views
 # each Liberty file is written in a session with its corner alone, from a
 # copy of the SDC without set_driving_cell, because the driving cell would
@@ -198,7 +224,7 @@ eco: $(ECO)/6_final.gds
 VIEWS := $(BUILD)/views
 CHECK_OPENROAD := openroad -exit -no_init -threads 2
 
-views: eco
+views: eco2
 	@mkdir -p $(VIEWS)
 	grep -v "^set_driving_cell" constraints/erat_func.sdc > $(VIEWS)/erat_func_model.sdc
 	for corner in slow fast; do \
@@ -231,7 +257,7 @@ views: eco
 # target
 SIGNOFF_ARGS ?= -j $(NUM_CORES)
 
-signoff: eco
+signoff: eco2
 	status=0; \
 	signoff run signoff/erat.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory -k check-fourstate check-slvt check-clock check-layers check-scan || status=1; \
