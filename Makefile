@@ -40,7 +40,7 @@ define stamp
 	else mv $(STAMPS)/$(1).new $(STAMPS)/$(1).sum; echo "stamp: $(1) inputs changed"; fi
 endef
 
-.PHONY: FORCE platform synth floorplan place cts grt route final eco eco2 views signoff \
+.PHONY: FORCE platform synth floorplan place cts grt route final eco eco2 eco3 views signoff \
 	check-fourstate check-slvt check-clock check-layers check-scan ci-flow check-floorplan check-floorplan-test timing power-sources model bench
 FORCE:
 
@@ -216,6 +216,31 @@ $(ECO2)/6_final.gds: $(STAMPS)/eco2.sum
 
 eco2: $(ECO2)/6_final.gds
 
+# third round
+# the second round's slew step could size no driver of the scan-enable net
+# left 2 ps over the limit, a BUFx24 with 76 loads. this round splits such a
+# net, swaps the slow level of the clock tree and repairs hold, all on the
+# second round's extracted wires
+ECO3 := $(WORK)/results/asap7/erat/eco3
+ECO3_LOGS := $(WORK)/logs/asap7/erat/eco3
+ORFS_ECO3 = $(ORFS) FLOW_VARIANT=eco3 DONT_USE_CELLS="$(DONT_USE)"
+
+$(STAMPS)/eco3.sum: FORCE $(ECO2)/6_final.gds
+	$(call stamp,eco3,$(ECO2)/6_final.odb flow/eco_slew.tcl flow/config.mk constraints/erat_func.sdc,$(DONT_USE))
+
+$(ECO3)/6_final.gds: $(STAMPS)/eco3.sum
+	@mkdir -p $(ECO3)
+	rm -f $(ECO3)/6_1_fill.odb
+	$(ORFS_ECO3) run RUN_SCRIPT=$(ROOT)/flow/eco_slew.tcl RUN_LOG_NAME_STEM=eco \
+		ERAT_ECO_ODB=$(ECO2)/6_final.odb > /dev/null 2>&1
+	@grep "^eco:" $(ECO3_LOGS)/eco.log
+	@grep -q "^eco: done" $(ECO3_LOGS)/eco.log
+	$(ORFS_ECO3) do-6_report do-gds > $(WORK)/eco3_final.log 2>&1 || { tail -40 $(WORK)/eco3_final.log; exit 1; }
+	@grep "^final_corners:" $(ECO3_LOGS)/6_report.log
+	$(call signoff_links,eco3)
+
+eco3: $(ECO3)/6_final.gds
+
 # views
 # each Liberty file is written in a session with its corner alone, from a
 # copy of the SDC without set_driving_cell, because the driving cell would
@@ -224,7 +249,7 @@ eco2: $(ECO2)/6_final.gds
 VIEWS := $(BUILD)/views
 CHECK_OPENROAD := openroad -exit -no_init -threads 2
 
-views: eco2
+views: eco3
 	@mkdir -p $(VIEWS)
 	grep -v "^set_driving_cell" constraints/erat_func.sdc > $(VIEWS)/erat_func_model.sdc
 	for corner in slow fast; do \
@@ -257,7 +282,7 @@ views: eco2
 # target
 SIGNOFF_ARGS ?= -j $(NUM_CORES)
 
-signoff: eco2
+signoff: eco3
 	status=0; \
 	signoff run signoff/erat.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory -k check-fourstate check-slvt check-clock check-layers check-scan || status=1; \
