@@ -166,53 +166,48 @@ define signoff_links
 endef
 
 # eco
-# a round of repair on the routed database, timed with sign-off's own SPEF
-# where it was extracted from that database, written as the variant "eco"
+# rounds of repair on the routed database, each written as a flow variant.
+# a round is timed with sign-off's own SPEF where sign-off extracted its
+# input, else with the SPEF of its input's final report
 ECO := $(WORK)/results/asap7/erat/eco
-ECO_LOGS := $(WORK)/logs/asap7/erat/eco
-ORFS_ECO = $(ORFS) FLOW_VARIANT=eco DONT_USE_CELLS="$(DONT_USE)"
+ECO2 := $(WORK)/results/asap7/erat/eco2
+ECO3 := $(WORK)/results/asap7/erat/eco3
 SIGNOFF_OUT := $(BUILD)/signoff/erat
 ERAT_PARASITICS ?= $(SIGNOFF_OUT)/parasitics
 
+# round: variant, script, input database
+define eco_round
+	@mkdir -p $(WORK)/results/asap7/erat/$(1)
+	rm -f $(WORK)/results/asap7/erat/$(1)/6_1_fill.odb
+	$(ORFS) FLOW_VARIANT=$(1) DONT_USE_CELLS="$(DONT_USE)" run RUN_SCRIPT=$(ROOT)/flow/$(2) \
+		RUN_LOG_NAME_STEM=eco ERAT_ECO_ODB=$(3) ERAT_PARASITICS=$(ERAT_PARASITICS) > /dev/null 2>&1
+	@grep "^eco:" $(WORK)/logs/asap7/erat/$(1)/eco.log
+	@grep -q "^eco: done" $(WORK)/logs/asap7/erat/$(1)/eco.log
+	$(ORFS) FLOW_VARIANT=$(1) DONT_USE_CELLS="$(DONT_USE)" do-6_report do-gds \
+		> $(WORK)/$(1)_final.log 2>&1 || { tail -40 $(WORK)/$(1)_final.log; exit 1; }
+	@grep "^final_corners:" $(WORK)/logs/asap7/erat/$(1)/6_report.log
+	$(call signoff_links,$(1))
+endef
+
+# first round, on the layout's routed database
 $(STAMPS)/eco.sum: FORCE $(LAYOUT)/6_final.gds
 	$(call stamp,eco,$(LAYOUT)/6_final.odb flow/eco.tcl flow/config.mk constraints/erat_func.sdc,$(DONT_USE))
 
 $(ECO)/6_final.gds: $(STAMPS)/eco.sum
-	@mkdir -p $(ECO)
-	rm -f $(ECO)/6_1_fill.odb
-	$(ORFS_ECO) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=eco \
-		ERAT_ECO_ODB=$(LAYOUT)/6_final.odb ERAT_PARASITICS=$(ERAT_PARASITICS) > /dev/null 2>&1
-	@grep "^eco:" $(ECO_LOGS)/eco.log
-	@grep -q "^eco: done" $(ECO_LOGS)/eco.log
-	$(ORFS_ECO) do-6_report do-gds > $(WORK)/eco_final.log 2>&1 || { tail -40 $(WORK)/eco_final.log; exit 1; }
-	@grep "^final_corners:" $(ECO_LOGS)/6_report.log
-	$(call signoff_links,eco)
+	$(call eco_round,eco,eco.tcl,$(LAYOUT)/6_final.odb)
 
 eco: $(ECO)/6_final.gds
 
 # second round
-# the same script on the first round's routed database and its extracted
-# SPEF. the first round times its own new nets on estimates, and on the
-# reviewed RTL it left 3 scan-shift hold misses at FF (-5.2 ps) behind split
-# clock leaves and 8 pins 2 ps over the slew limit. this round sees them on
-# routed wires
-ECO2 := $(WORK)/results/asap7/erat/eco2
-ECO2_LOGS := $(WORK)/logs/asap7/erat/eco2
-ORFS_ECO2 = $(ORFS) FLOW_VARIANT=eco2 DONT_USE_CELLS="$(DONT_USE)"
-
+# the same script on the first round's routed database. the first round
+# times its own new nets on estimates, and on the reviewed RTL it left 3
+# scan-shift hold misses at FF (-5.2 ps) behind split clock leaves and 8
+# pins 2 ps over the slew limit. this round sees them on routed wires
 $(STAMPS)/eco2.sum: FORCE $(ECO)/6_final.gds
 	$(call stamp,eco2,$(ECO)/6_final.odb flow/eco.tcl flow/config.mk constraints/erat_func.sdc,$(DONT_USE))
 
 $(ECO2)/6_final.gds: $(STAMPS)/eco2.sum
-	@mkdir -p $(ECO2)
-	rm -f $(ECO2)/6_1_fill.odb
-	$(ORFS_ECO2) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=eco \
-		ERAT_ECO_ODB=$(ECO)/6_final.odb ERAT_PARASITICS=$(ERAT_PARASITICS) > /dev/null 2>&1
-	@grep "^eco:" $(ECO2_LOGS)/eco.log
-	@grep -q "^eco: done" $(ECO2_LOGS)/eco.log
-	$(ORFS_ECO2) do-6_report do-gds > $(WORK)/eco2_final.log 2>&1 || { tail -40 $(WORK)/eco2_final.log; exit 1; }
-	@grep "^final_corners:" $(ECO2_LOGS)/6_report.log
-	$(call signoff_links,eco2)
+	$(call eco_round,eco2,eco.tcl,$(ECO)/6_final.odb)
 
 eco2: $(ECO2)/6_final.gds
 
@@ -221,23 +216,11 @@ eco2: $(ECO2)/6_final.gds
 # left 2 ps over the limit, a BUFx24 with 76 loads. this round splits such a
 # net, swaps the slow level of the clock tree and repairs hold, all on the
 # second round's extracted wires
-ECO3 := $(WORK)/results/asap7/erat/eco3
-ECO3_LOGS := $(WORK)/logs/asap7/erat/eco3
-ORFS_ECO3 = $(ORFS) FLOW_VARIANT=eco3 DONT_USE_CELLS="$(DONT_USE)"
-
 $(STAMPS)/eco3.sum: FORCE $(ECO2)/6_final.gds
 	$(call stamp,eco3,$(ECO2)/6_final.odb flow/eco_slew.tcl flow/config.mk constraints/erat_func.sdc,$(DONT_USE))
 
 $(ECO3)/6_final.gds: $(STAMPS)/eco3.sum
-	@mkdir -p $(ECO3)
-	rm -f $(ECO3)/6_1_fill.odb
-	$(ORFS_ECO3) run RUN_SCRIPT=$(ROOT)/flow/eco_slew.tcl RUN_LOG_NAME_STEM=eco \
-		ERAT_ECO_ODB=$(ECO2)/6_final.odb > /dev/null 2>&1
-	@grep "^eco:" $(ECO3_LOGS)/eco.log
-	@grep -q "^eco: done" $(ECO3_LOGS)/eco.log
-	$(ORFS_ECO3) do-6_report do-gds > $(WORK)/eco3_final.log 2>&1 || { tail -40 $(WORK)/eco3_final.log; exit 1; }
-	@grep "^final_corners:" $(ECO3_LOGS)/6_report.log
-	$(call signoff_links,eco3)
+	$(call eco_round,eco3,eco_slew.tcl,$(ECO2)/6_final.odb)
 
 eco3: $(ECO3)/6_final.gds
 
