@@ -214,8 +214,7 @@ eco2: $(ECO2)/6_final.gds
 # third round
 # the second round's slew step could size no driver of the scan-enable net
 # left 2 ps over the limit, a BUFx24 with 76 loads. this round splits such a
-# net, swaps the slow level of the clock tree and repairs hold, all on the
-# second round's extracted wires
+# net and repairs hold, on the second round's extracted wires
 $(STAMPS)/eco3.sum: FORCE $(ECO2)/6_final.gds
 	$(call stamp,eco3,$(ECO2)/6_final.odb flow/eco_slew.tcl flow/config.mk constraints/erat_func.sdc,$(DONT_USE))
 

@@ -54,26 +54,6 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 global_route -start_incremental
 
-# slow register tree buffers
-# one level-3 buffer of core_clk drove ten loads (48 fF, 53 ps of slew at
-# SS), and its leaves held the latest sinks at both corners. as BUFx16f it
-# took the latest sink at FF from 212.6 to 209.4 ps on the same
-# parasitics, where a BUFx24 gained less. the other tree buffers stay under
-# 46 ps. a swap keeps the net and its extracted wire. slews here carry the
-# late derate of 1.05
-set tree_limit [expr {50.0 * 1.05}]
-set tree_sized 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![regexp {^clkbuf_[0-9]+_[0-9_]+_core_clk_regs$} $name] || [[$inst getMaster] getName] ne "BUFx12_ASAP7_75t_SL"} continue
-    set slew [get_property [get_pins $name/Y] slew_max]
-    if {$slew <= $tree_limit} continue
-    replace_cell [get_cells $name] BUFx16f_ASAP7_75t_SL
-    puts [format "eco: %s output slew %.1f ps (derated), to BUFx16f" $name $slew]
-    incr tree_sized
-}
-puts "eco: $tree_sized register tree buffers to BUFx16f"
-
 # slew on the routed wires
 # a pin over its limit whose driver has a stronger size gets it. the
 # scan-enable tree ended in a BUFx24 with 76 loads that repair_design
