@@ -119,3 +119,14 @@ the stage that measures them is reached.
      - 45,502 and fill
      - 246.2 x 205.2 um, 46.1%
      - :doc:`routing`
+   * - routing of the reviewed RTL, three ECO rounds
+     - 7b639b8, flow d2e9392
+     - final, ECO rounds, sign-off
+     - -1.6 ps at final, +20.3 ps after the rounds
+     - 0
+     - -14.6 ps at FF at final, +10.0 ps after the rounds
+     - 0
+     - 0 after 11 iterations, and after each round's route
+     - 45,442 at synthesis
+     - 246.2 x 205.2 um, 46.1%
+     - :doc:`routing_review`

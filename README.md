@@ -10,54 +10,55 @@ ASAP7 kit cut to seven metal layers at 850 MHz.
 
 ![routed block](runs/routed.png)
 
-The picture is the routed block after its ECO round (south bank of port 0,
-north bank of port 1, back-tag macro in the west band, fill cells hidden),
-made by `scripts/picture.tcl` from the database of `make eco` on commit
-94896d8.
+The picture is the routed block after its third ECO round (south bank of
+port 0, north bank of port 1, back-tag macro in the west band, fill cells
+hidden), made by `scripts/picture.tcl` from the database of `make eco3` on
+commit d2e9392.
 
 ## Status
 
-**Signed off: `SIGNOFF PASS`.** On an empty build folder, `make eco` rebuilt the
-block from committed files (RTL d1591a1, flow/eco.tcl of commit 94896d8), and
-the whole sign-off ran on the ECO round's database (`signoff run
-signoff/erat.toml -j 14 --record`, runs/signoff.csv, runs/routing.rst). One
-target of the specification is still missed, by the project's own clock
-check: the latest `core_clk` sink at FF reads 210.1 ps of insertion against
-210 ps (it read 209.6 ps before the ECO's sizing step). The hand-off views have
-not yet been rebuilt from this database. The RTL is frozen at d1591a1.
+**`SIGNOFF PASS`, with one target of the specification open.** The RTL of
+commit 7b639b8 (`walk_fill_ready` no longer waits for a configuration reply,
+a case of the second design review) was rebuilt from synthesis, through the
+layout and three ECO rounds, and `make signoff SIGNOFF_ARGS="-j 13 --record"`
+ran on commit d2e9392: the sign-off command passed (runs/signoff.csv,
+runs/routing_review.rst). The project's clock check fails: `core_clk` skew is
+69 ps at SS and 60 ps at FF against 59 ps, and insertion at FF is 213.0 ps
+against 210 ps. That item stands in signoff/pending. The hand-off views were
+rebuilt from the same database (`make views`). The RTL is frozen at 7b639b8.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | lookup rate, both ports offered every cycle | 2 a cycle less 2 cycles a fill (`lookup_rate_pct` at least 99.9) | 100.0% | sign-off `goals`, bench `test=workload` |
 | lookup latency | result at most 5 cycles after sampling | 4 cycles, checked on every result | bench, all runs |
-| testbench quality | mutants 85% of 30, 70% of 20 in control; coverage 90% | 30 of 30, 19 of 20; lines 100%, branches 100% | sign-off `mutants`, `coverage` |
+| testbench quality | mutants 85% of 30, 70% of 20 in control; coverage 90% | 30 of 30, 19 of 20; lines 431 of 431, branches 144 of 144 | sign-off `mutants`, `coverage` |
 | gate-level runs | bench passes on both netlists from random starts | 22 of 22 | sign-off `gatesim` |
 | segment sweep acknowledgment | 264 + 2 per fill accepted meanwhile | checked on every sweep | bench `test=sweep`, `test=random` |
-| cells | about 50,000 | 43,775 at synthesis, 45,502 placed and routed (fill and taps aside) | sign-off `size`, `make check-slvt` |
-| setup at SS, 0.63 V, 100 C, 1,176 ps | slack at least 0 | +19.9 ps (estimate: macros typical-only) | sign-off `slack` |
-| hold at SS and FF | slack at least 0 | +28.9 ps at SS, +6.0 ps at FF | sign-off `slack` |
-| clock skew, `core_clk` | at most 59 ps at SS and FF | 56 ps at SS, 48 ps at FF | `make check-clock` |
-| clock insertion delay, `core_clk` | at most 300 ps at SS, 210 ps at FF | 293.3 ps; 210.1 ps at FF (missed by 0.1 ps, open) | `make check-clock` |
-| `fabric_clk` skew and insertion | 83 ps; 300 and 210 ps | 1 ps; 75 and 49 ps | `make check-clock` |
-| clock-pin slew at TT | at most 60 ps | 54.3 ps | sign-off `clocks` |
-| slew at SS | at most 320 ps | no pin over | sign-off `electrical` |
-| SLVT share | at most 35% | 1.6% (742 of 45,502 cells) | `make check-slvt` |
+| cells | about 50,000 | 45,435 at synthesis, 46,672 placed and routed (fill and taps aside) | sign-off `size`, `make check-slvt` |
+| setup at SS, 0.63 V, 100 C, 1,176 ps | slack at least 0 | +20.3 ps (estimate: macros typical-only) | sign-off `slack` |
+| hold at SS and FF | slack at least 0 | +28.3 ps at SS, +10.0 ps at FF | sign-off `slack` (+10.0 ps), final report (SS) |
+| clock skew, `core_clk` | at most 59 ps at SS and FF | 69 ps at SS, 60 ps at FF (open) | `make check-clock` |
+| clock insertion delay, `core_clk` | at most 300 ps at SS, 210 ps at FF | 292.5 ps; 213.0 ps at FF (open) | `make check-clock` |
+| `fabric_clk` skew and insertion | 83 ps; 300 and 210 ps | 2 ps; 75 and 50 ps | `make check-clock` |
+| clock-pin slew at TT | at most 60 ps | 52.0 ps | sign-off `clocks` |
+| slew at SS and FF | at most 320 ps | no pin over | sign-off `electrical` |
+| SLVT share | at most 35% | 1.6% (737 of 46,672 cells) | `make check-slvt` |
 | starting utilization | 46% | 46.1% (cells, taps and macros over the core) | `make check-floorplan` |
 | aspect | 1.2 | 1.2000 (core 246.240 by 205.200 um) | `make check-floorplan` |
-| static IR drop per rail | at most 3% | VDD 2.10%, VSS 2.09% (estimate: macros typical-only) | sign-off `ir` |
+| static IR drop per rail | at most 3% | VDD 2.08%, VSS 2.07% (estimate: macros typical-only) | sign-off `ir` |
 | DRC and LVS | clean | clean; 105 of 525 windows drawn by the deck | sign-off `drc`, `lvs` |
 | no shape above M7, M7 reservation empty | none | 0 shapes on the 1,294 reserved tracks | `make check-layers` |
-| layer-use report | delivered | M5 grid 19.4%, signal 10.1%; M6 11.8%, 12.9%; M7 grid 33.0%, reserved 33.3%, signal 0.7% | `make check-layers` |
+| layer-use report | delivered | M5 grid 19.4%, signal 9.9%; M6 11.8%, 13.2%; M7 grid 33.0%, reserved 33.3%, signal 0.7% | `make check-layers`, `make views` |
 | scan | 16 chains flushed on the final netlist | 16 of 16 | `make check-scan` |
-| power on the workload at TT | reported | 53.2 mW, 42.8 mW of it in the macros (estimate) | sign-off `power` |
+| power on the workload at TT | reported | 53.2 mW (estimate: macros typical-only) | sign-off `power` |
 
 Every figure above except the placement figures comes from the database of
-the ECO round (`make eco`, flow/eco.tcl of commit 94896d8), the sign-off run
-named in the status and the project's checks on the same database. The
-hand-off views (`make views`: Liberty at SS and FF, each in a session of its
-own, the LEF abstract with the 1,294 reserved M7 tracks left open, netlists,
-SPEF, GDS and the layer-use report) were last built from the database before
-the ECO, and have not been rebuilt from this one.
+the third ECO round (`make eco3`, commit d2e9392), the sign-off run named in
+the status and the project's checks on the same database. The hand-off views
+(`make views`: Liberty at SS and FF, each in a session of its own from an SDC
+without the port driving cell, the LEF abstract with the 1,294 reserved M7
+tracks left open, netlists, SPEF, GDS, picture and the layer-use report) were
+built from that database.
 
 ## Layout of the repository
 
@@ -88,8 +89,8 @@ Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and Python 3.
 | `bash .ci/run` | the test command: `signoff run signoff/erat.toml --only lock,design,bench,mutants`, the flow through placement with its checks, `signoff run --early` on the placed database, the floorplan and scan targets, and the four-state simulation |
 | `make synth floorplan place` | the flow, each stage from the saved database of the stage before |
 | `make cts grt route final` | clock tree, global and detailed route, fill, final report and GDS, in the variant `layout` |
-| `make eco` | the ECO round on the routed database, on sign-off's SPEF where sign-off extracted that database, else the final report's |
-| `make signoff` | everything to the ECO's GDS, then `signoff run signoff/erat.toml` and the project's own checks |
+| `make eco eco2 eco3` | three ECO rounds on the routed database: flow/eco.tcl twice, then flow/eco_slew.tcl, each on the SPEF of its input (sign-off's where sign-off extracted that database) |
+| `make signoff` | everything to the third ECO round's GDS, then `signoff run signoff/erat.toml $(SIGNOFF_ARGS)` and the project's own checks |
 | `make views` | Liberty for each corner in its own session, LEF abstract, netlists, SPEF, GDS, picture and layer-use report |
 | `make model` | the Murphi models (outside CI) |
 | `make check-floorplan` | floorplan, pin, macro, reservation and scan targets on the floorplan and placed databases |
