@@ -101,6 +101,74 @@ foreach net [$block getNets] {
 }
 puts "cts_repair: $strays stray registers moved to leaf nets"
 
+# leaves across a macro
+# a leaf whose loads lie on both sides of a macro routes over or around it.
+# clknet_leaf_47_core_clk_regs of the previous build had 26 flops beside
+# its buffer and 4 in the next channel, 45 um away across an SRAM. the
+# placement estimate gave 48.5 ps at SS on its clock pins, global route
+# 117.9 ps, and sign-off 96.6 ps at TT against the 60 ps limit. the loads
+# across a macro from their leaf buffer move to a buffer of their own at
+# their centroid, fed from the net that feeds the leaf buffer
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend macro_boxes [$inst getBBox] }
+}
+set leaf_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
+set split_leaves 0
+foreach net [$block getNets] {
+    if {![string match clknet_leaf_* [$net getName]]} continue
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver $iterm } else { lappend loads $iterm }
+    }
+    if {$driver eq ""} continue
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set across {}
+    foreach iterm $loads {
+        lassign [$iterm getAvgXY] found x y
+        foreach box $macro_boxes {
+            set between_x [expr {[$box xMin] > min($x, $driver_x) && [$box xMax] < max($x, $driver_x) \
+                && $y > [$box yMin] && $y < [$box yMax]}]
+            set between_y [expr {[$box yMin] > min($y, $driver_y) && [$box yMax] < max($y, $driver_y) \
+                && $x > [$box xMin] && $x < [$box xMax]}]
+            if {$between_x || $between_y} {
+                lappend across [list $iterm $x $y]
+                break
+            }
+        }
+    }
+    if {![llength $across]} continue
+    set feed ""
+    foreach input [[$driver getInst] getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} { set feed [$input getNet] }
+    }
+    if {$feed eq ""} {
+        error "cts_repair: leaf buffer [[$driver getInst] getName] has no input net"
+    }
+    set name "[$net getName]_far"
+    set buffer [odb::dbInst_create $block $leaf_master "clkbuf_[string range $name 7 end]"]
+    set far_net [odb::dbNet_create $block $name]
+    $far_net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $far_net
+    set sum_x 0
+    set sum_y 0
+    foreach entry $across {
+        lassign $entry iterm x y
+        $iterm disconnect
+        $iterm connect $far_net
+        incr sum_x $x
+        incr sum_y $y
+    }
+    $buffer setLocation [expr {$sum_x / [llength $across]}] [expr {$sum_y / [llength $across]}]
+    $buffer setPlacementStatus PLACED
+    puts [format "cts_repair: %d of %d loads of %s lie across a macro, moved to %s" \
+        [llength $across] [llength $loads] [$net getName] $name]
+    incr split_leaves
+}
+puts "cts_repair: $split_leaves leaves split at a macro"
+
 # branch buffers
 # the tree builder puts a branch buffer at its H-tree point, which on this
 # floorplan lay up to 63 um from the middle of its loads, across a macro.
@@ -109,7 +177,11 @@ puts "cts_repair: $strays stray registers moved to leaf nets"
 # (38 fF against 54 fF) did not show: skew 96 ps at SS on global-route
 # parasitics. every branch buffer more than 10 um from the middle of its
 # loads' bounding box is moved there, with the dummy loads of its net. that
-# took the skew on global-route parasitics to 53 ps at SS and 47 ps at FF
+# took the skew on global-route parasitics to 53 ps at SS and 47 ps at FF.
+# only a buffer that drives leaf or macro clock buffers is moved: the move of
+# clkbuf_1_1_0_core_clk put it at a macro corner, and its routed wire to
+# clkbuf_3_6_0_core_clk, 76 um away, took 81 ps at SS, which made that
+# branch's gated flops the latest of the clock (skew 62 ps at SS)
 set moved 0
 foreach net [$block getNets] {
     set name [$net getName]
@@ -118,18 +190,23 @@ foreach net [$block getNets] {
     set dummies {}
     set xs {}
     set ys {}
+    set upper 0
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
             set driver [$iterm getInst]
         } elseif {[string match clkload* [[$iterm getInst] getName]]} {
             lappend dummies [$iterm getInst]
         } else {
+            set below [[$iterm getInst] findITerm Y]
+            if {$below eq "NULL" || [$below getNet] eq "NULL" || ![regexp {^clknet_(leaf|macro)_} [[$below getNet] getName]]} {
+                set upper 1
+            }
             lassign [$iterm getAvgXY] found x y
             lappend xs $x
             lappend ys $y
         }
     }
-    if {$driver eq "" || [llength $xs] < 2} continue
+    if {$driver eq "" || $upper || [llength $xs] < 2} continue
     set centre_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
     set centre_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
     lassign [[$driver findITerm Y] getAvgXY] found x y
@@ -143,7 +220,7 @@ foreach net [$block getNets] {
         [$driver getName] $offset [llength $xs] $name]
     incr moved
 }
-if {$moved > 0} {
+if {$moved > 0 || $split_leaves > 0} {
     detailed_placement
 }
 puts "cts_repair: $moved branch buffers moved"

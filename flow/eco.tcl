@@ -183,6 +183,11 @@ proc stronger_sizes {master} {
     return [lmap entry [lsort -integer -index 0 [lsort -unique $sizes]] {lindex $entry 1}]
 }
 
+# the step judges the routed wires against 97% of the slew limit (310 of
+# 320 ps). on the previous build the wires routed again after the round
+# took two pins that it had left under the limit to 320.3 and 322.1 ps at
+# sign-off. the limit is set back before repair_design
+set_max_transition 310 [current_design]
 set over {}
 foreach violator [limit_violators -max_slew -max_capacitance] {
     set name [lindex $violator 1]
@@ -304,6 +309,7 @@ dict for {net_name pins} $over {
     incr split
 }
 puts "eco: slew and capacitance on the routed wires: $sized drivers sized up, $split nets split, $unfixed nets cannot be fixed"
+set_max_transition 320 [current_design]
 
 # repair
 # the nets changed above and the new nets of the repairs are timed on
