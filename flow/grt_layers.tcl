@@ -28,17 +28,3 @@ set ::env(SLEW_MARGIN) 10
 # endpoints of the previous build lay 10 to 15 ps above it and fell below
 # 10 ps once routed. the tree stage keeps 10 ps
 set ::env(HOLD_SLACK_MARGIN) 15
-
-# hold repair passes
-# once the endpoints that it can mend are done, hold repair at this stage
-# goes on adding one buffer a pass to others without moving the worst slack
-# or the total. on the tree of the previous run the total stood at
-# -1,202 ps from pass 630, and 1,596 buffers were in by pass 1,150, when the
-# run was stopped. a trial on the same tree's global routes, outside the
-# flow, mended all but one endpoint by pass 130 and then went the same way.
-# the passes are capped at 250, and what is left goes to the ECO round on
-# extracted wires
-rename repair_timing_helper erat_repair_timing_helper
-proc repair_timing_helper {args} {
-    erat_repair_timing_helper -max_passes 250 {*}$args
-}
