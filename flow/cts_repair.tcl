@@ -178,10 +178,10 @@ puts "cts_repair: $split_leaves leaves split at a macro"
 # parasitics. every branch buffer more than 10 um from the middle of its
 # loads' bounding box is moved there, with the dummy loads of its net. that
 # took the skew on global-route parasitics to 53 ps at SS and 47 ps at FF.
-# only a buffer that drives leaf or macro clock buffers is moved: the move of
-# clkbuf_1_1_0_core_clk put it at a macro corner, and its routed wire to
-# clkbuf_3_6_0_core_clk, 76 um away, took 81 ps at SS, which made that
-# branch's gated flops the latest of the clock (skew 62 ps at SS)
+# the upper levels are moved too: with clkbuf_1_1_0_core_clk left at its
+# point, at the corner of a bank-1 macro, its net reached
+# clkbuf_3_6_0_core_clk over the macro's top edge at global route, and
+# that buffer's stage read 133 ps at SS (skew 100 ps at SS)
 set moved 0
 foreach net [$block getNets] {
     set name [$net getName]
@@ -190,23 +190,18 @@ foreach net [$block getNets] {
     set dummies {}
     set xs {}
     set ys {}
-    set upper 0
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
             set driver [$iterm getInst]
         } elseif {[string match clkload* [[$iterm getInst] getName]]} {
             lappend dummies [$iterm getInst]
         } else {
-            set below [[$iterm getInst] findITerm Y]
-            if {$below eq "NULL" || [$below getNet] eq "NULL" || ![regexp {^clknet_(leaf|macro)_} [[$below getNet] getName]]} {
-                set upper 1
-            }
             lassign [$iterm getAvgXY] found x y
             lappend xs $x
             lappend ys $y
         }
     }
-    if {$driver eq "" || $upper || [llength $xs] < 2} continue
+    if {$driver eq "" || [llength $xs] < 2} continue
     set centre_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
     set centre_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
     lassign [[$driver findITerm Y] getAvgXY] found x y
