@@ -112,3 +112,64 @@ The global-route estimate put the previous build's clock arrivals 21 ps
 (FF) and 30 ps (SS) later than its extraction (:doc:`grt_correlation`), so
 its insertion figures above the targets were taken as that bias, and the
 run went on to detailed route.
+
+Routed result and the attempts after it
+---------------------------------------
+
+Routed and extracted, that tree read 62 ps of skew at SS (52 ps at FF). The
+latest sinks were set gates behind ``clkbuf_3_6_0_core_clk``, whose input
+wire from ``clkbuf_1_1_0_core_clk`` took 81 ps at SS. Sign-off also failed
+17 register clock pins on the 60 ps slew limit at TT, all on
+``clknet_leaf_47_core_clk_regs``. The two attempts below were made in the
+same clone and build, from the tree stage on.
+
+Leaves across a macro
+    ``clknet_leaf_47_core_clk_regs`` had 26 flops beside its buffer in the
+    channel west of a bank-0 macro and 4 in the next channel, 45 um away
+    across the macro. Its worst clock pin read 48.5 ps at SS on the
+    placement estimate, 117.9 ps on global-route parasitics and 96.6 ps at
+    TT at sign-off. The other leaves with loads across a macro (4, 15 and 25
+    of the register tree, 48 of the gate tree) read 37.9 to 49.7 ps at TT,
+    under the limit. The tree stage now gives the loads that
+    lie across a macro from their leaf buffer a BUFx12 of their own at
+    their centroid, fed from the leaf buffer's input net. It split five
+    leaves (3, 4, 2, 3 and 1 loads). On global routes made outside the flow
+    from that tree stage, no leaf's worst clock pin passed 53.9 ps at SS.
+
+Upper-level buffers left in place
+    To keep ``clkbuf_1_1_0_core_clk`` off the macro corner, only buffers that
+    drive leaf or macro clock buffers were moved (14 instead of 22). The
+    clock check read 36 and 27 ps of skew at SS and FF on placement
+    estimates, and 52 and 41 ps on global routes made outside the flow. The
+    flow's global-route stage, after its repairs, read 100 ps at SS and
+    91 ps at FF, with insertion 357 and 268 ps. Its latest sink's path
+    showed the stage of ``clkbuf_3_6_0_core_clk`` at 133.1 ps at SS, because
+    the net of ``clkbuf_1_1_0_core_clk`` now reached that buffer by a
+    detour over the bank-1 macro's top edge (M6 at y = 192 um). Detailed
+    route was stopped, and the move of every level was restored.
+
+Leaf split with every level moved
+    Commit 8f55807 keeps the leaf split and moves branch buffers of every
+    level again (23 moved). The register tree's root buffer was removed as
+    before (60.0 to 33.4 ps on the stage's estimate). The flow's checks
+    read:
+
+    .. list-table::
+       :header-rows: 1
+
+       * - check
+         - core_clk skew SS / FF
+         - core_clk insertion SS / FF
+       * - ``make check-clock-cts`` (placement estimate)
+         - 42 / 31 ps
+         - 267 / 184 ps
+       * - ``make check-clock-grt`` (global-route parasitics)
+         - 56 / 54 ps
+         - 317 / 231 ps
+
+    The latest sinks on global-route parasitics sit on
+    ``clknet_leaf_35_core_clk_regs`` (30 flops, 64.8 um across), whose
+    buffer's stage read 71.6 ps and its wire 15.8 ps at SS, with 62 ps of
+    slew at the farthest clock pin. Its parent ``clkbuf_3_3_0_core_clk_regs``
+    drives 47.5 fF: four leaf buffers, three macro clock buffers, the new
+    buffer of the split ``clknet_leaf_15_core_clk_regs`` and a dummy load.
