@@ -183,3 +183,57 @@ Not run
 ``signoff run --release`` was not run. The own checks above were run by
 hand on the ECO database while ``make signoff`` ran the same scripts after
 the sign-off command.
+
+Rerun from the tree stage
+-------------------------
+
+The same clone and build folder were brought to the tree-stage changes
+described in :doc:`clock_tree` (leaves split at macros) and to the ECO
+round's 97% slew margin, and ``make signoff NUM_CORES=8 SIGNOFF_ARGS="-j 12
+--record"`` ran again at commit 8f55807. The content stamps kept the
+platform, synthesis, floorplan and placement of the first start, and reran
+the tree stage and everything after it.
+
+Three runs of the global-route stage on the tree of the upper-level trial
+were stopped by hand. Each was read as hold repair stuck on one shift path: its worst slack stood
+at -46.5 ps while the iteration count and the buffers grew by one a line
+with the total unchanged. The iteration column counts the endpoints of one
+pass, and the flat tail was the endpoints between 0 and the 15 ps margin,
+which do not move the total. A cap of 250 passes was committed for the
+third of those runs and reverted, since it bounded nothing. The fourth run
+of that tree ended global route by itself, and was stopped in detailed
+route after its global-route clock check read 100 ps of skew
+(:doc:`clock_tree`).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup SS
+     - hold SS
+     - setup FF
+     - hold FF
+     - hold buffers
+     - other changes
+   * - tree (placement estimate)
+     - +102.5 ps (worst)
+     -
+     -
+     - +9.6 ps (worst)
+     - 1,909
+     - 319 scan-enable buffers, 15 scan-output buffers, 5 leaves split, 23 branch buffers moved, 1 stray register, 1 root buffer removed
+   * - global route (global-route estimate)
+     - +38.1 ps (worst)
+     -
+     -
+     - +14.7 ps (worst)
+     - 1,693
+     - 134 buffers in 71 nets for slew
+   * - final (extracted)
+     - +31.4 ps
+     - +9.3 ps
+     - +346.6 ps
+     - -10.5 ps, 1 endpoint
+     -
+     - detailed route 0 violations, 55.7 min
+
