@@ -378,56 +378,40 @@ foreach net [$block getNets] {
 }
 puts "eco: $changed instances added or resized, $rerouted nets to route again"
 
-# neighbours of new and moved cells
-# detailed route stopped with DRT-1231 on the SE pin of
-# u_state.gen_set[193].tree[4], 32 um or more from every resized cell, on a
-# net whose pins the round had not changed. the wires of every net on a
-# cell within 1 um of a new, moved or resized one, a row above and below
-# included, are removed as well, so that the router finds those pins'
-# access points again. nets that reach a clock pin keep their wires
-set unit [$block getDbUnitsPerMicron]
-set reach_x $unit
-set reach_y [expr {int(0.27 * $unit)}]
-set areas {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before_insts $name]} {
-        set old [dict get $before_insts $name]
-        if {[lrange $old 1 2] eq [$inst getLocation] && [lindex $old 0] eq [[$inst getMaster] getName]} continue
-    }
-    set box [$inst getBBox]
-    lappend areas [list [expr {[$box xMin] - $reach_x}] [expr {[$box yMin] - $reach_y}] \
-        [expr {[$box xMax] + $reach_x}] [expr {[$box yMax] + $reach_y}]]
-}
-set neighbour_nets 0
-foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    set near 0
-    foreach area $areas {
-        lassign $area x0 y0 x1 y1
-        if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
-            set near 1
-            break
-        }
-    }
-    if {!$near} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK" || [$net getWire] eq "NULL"} continue
-        set clock 0
-        foreach pin [$net getITerms] {
-            if {[[$pin getMTerm] getSigType] eq "CLOCK"} { set clock 1; break }
-        }
-        if {$clock} continue
-        odb::dbWire_destroy [$net getWire]
-        incr neighbour_nets
-    }
-}
-puts "eco: [llength $areas] new, moved or resized cells, wires of $neighbour_nets nets beside them removed"
 global_route -end_incremental
 
 # routing and fill
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1
+# detailed route stopped ten minutes in with DRT-1231 on the SE pin of
+# u_state.gen_set[193].tree[4], a flop 32 um or more from every resized
+# cell, on a net whose pins the round had not changed, although pin access
+# had found a point for every pin. removing the wires of every net beside
+# the new and moved cells did not help. the nets of the pins named in the
+# log lose their wires and the route starts again, at most three times
+set log_path "$::env(LOG_DIR)/eco.log"
+for {set attempt 1} {1} {incr attempt} {
+    if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1} message]} break
+    if {$attempt > 3 || ![string match "*DRT-1231*" $message]} { error $message }
+    if {[catch {open $log_path} stream]} { error "eco: $message, and the log $log_path cannot be read" }
+    set text [read $stream]
+    close $stream
+    set pins {}
+    foreach {line pin} [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $text] {
+        lappend pins $pin
+    }
+    set cleared 0
+    foreach pin [lsort -unique $pins] {
+        regexp {^(.*)/([^/]+)$} $pin -> inst_name term_name
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} { error "eco: DRT-1231 names $pin, which is not in the block" }
+        set net [[$inst findITerm $term_name] getNet]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr cleared
+        }
+        puts "eco: route attempt $attempt stopped on $pin without access point; wire of [$net getName] removed"
+    }
+    if {!$cleared} { error "eco: DRT-1231 again on pins whose wires are already removed: $message" }
+}
 filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
