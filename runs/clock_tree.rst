@@ -173,3 +173,20 @@ Leaf split with every level moved
     slew at the farthest clock pin. Its parent ``clkbuf_3_3_0_core_clk_regs``
     drives 47.5 fF: four leaf buffers, three macro clock buffers, the new
     buffer of the split ``clknet_leaf_15_core_clk_regs`` and a dummy load.
+
+    Routed and extracted (``make check-clock`` on the layout database):
+    core_clk skew 64.8 ps at SS and 52.6 ps at FF, insertion 291.9 and
+    207.0 ps. The latest sink at SS, ``u_state.gen_set[191].valid[3]``,
+    hangs on ``clkbuf_3_7_0_core_clk`` below ``clkbuf_1_1_0_core_clk``,
+    whose net of four level-3 buffers on both sides of a bank-1 macro
+    (40.7 fF) gave the stages of
+    ``clkbuf_3_6_0_core_clk`` and ``clkbuf_3_7_0_core_clk`` 73.8 and 76.6 ps
+    at SS, against 36 to 40 ps for the level-3 stages of the register tree.
+    The earliest sink, ``u_port1.rsp_data[11]``, arrived at 227.1 ps.
+
+Open
+    The best routed skew at SS is 62 ps (previous run), against 59 ps. The
+    cause named by both routed trees is the level-1 net of the clock-gate
+    tree, whose four loads straddle a bank-1 macro. Splitting that net
+    between two level-1 buffers on either side of the macro, fed from the
+    root net, is the next step in the tree stage; it was not tried.
