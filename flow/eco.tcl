@@ -381,36 +381,17 @@ puts "eco: $changed instances added or resized, $rerouted nets to route again"
 global_route -end_incremental
 
 # routing and fill
-# detailed route stopped ten minutes in with DRT-1231 on the SE pin of
-# u_state.gen_set[193].tree[4], a flop 32 um or more from every resized
-# cell, on a net whose pins the round had not changed, although pin access
-# had found a point for every pin. removing the wires of every net beside
-# the new and moved cells did not help. the nets of the pins named in the
-# log lose their wires and the route starts again, at most three times
-set log_path "$::env(LOG_DIR)/eco.log"
-for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1} message]} break
-    if {$attempt > 3 || ![string match "*DRT-1231*" $message]} { error $message }
-    if {[catch {open $log_path} stream]} { error "eco: $message, and the log $log_path cannot be read" }
-    set text [read $stream]
-    close $stream
-    set pins {}
-    foreach {line pin} [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $text] {
-        lappend pins $pin
-    }
-    set cleared 0
-    foreach pin [lsort -unique $pins] {
-        regexp {^(.*)/([^/]+)$} $pin -> inst_name term_name
-        set inst [$block findInst $inst_name]
-        if {$inst eq "NULL"} { error "eco: DRT-1231 names $pin, which is not in the block" }
-        set net [[$inst findITerm $term_name] getNet]
-        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr cleared
-        }
-        puts "eco: route attempt $attempt stopped on $pin without access point; wire of [$net getName] removed"
-    }
-    if {!$cleared} { error "eco: DRT-1231 again on pins whose wires are already removed: $message" }
+# on the rerun of commit 8f55807 detailed route stopped ten minutes in with
+# DRT-1231 on the SE pin of u_state.gen_set[193].tree[4], a flop 32 um or
+# more from every resized cell, on a net whose pins the round had not
+# changed, though pin access had found a point for every pin. a second
+# detailed_route in the same session, after that net's wire was removed,
+# ran to its 64th iteration and left 300 violations across the block, on
+# nets it had not been given. the round now fails, and writes the database
+# as the failed route leaves it, for a look at that pin
+if {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1} message]} {
+    write_db $::env(RESULTS_DIR)/eco_route_failed.odb
+    error "eco: detailed route failed ($message); the database is in eco_route_failed.odb"
 }
 filler_placement $::env(FILL_CELLS)
 check_placement
