@@ -307,10 +307,9 @@ Clock latency
 The top level balances its own tree against the clock's insertion delay
 inside the block, from the clock pin to the clock pins of the registers and
 macros. ``scripts/checks/clock_tree.tcl`` (the check of ``make check-clock``)
-measured on the routed layout database of the rerun of commit 8f55807
-(the empty-build clone, run again from the tree stage), before its ECO
-round, which changes no clock net, with extracted wires and without the
-SDC's derates:
+measured on the routed layout database of the empty-build run of commit
+7f082fd, before its ECO round, which changes no clock net, with extracted
+wires and without the SDC's derates:
 
 .. list-table::
    :header-rows: 1
@@ -324,15 +323,15 @@ SDC's derates:
    * - ``core_clk``
      - SS
      - 4,768
-     - 227.1 ps
-     - 291.9 ps
-     - 247.7 ps
+     - 229.3 ps
+     - 291.2 ps
+     - 249.1 ps
    * - ``core_clk``
      - FF
      - 4,768
-     - 154.4 ps
-     - 207.0 ps
-     - 170.8 ps
+     - 154.6 ps
+     - 206.8 ps
+     - 172.0 ps
    * - ``fabric_clk``
      - SS
      - 68
@@ -350,8 +349,8 @@ The clock pin is driven by a ``BUFx4_ASAP7_75t_L``, as the SDC assumes,
 and each figure is the late arrival at a sink. The port budgets count from
 the mean, so the top level should deliver the edges of its own registers
 that talk to the block at the block's mean arrival. The skew of ``core_clk``
-at SS (64.8 ps) is over the specification's 59 ps, and the check fails on it.
-At FF its skew (52.6 ps) and its latest sink (207.0 ps, against 210 ps) are
+at SS (61.9 ps) is over the specification's 59 ps, and the check fails on it.
+At FF its skew (52.2 ps) and its latest sink (206.8 ps, against 210 ps) are
 within the specification.
 
 The Liberty views carry each clock's insertion as the minimum and maximum
