@@ -185,3 +185,25 @@ the stage that measures them is reached.
      - 63 added or resized
      - 246.7 x 203.0 um, 46.8%
      - :doc:`closure`
+   * - rerun from the tree stage, leaves split at macros
+     - 7b639b8, flow 8f55807
+     - final
+     - +31.4 ps
+     - 0
+     - -10.5 ps at FF (1 endpoint)
+     - 0
+     - 0
+     - 45,435 at synthesis
+     - 246.7 x 203.0 um, 46.8%
+     - :doc:`clock_tree`, :doc:`closure`
+   * - ECO round of the rerun
+     - 7b639b8, flow 8f55807 to 23ea4e9
+     - ECO (detailed route failed, not signed off)
+     - +31.4 ps, round's estimate
+     - 0
+     - +10.1 ps at FF, round's estimate
+     - 0
+     - DRT-1231 twice, then 300
+     - 46 added or resized
+     - 246.7 x 203.0 um, 46.8%
+     - :doc:`closure`

@@ -237,3 +237,37 @@ route after its global-route clock check read 100 ps of skew
      -
      - detailed route 0 violations, 55.7 min
 
+
+The ECO round on that layout read the final report's extraction (SS setup
++31.4 ps, hold +9.3 ps; FF hold -10.5 ps; 20 pins over 310 ps, the round's
+97% of the slew limit), sized 14 drivers and inserted 32 hold buffers for
+46 changed instances (SS hold +19.8 ps and FF hold +10.1 ps before
+routing). Its detailed route did not finish in three attempts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - route step
+     - result
+   * - 8f55807
+     - ``detailed_route`` on the round's wires
+     - DRT-1231 ten minutes in, ``u_state.gen_set\[193\].tree\[4\]$_SDFF_PN0_/SE does not have access point``
+   * - 92479f4
+     - wires of 678 nets on cells within 1 um of the 46 changed cells removed first
+     - the same error on the same pin
+   * - 23ea4e9
+     - in the same session, the SE net's wire removed and ``detailed_route`` run again
+     - 658 violations after the first iteration, 300 from the fourth to the 64th and last (107 shorts, 87 end-of-line keep-out, 47 metal spacing, among them clock buffers against the rails)
+
+Pin access had found a point for every pin at the start of each route
+(``#stdCellPinNoAp = 0``). The flop lies 32 um or more from every resized
+cell, its SE pin is an M2 shape across the cell, and the hold buffers went
+to ``u_fill`` and the lookup ports, not near it. The cause was not found.
+The third database was not signed off. ``make eco`` now stops on a
+detailed-route error and writes the database as the route left it
+(``eco_route_failed.odb``), and a fix is open.
+
+Stage times at 8 threads: tree 7 min, global route 27.8 min, detailed route
+55.7 min (0 violations after its iterations), fill and final report about
+8 min, ECO round to the route error about 18 min an attempt.
