@@ -42,7 +42,19 @@ signoff/pending:
   routed again.
 - `make check-clock`: `core_clk` skew is 62 ps at SS against 59 ps. Skew at
   FF (52 ps) and insertion (291 ps at SS, 207 ps at FF) are met. This is the
-  best figure after three attempts in the tree stage (runs/clock_tree.rst).
+  best figure after five attempts in the tree stage (runs/clock_tree.rst).
+
+The same clone was then run again from the tree stage at commit 8f55807,
+with long register leaves split where a macro lies between a leaf buffer and
+some of its flops, and with the ECO round sizing for slew against 97% of the
+limit. Its routed layout read SS setup +31.4 ps, SS hold +9.3 ps and FF hold
+-10.5 ps at one endpoint, and `core_clk` skew 64.8 ps at SS (52.6 ps at FF).
+Its ECO round did not route: detailed route stopped twice with DRT-1231 on
+the SE pin of one flop that the round had not touched, and a second route in
+the same session left 300 violations. That database was not signed off, and
+the cause is open (runs/closure.rst). The figures below are those of the
+run at commit 7f082fd, whose databases the rerun replaced in the build
+folder.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -81,6 +93,15 @@ port driving cell, the LEF abstract with the 1,296 reserved M7 tracks left
 open, netlists, SPEF, GDS, picture and the layer-use report) were built from
 that database, and the abstract, GDS and set-up script checks passed on
 them. The release run (`signoff run --release`) has not been made.
+
+## Release 1.0
+
+Release 1.0 is not made. It needs a database that passes sign-off, and the
+last full sign-off (commit 7f082fd) failed `clocks` and `electrical`, with
+`core_clk` skew open in the project's clock check. `signoff run
+signoff/erat.toml --release` has not been run, because a release run allows
+no open item and the pending list holds five. The targets that stay open
+with their best figures and causes are the rows of signoff/pending.
 
 ## Layout of the repository
 
