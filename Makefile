@@ -200,10 +200,23 @@ $(STAMPS)/eco.sum: FORCE $(LAYOUT)/6_final.gds
 
 $(ECO)/6_final.gds: $(STAMPS)/eco.sum
 	@mkdir -p $(ECO)
-	rm -f $(ECO)/6_1_fill.odb
-	$(ORFS_ECO) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=eco \
-		ERAT_ECO_ODB=$(LAYOUT)/6_final.odb ERAT_PARASITICS=$(ERAT_PARASITICS) > /dev/null 2>&1 \
-		|| { grep "^eco:\|^Error" $(ECO_LOGS)/eco.log; exit 1; }
+	rm -f $(ECO)/6_1_fill.odb $(ECO)/eco_failed_nets.txt $(ECO)/eco_clear.txt $(ECO_LOGS)/eco.log
+	@for attempt in 1 2 3; do \
+		echo "eco: attempt $$attempt"; \
+		rm -f $(ECO)/eco_failed_nets.txt; \
+		if $(ORFS_ECO) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=eco_attempt$$attempt \
+			ERAT_ECO_ODB=$(LAYOUT)/6_final.odb ERAT_PARASITICS=$(ERAT_PARASITICS) \
+			ERAT_ECO_CLEAR=$(ECO)/eco_clear.txt > /dev/null 2>&1; then \
+			cp $(ECO_LOGS)/eco_attempt$$attempt.log $(ECO_LOGS)/eco.log; break; \
+		fi; \
+		grep "^eco:\|^Error\|ERROR" $(ECO_LOGS)/eco_attempt$$attempt.log; \
+		grep -q "DRT-1231" $(ECO_LOGS)/eco_attempt$$attempt.log || exit 1; \
+		if [ $$attempt = 1 -a -s $(ECO)/eco_failed_nets.txt ]; then \
+			cp $(ECO)/eco_failed_nets.txt $(ECO)/eco_clear.txt; \
+		else \
+			echo all > $(ECO)/eco_clear.txt; \
+		fi; \
+	done; test -f $(ECO_LOGS)/eco.log || { echo "eco: detailed route failed in every attempt"; exit 1; }
 	@grep "^eco:" $(ECO_LOGS)/eco.log
 	@grep -q "^eco: done" $(ECO_LOGS)/eco.log
 	$(ORFS_ECO) do-6_report do-gds > $(WORK)/eco_final.log 2>&1 || { tail -40 $(WORK)/eco_final.log; exit 1; }

@@ -357,6 +357,34 @@ while {[llength $loads] > 16} {
     set master $branch_buffer
     incr level
 }
+# the top level's buffers lie all over the block, and the port buffer at
+# the pin drove them at the block's edge: on the rerun of commit 8f55807
+# their inputs read up to 411.8 ps at SS on the routed wires (limit 320 ps,
+# scan_enable_tree_2_5/A), and 320.3 ps with the port buffer sized up to
+# BUFx16f in an earlier ECO round. a BUFx16f root in the middle of them
+# halves the longest wire from the driver, and the port buffer drives the
+# root alone
+if {[llength $loads] > 1} {
+    set root [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] scan_enable_tree_root]
+    set root_net [odb::dbNet_create $block scan_enable_tree_root_net]
+    [$root findITerm Y] connect $root_net
+    set xs [lmap load $loads {lindex $load 1}]
+    set ys [lmap load $loads {lindex $load 2}]
+    foreach load $loads {
+        set iterm [lindex $load 0]
+        $iterm disconnect
+        $iterm connect $root_net
+    }
+    set x [expr {int(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2)}]
+    set y [expr {int(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2)}]
+    $root setLocation $x $y
+    $root setPlacementStatus PLACED
+    [$root findITerm A] connect $enable_net
+    puts "cts_repair: scan-enable root BUFx16f for [llength $loads] top-level buffers, [format %.1f [expr {$x / double($unit)}]] [format %.1f [expr {$y / double($unit)}]] um"
+    incr tree_buffers
+    incr level
+    set loads [list [list [$root findITerm A] $x $y]]
+}
 puts "cts_repair: scan-enable tree of $tree_buffers buffers in $level levels, [llength $loads] on the port buffer"
 detailed_placement
 estimate_parasitics -placement

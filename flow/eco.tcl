@@ -378,6 +378,39 @@ foreach net [$block getNets] {
 }
 puts "eco: $changed instances added or resized, $rerouted nets to route again"
 
+# wires cleared after a failed attempt
+# a detailed route that stops with DRT-1231 leaves the names of the pins
+# without an access point. the next attempt, in a session of its own from
+# the same routed database, also removes the wires of those pins' nets; the
+# third removes every signal wire but the clock nets' and keeps the
+# global-route guides, so that the detailed route builds all of them again
+if {[info exists ::env(ERAT_ECO_CLEAR)] && [file exists $::env(ERAT_ECO_CLEAR)]} {
+    set channel [open $::env(ERAT_ECO_CLEAR)]
+    set names [split [string trim [read $channel]] "\n"]
+    close $channel
+    set cleared 0
+    if {$names eq "all"} {
+        foreach net [$block getNets] {
+            if {[$net isSpecial] || [$net getSigType] eq "CLOCK" || [$net getWire] eq "NULL"} continue
+            odb::dbWire_destroy [$net getWire]
+            incr cleared
+        }
+        puts "eco: every signal wire but the clock nets' removed, $cleared nets, after a failed attempt"
+    } else {
+        foreach name $names {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} {
+                error "eco: net $name of the failed attempt's pins is not in the database"
+            }
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr cleared
+            }
+        }
+        puts "eco: wires of $cleared nets of the failed attempt's pins removed ([join $names { }])"
+    }
+}
+
 global_route -end_incremental
 
 # routing and fill
@@ -387,10 +420,27 @@ global_route -end_incremental
 # changed, though pin access had found a point for every pin. a second
 # detailed_route in the same session, after that net's wire was removed,
 # ran to its 64th iteration and left 300 violations across the block, on
-# nets it had not been given. the round now fails, and writes the database
-# as the failed route leaves it, for a look at that pin
+# nets it had not been given. the round now fails, writes the database as
+# the failed route leaves it and the nets of the named pins, and make runs
+# the round again in a new session (see the wires cleared above)
 if {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1} message]} {
     write_db $::env(RESULTS_DIR)/eco_route_failed.odb
+    set failed_nets {}
+    foreach {match pin} [regexp -all -inline {(\S+) does not have} $message] {
+        set pin [string map {\\ {}} $pin]
+        set iterm [$block findITerm $pin]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            puts "eco: pin $pin of the route error is not in the database"
+            continue
+        }
+        lappend failed_nets [[$iterm getNet] getName]
+    }
+    if {[llength $failed_nets]} {
+        set channel [open $::env(RESULTS_DIR)/eco_failed_nets.txt w]
+        puts $channel [join [lsort -unique $failed_nets] "\n"]
+        close $channel
+        puts "eco: nets of the pins without access: [lsort -unique $failed_nets]"
+    }
     error "eco: detailed route failed ($message); the database is in eco_route_failed.odb"
 }
 filler_placement $::env(FILL_CELLS)
