@@ -169,6 +169,84 @@ foreach net [$block getNets] {
 }
 puts "cts_repair: $split_leaves leaves split at a macro"
 
+# long leaves
+# a leaf of many flops spread far drives a long wire with a large load.
+# on the routed layout of commit 8f55807 the latest core_clk sinks hung on
+# clknet_leaf_35_core_clk_regs (30 flops over 64.8 um, skew 64.8 ps at SS
+# against 59 ps), and on this tree's global-route parasitics the same leaf
+# read up to 61.5 ps at TT on six clock pins against the 60 ps limit, the
+# only pins over it. a leaf of 20 or more loads whose loads' bounding box
+# measures more than 60 um in width and height together is halved along
+# its longer side: the half nearer the leaf buffer stays on it, and the
+# buffer moves to the middle of that half; the other half gets a buffer of
+# the same cell at its middle, fed from the net that feeds the leaf buffer
+set long_leaves 0
+foreach net [$block getNets] {
+    if {![string match clknet_leaf_* [$net getName]]} continue
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } else {
+            lassign [$iterm getAvgXY] found x y
+            lappend loads [list $iterm $x $y]
+        }
+    }
+    if {$driver eq "" || [llength $loads] < 20} continue
+    set xs [lmap load $loads {lindex $load 1}]
+    set ys [lmap load $loads {lindex $load 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$width + $height <= 60 * $unit} continue
+    set index [expr {$width >= $height ? 1 : 2}]
+    set sorted [lsort -integer -index $index $loads]
+    set count [expr {[llength $sorted] / 2}]
+    set halves [list [lrange $sorted 0 [expr {$count - 1}]] [lrange $sorted $count end]]
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set distances {}
+    set middles {}
+    foreach half $halves {
+        set hx [lmap load $half {lindex $load 1}]
+        set hy [lmap load $half {lindex $load 2}]
+        set mx [expr {([tcl::mathfunc::min {*}$hx] + [tcl::mathfunc::max {*}$hx]) / 2}]
+        set my [expr {([tcl::mathfunc::min {*}$hy] + [tcl::mathfunc::max {*}$hy]) / 2}]
+        lappend middles [list $mx $my]
+        lappend distances [expr {abs($mx - $driver_x) + abs($my - $driver_y)}]
+    }
+    set near [expr {[lindex $distances 0] <= [lindex $distances 1] ? 0 : 1}]
+    set far [expr {1 - $near}]
+    set leaf_inst [$driver getInst]
+    set feed ""
+    foreach input [$leaf_inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} { set feed [$input getNet] }
+    }
+    if {$feed eq ""} {
+        error "cts_repair: leaf buffer [$leaf_inst getName] has no input net"
+    }
+    set name "[$net getName]_half"
+    set buffer [odb::dbInst_create $block [$leaf_inst getMaster] "clkbuf_[string range $name 7 end]"]
+    set half_net [odb::dbNet_create $block $name]
+    $half_net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $half_net
+    foreach load [lindex $halves $far] {
+        set iterm [lindex $load 0]
+        $iterm disconnect
+        $iterm connect $half_net
+    }
+    $buffer setLocation {*}[lindex $middles $far]
+    $buffer setPlacementStatus PLACED
+    $leaf_inst setPlacementStatus PLACED
+    $leaf_inst setLocation {*}[lindex $middles $near]
+    puts [format "cts_repair: %s of %d loads over %.1f by %.1f um halved, %d loads moved to %s" \
+        [$net getName] [llength $loads] [expr {$width / double($unit)}] [expr {$height / double($unit)}] \
+        [llength [lindex $halves $far]] $name]
+    incr long_leaves
+}
+puts "cts_repair: $long_leaves long leaves halved"
+incr split_leaves $long_leaves
+
 # branch buffers
 # the tree builder puts a branch buffer at its H-tree point, which on this
 # floorplan lay up to 63 um from the middle of its loads, across a macro.
