@@ -184,9 +184,61 @@ Leaf split with every level moved
     at SS, against 36 to 40 ps for the level-3 stages of the register tree.
     The earliest sink, ``u_port1.rsp_data[11]``, arrived at 227.1 ps.
 
+Long leaves halved
+    On the tree of commit 8f55807, rebuilt on a new machine from an empty
+    build folder, a look at global-route parasitics with the TT Liberty
+    (an analysis session outside the flow) put six clock pins of
+    ``clknet_leaf_35_core_clk_regs`` at 60.3 to 61.5 ps, against the 60 ps
+    limit at TT, and no other pin over 60 ps; the placement estimate had
+    given 45.1 ps at most. That leaf also held the latest sinks on
+    global-route parasitics in the rerun above. Commit b3a0f42 halves every
+    register leaf of 20 or more flops whose loads spread over more than
+    60 um in width and height together: the half nearer the leaf buffer
+    stays on it and the buffer moves to that half's middle, and the other
+    half gets a buffer of the same cell at its middle, fed from the net that
+    feeds the leaf buffer. Five leaves were halved (2, 10, 35, 37 and 56,
+    30 flops each), besides the five split at macros.
+
+    .. list-table::
+       :header-rows: 1
+
+       * - check
+         - core_clk skew SS / FF
+         - core_clk insertion SS / FF
+         - clock pins over 60 ps at TT
+       * - ``make check-clock-cts`` (placement estimate)
+         - 41 / 31 ps
+         - 265 / 184 ps
+         - not measured
+       * - ``make check-clock-grt`` (global-route parasitics)
+         - 62 / 55 ps
+         - 317 / 232 ps
+         - 1 (61.5 ps, ``u_core_reset.second_stage`` on
+           ``clknet_leaf_2_core_clk_regs_half``)
+
+    The TT figures come from the same analysis session (TT Liberty of the
+    cells and the macros' typical views, global-route parasitics). On the
+    tree without the halving the same session read six pins over 60 ps.
+    The latest sink on global-route parasitics is still
+    ``u_port1.result_page[10]``, now on the halved leaf's new buffer: the
+    stage into the leaf buffers below ``clkbuf_3_3_0_core_clk_regs``
+    (10 loads, 51.6 fF) took 67.5 ps at TT in that session.
+
+    Routed and extracted (``make check-clock`` run by hand on the layout
+    database with its final-report SPEF, before the ECO round): core_clk
+    skew 63 ps at SS and 53 ps at FF, insertion 283.1 and 205.5 ps; the
+    same analysis session at TT on that SPEF put the worst register clock
+    pin at 46.2 ps (``u_core_reset.second_stage``), with none over 60 ps.
+    The latest sink at SS, ``u_port1.stage_page[2][13]``, hangs on a
+    leaf below ``clkbuf_3_3_0_core_clk_regs``, whose net to ten leaf
+    buffers (53.7 fF) gives those leaves their late start; the earliest,
+    ``u_port0.rsp_data[48]``, arrives at 220.1 ps.
+
 Open
-    The best routed skew at SS is 62 ps (previous run), against 59 ps. The
-    cause named by both routed trees is the level-1 net of the clock-gate
-    tree, whose four loads straddle a bank-1 macro. Splitting that net
-    between two level-1 buffers on either side of the macro, fed from the
-    root net, is the next step in the tree stage; it was not tried.
+    The best routed skew at SS is 62 ps (the empty-build run of commit
+    7f082fd), against 59 ps; the tree with long leaves halved read 63 ps.
+    The first two routed trees named the level-1 net of the clock-gate
+    tree, whose four loads straddle a bank-1 macro, and the third the
+    level-3 net of the register tree that feeds ten leaf buffers. Splitting
+    those nets between two buffers fed from the net above is the next step
+    in the tree stage; it was not tried.
