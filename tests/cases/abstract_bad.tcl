@@ -18,7 +18,10 @@ set rect [format "        RECT  %.3f 20 %.3f 30 ;\n" [expr {$x - 0.016}] [expr {
 set text [replace_once $text {\n    LAYER M7 ;\n(?=\s+RECT)} "\n    LAYER M7 ;\n$rect" "the M7 obstruction"]
 puts "abstract_bad: an M7 obstruction on reserved track 300"
 
-set text [replace_once $text {\n +RECT +1\.408 0(?:\.000)? 1\.504 209\.520 ;(?=\n)} "" "the M7 obstruction over tracks 22 and 23"]
+# the obstruction spans the die's height, read from the abstract's SIZE
+if {![regexp {\n  SIZE [0-9.]+ BY ([0-9.]+) ;} $text whole height]} { error "abstract_bad: no SIZE in $good" }
+set height [string map {. {\.}} $height]
+set text [replace_once $text "\n +RECT +1\\.408 0(?:\\.000)? 1\\.504 ${height}0* ;(?=\n)" "" "the M7 obstruction over tracks 22 and 23"]
 puts "abstract_bad: the M7 obstruction over tracks 22 and 23 taken away"
 
 if {![regexp -indices {PIN lookup0_req_valid\n.*?END lookup0_req_valid} $text pin]} { error "abstract_bad: no pin lookup0_req_valid" }
