@@ -9,16 +9,13 @@ north and south edges, and every third M7 track across it belongs to the top
 level. The ports and their behaviour cycle by cycle are specified in
 :doc:`interface`, and the block's organization in :doc:`specification`.
 
-The block's outline is that of the empty-build run of commit 7f082fd, whose
-die is 248.832 by 207.360 um (aspect 1.2 on the die). The figures that depend
-on the outline (die size, pins, straps, reserved tracks, layer use) and the
-clock and scan figures were read from that run's databases, and each names
-the database, as do the IR drop and the power of its sign-off run. The
-block's views were rebuilt from that run's ECO database (``make views``), and
-the abstract check passed on them. The timing-model figures quoted in the
-Timing section are still those of the build of commit d2e9392, whose die was
-248.400 by 209.520 um, and are named as such. The tables of the rebuilt
-views are in the run record *Liberty views against the block's own timing*.
+The figures of these notes come from the signed-off build: the ECO
+database of the empty-build run of commit b3a0f42, whose die is 248.832 by
+207.360 um (aspect 1.2 on the die), its sign-off run (SIGNOFF PASS) and the
+hand-off views that ``make views`` built from it, on which the abstract, GDS
+and set-up script checks passed. Each figure names its database. The tables
+of the Liberty views against the block's own timing are in the run record
+*Liberty views against the block's own timing*.
 
 Hand-off files
 --------------
@@ -85,8 +82,7 @@ names the register nearest the mean clock arrival as the reference of every
 port delay. A timer that reads them needs that file and propagated clocks.
 
 ``scripts/checks/layer_use.tcl`` (the check of ``make check-layers``) on the
-routed layout database of the empty-build run of commit 7f082fd, before its
-ECO round, reads:
+ECO database of the empty-build run of commit b3a0f42 reads:
 
 .. list-table::
    :header-rows: 1
@@ -101,20 +97,20 @@ ECO round, reads:
      - 5,184
      - 19.53%
      -
-     - 9.98%
-     - 70.49%
+     - 9.91%
+     - 70.57%
    * - M6
      - 3,240
      - 11.92%
      -
-     - 13.55%
-     - 74.53%
+     - 13.39%
+     - 74.69%
    * - M7
      - 3,888
      - 33.02%
      - 33.33%
-     - 0.71%
-     - 32.93%
+     - 0.72%
+     - 32.92%
 
 Placement
 ---------
@@ -125,7 +121,7 @@ multiple of 0.192 um in x and in y, the common grid of the M5 and M7 pitches
 the top level's tracks at the platform's offsets. Only then do the block's
 pins lie on the top level's tracks and its reserved M7 tracks on the top
 level's M7 tracks. On the abstract of the empty-build run of commit
-7f082fd, ``make check-abstract`` placed the block at (20.160, 20.160) um in a
+b3a0f42, ``make check-abstract`` placed the block at (20.160, 20.160) um in a
 scratch top level, and OpenROAD's pin access found an access point on every
 one of its 636 signal pins. Off that grid, even on the M7 grid alone, the
 pins of one or more edges lay off the top level's tracks (on the abstract of
@@ -137,8 +133,8 @@ Pins
 
 Signal pins are 0.24 um long and as wide as a minimum wire of their layer.
 No signal pin is on M7. The counts, layers and order below, 636 signal pins
-in all, were read from the routed layout database of the empty-build run of
-commit 7f082fd, before its ECO round, which moves no pin.
+in all, were read from the abstract of the empty-build run of commit
+b3a0f42 by its check (316 west, 76 east, 244 north).
 
 .. list-table::
    :header-rows: 1
@@ -269,11 +265,10 @@ The Liberty views give each input a setup and a hold figure against its clock
 pin and each output a clock-to-output table over its load. They are written
 without the SDC's derates and clock uncertainty, so a top level that times the
 block by its model must add its own margins for them. The figures of this
-section come from the views rebuilt from the database of commit d2e9392, on
-its old outline, which the run record *Liberty views against the block's own
-timing* compares with the block's own timing. They are to be rebuilt with
-``make views`` and ``make liberty-check`` on the signed-off database of the
-new outline. On those views the record finds:
+section come from the views of the ECO database of the empty-build run of
+commit b3a0f42, which ``make liberty-check`` compares with the block's own
+timing on the same netlist and SPEF. On those views the run record *Liberty
+views against the block's own timing* finds:
 
 .. list-table::
    :header-rows: 1
@@ -283,23 +278,22 @@ new outline. On those views the record finds:
      - own timing with them, beyond the model
    * - setup, every input
      - equal at SS and FF
-     - 51.8 to 70.8 ps at SS, 45.4 to 58.2 ps at FF
+     - 48.4 to 67.8 ps at SS, 43.8 to 60.1 ps at FF
    * - hold, every input
      - equal at SS and FF
-     - 16.9 to 33.3 ps at SS, 14.2 to 24.4 ps at FF
+     - 15.8 to 29.3 ps at SS, 13.6 to 22.7 ps at FF
    * - clock to output at 4 fF
-     - model earlier by up to 31.2 ps at SS and 16.7 ps at FF
-     - 18.0 to 56.8 ps at SS, 10.3 to 33.1 ps at FF
+     - model earlier by up to 35.5 ps at SS and 17.0 ps at FF
+     - 16.7 to 54.5 ps at SS, 9.9 to 30.8 ps at FF
 
 The clock-to-output table leaves out the wire of the port net inside the
 block, which its driver sees as well, so it reads early on the outputs with
 the longest nets (``lookup0_req_ready`` most). The model has one
 clock-to-output figure a corner, the latest arrival, so a hold check at the
 top level on a block output sees the latest arrival and not the earliest.
-With the SDC's derates the block's earliest arrival at an output came up to
-23.5 ps at FF (40.2 ps at SS) before the model's figure on the build of
-commit d2e9392, and the top level must keep that much hold margin on the
-block's outputs until the figure is rebuilt.
+With the SDC's derates the block's earliest arrival at an output comes up to
+22.0 ps at FF (36.6 ps at SS) before the model's figure, and the top level
+must keep that much hold margin on the block's outputs.
 
 Clock latency
 -------------
@@ -307,9 +301,9 @@ Clock latency
 The top level balances its own tree against the clock's insertion delay
 inside the block, from the clock pin to the clock pins of the registers and
 macros. ``scripts/checks/clock_tree.tcl`` (the check of ``make check-clock``)
-measured on the routed layout database of the empty-build run of commit
-7f082fd, before its ECO round, which changes no clock net, with extracted
-wires and without the SDC's derates:
+measured on the ECO database of the empty-build run of commit b3a0f42, in
+the ``make signoff`` run that signed it off, with extracted wires and
+without the SDC's derates:
 
 .. list-table::
    :header-rows: 1
@@ -323,44 +317,42 @@ wires and without the SDC's derates:
    * - ``core_clk``
      - SS
      - 4,768
-     - 229.3 ps
-     - 291.2 ps
-     - 249.1 ps
+     - 220.2 ps
+     - 283.1 ps
+     - 245.9 ps
    * - ``core_clk``
      - FF
      - 4,768
-     - 154.6 ps
-     - 206.8 ps
-     - 172.0 ps
+     - 152.5 ps
+     - 205.5 ps
+     - 169.1 ps
    * - ``fabric_clk``
      - SS
      - 68
-     - 74.1 ps
-     - 76.4 ps
-     - 75.1 ps
+     - 73.4 ps
+     - 75.6 ps
+     - 74.3 ps
    * - ``fabric_clk``
      - FF
      - 68
-     - 48.2 ps
-     - 50.5 ps
-     - 49.2 ps
+     - 47.4 ps
+     - 49.7 ps
+     - 48.4 ps
 
 The clock pin is driven by a ``BUFx4_ASAP7_75t_L``, as the SDC assumes,
 and each figure is the late arrival at a sink. The port budgets count from
 the mean, so the top level should deliver the edges of its own registers
 that talk to the block at the block's mean arrival. The skew of ``core_clk``
-at SS (61.9 ps) is over the specification's 59 ps, and the check fails on it.
-At FF its skew (52.2 ps) and its latest sink (206.8 ps, against 210 ps) are
+at SS (62.9 ps) is over the specification's 59 ps, and the check fails on it.
+At FF its skew (53.0 ps) and its latest sink (205.5 ps, against 210 ps) are
 within the specification.
 
 The Liberty views carry each clock's insertion as the minimum and maximum
 clock tree path of its pin. They are measured from an ideal edge at the pin,
 without the driving cell, and the minimum is the earliest early arrival, so
-they read lower: 203.6 to 284.9 ps for ``core_clk`` and 62.4 to 67.1 ps for
-``fabric_clk`` at SS, rising edges, in the views rebuilt from the database of
-commit d2e9392 (see the run record *Liberty views against the block's own
-timing*). These figures belong to that build's tree and are to be rebuilt
-with ``make views`` on the signed-off database of the new outline.
+they read lower: 207.1 to 275.5 ps for ``core_clk`` and 62.6 to 67.6 ps for
+``fabric_clk`` at SS, rising edges, in the views of the ECO database of the
+empty-build run of commit b3a0f42.
 
 Supply
 ------
@@ -370,9 +362,9 @@ run over the full die height on free M7 tracks, VDD on tracks with n mod 3 =
 1 and VSS on the neighbouring tracks with n mod 3 = 2, a pair every six
 tracks across the core. The top level must connect every strap of both rails
 where it ends at the north and at the south die edge. The straps below were
-read from the routed layout database of the empty-build run of commit
-7f082fd, before its ECO round, which leaves the grid as it is. The floorplan
-check of the same run counts 642 straps a rail on the floorplan database, each
+read from the abstract of the empty-build run of commit b3a0f42 by its
+check, and the ECO round leaves the grid as it is. The floorplan check of
+the same run counts 642 straps a rail on the floorplan database, each
 over the full die height, and the committed IR source points hold their
 1,284 ends a rail.
 
@@ -399,10 +391,10 @@ over the full die height, and the committed IR source points hold their
      - 0.016 and 207.344 um
 
 The sign-off IR check of the ECO database of the empty-build run of commit
-7f082fd fed the 1,284 strap ends of each rail as ideal sources, and found a
-static drop of 2.06% on VDD (14.4 mV of 0.7 V) and 2.00% on VSS (14.0 mV).
+b3a0f42 fed the 1,284 strap ends of each rail as ideal sources, and found a
+static drop of 2.07% on VDD (14.5 mV of 0.7 V) and 2.005% on VSS (14.0 mV).
 The drops of the block and of the top level's grid add, so of the 3% that
-each rail may drop, 0.94% on VDD (6.6 mV) and 1.00% on VSS (7.0 mV) are left
+each rail may drop, 0.93% on VDD (6.5 mV) and 0.995% on VSS (7.0 mV) are left
 for the top level's grid up to the strap ends. These figures are estimates,
 as set out below.
 
@@ -414,9 +406,9 @@ track with n divisible by 3 (x = 0.016 + 0.192 k um) belongs to the top level
 over the whole height of the block. The block draws nothing on these tracks,
 and the abstract keeps each one open over its wire width and the minimum
 spacing on either side (0.048 um from the centre). On the 248.832 um die of
-the empty-build run of commit 7f082fd they are the 1,296 tracks from
-x = 0.016 um (n = 0) to x = 248.656 um (n = 3,885), each under a full-height
-blockage in its routed layout database before the ECO round. All other M7
+the empty-build run of commit b3a0f42 they are the 1,296 tracks from
+x = 0.016 um (n = 0) to x = 248.656 um (n = 3,885), and the layer-use check
+found no shape on any of them in that run's ECO database. All other M7
 tracks over the block carry its straps and signal wires and are closed to
 the top level.
 
@@ -549,8 +541,8 @@ first stage of a synchronizer.
      - true
 
 The lengths and polarities are those that ``scan_flush.tcl`` traced in the
-netlist of the routed layout database of the empty-build run of commit
-7f082fd, before its ECO round, and confirmed by shifting a pattern through
+netlist of the ECO database of the empty-build run of commit b3a0f42, and
+confirmed by shifting a pattern through
 every chain (4,829 flops in all). The floorplan check reads the same lengths
 on that run's placed database. They follow the stitching by location and
 change with every layout.
@@ -563,6 +555,6 @@ view only (0.7 V, 25 C), which the SDC derates by 10% at every corner. Every
 figure of a path through a macro, in sign-off and in the Liberty views, is
 therefore an estimate. The IR drop rests on assumed macro power (4 mW for each
 entry macro and 1 mW for the back-tag macro), while the cells' power comes
-from the workload's activity at TT (53.2 mW in all in the sign-off run of the
-empty-build run of commit 7f082fd), so the drops and the share left to the
+from the workload's activity at TT (53.3 mW in all in the sign-off run of the
+empty-build run of commit b3a0f42), so the drops and the share left to the
 top level are estimates too.

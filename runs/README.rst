@@ -207,3 +207,36 @@ the stage that measures them is reached.
      - 46 added or resized
      - 246.7 x 203.0 um, 46.8%
      - :doc:`closure`
+   * - empty build on a new machine, tree of commit 1528c5f
+     - 7b639b8, flow 1528c5f
+     - global route (stopped in detailed route)
+     - +19.6 ps, global-route estimate
+     - 0
+     - +13.0 ps, global-route estimate
+     - not read
+     -
+     - 45,435 at synthesis
+     - 246.7 x 203.0 um, 46.8%
+     - :doc:`clock_tree`, :doc:`closure`
+   * - empty build on a new machine, long leaves halved
+     - 7b639b8, flow b3a0f42
+     - final
+     - +52.8 ps
+     - 0
+     - +2.8 ps at FF
+     - 0
+     - 0 after 43 iterations
+     - 45,435 at synthesis
+     - 246.7 x 203.0 um, 46.8%
+     - :doc:`clock_tree`, :doc:`closure`
+   * - ECO round and sign-off of that build
+     - 7b639b8, flow b3a0f42
+     - ECO, sign-off (SIGNOFF PASS)
+     - +53.4 ps, sign-off
+     - 0
+     - +5.1 ps at FF, sign-off
+     - 0
+     - 0 after 4 iterations, 0 in sign-off
+     - 124 added or resized; 46,980 placed and routed
+     - 246.7 x 203.0 um, 46.8%
+     - :doc:`closure`

@@ -271,3 +271,171 @@ detailed-route error and writes the database as the route left it
 Stage times at 8 threads: tree 7 min, global route 27.8 min, detailed route
 55.7 min (0 violations after its iterations), fill and final report about
 8 min, ECO round to the route error about 18 min an attempt.
+
+Empty build on a new machine, commit b3a0f42
+--------------------------------------------
+
+The build machine was replaced, and the build folder was lost with it. A
+fresh clone of commit e4c1aa3 ran ``make place NUM_CORES=8`` from an empty
+build folder, the platform derivation included (11.8 minutes; the
+flow's logs give synthesis 2.4, floorplan 1.9 and placement 7.4). Two changes were then made before the
+tree stage, from the records of the rerun above:
+
+- The scan-enable tree's top level (6 buffers spread over the block) is
+  driven by a BUFx16f root at the middle of those buffers, and the port
+  buffer drives only the root (commit 1528c5f). On the rerun's layout the
+  port buffer at the pin had driven them directly, and sign-off's
+  ``electrical`` check, run on that layout database with ``--only``, read
+  20 pins over 320 ps at SS, worst ``scan_enable_tree_2_5/A`` at 411.8 ps.
+- ``make eco`` runs the round again in a new session from the same routed
+  database when detailed route stops with DRT-1231: the second attempt also
+  removes the wires of the named pins' nets, the third every signal wire
+  but the clock nets', keeping the guides (commit 1528c5f). The first
+  attempt of this run routed, so neither retry has been exercised.
+
+The clone, brought to commit 1528c5f, ran ``make signoff NUM_CORES=8
+SIGNOFF_ARGS="-j 12 --record"``. Its global-route stage put six clock pins
+of one register leaf at up to 61.5 ps at TT (:doc:`clock_tree`, "Long
+leaves halved"). The run was stopped in detailed route, commit b3a0f42
+added the halving of long leaves to the tree stage, and the same command
+started again in the clone at that commit; the content stamps kept the
+platform, synthesis, floorplan and placement and reran the tree stage and
+everything after it. It ran 116 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup SS
+     - hold SS
+     - setup FF
+     - hold FF
+     - hold buffers
+     - other changes
+   * - tree (placement estimate)
+     - +102.5 ps (worst)
+     -
+     -
+     - +10.0 ps (worst)
+     - 1,474
+     - 320 scan-enable buffers with the root, 15 scan-output buffers, 5 leaves split at macros, 5 long leaves halved, 23 branch buffers moved, 1 stray register, 1 root buffer removed
+   * - global route (global-route estimate)
+     - +29.2 ps (worst)
+     -
+     -
+     - +15.0 ps (worst)
+     - 1,572
+     - 114 buffers in 65 nets for slew
+   * - final (extracted)
+     - +52.8 ps
+     - +17.1 ps
+     - +340.0 ps
+     - +2.8 ps
+     -
+     - detailed route 0 violations after 43 iterations, 31.5 min
+   * - ECO round (its own extraction)
+     - +53.4 ps
+     - +17.8 ps
+     - +354.3 ps
+     - +8.0 ps
+     - 106
+     - 18 drivers sized up for slew; 124 instances added or resized; detailed route 0 violations on the first attempt
+   * - sign-off
+     - +53.4 ps
+     - +12.0 ps
+     - +356.6 ps
+     - +5.1 ps
+     -
+     - 0 pins over the slew limits, clock-pin slew 46.2 ps at TT
+
+The round read 14 pins over its 97% slew margin (310 ps) on the final
+report's SPEF and none on the scan-enable tree, sized 18 drivers, and
+inserted 106 hold buffers. Its own reading before repair was SS hold
++5.0 ps and FF hold -6.7 ps, lower than the final report's, and it is not
+explained here. Its bookkeeping again printed ``0 nets to route again``,
+which stays a listed weakness. Detailed route took the round's wires from
+the guides to 0 violations.
+
+``make signoff`` ended with ``SIGNOFF PASS erat: 29 passed; not
+applicable: frozen, antenna, levels, faults, record``. The slowest checks
+were ``ir`` (2,113 s), ``rtl`` (873 s) and ``routing`` (866 s) at
+``-j 12``::
+
+    PASS  clocks       16 of 16 items passed, 681 s
+    PASS  electrical   13 of 13 items passed, 281 s
+    PASS  slack        36 of 36 items passed, 282 s
+    PASS  ir           2 of 2 items passed, 2113 s
+    SIGNOFF PASS erat: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+    slew/func/TT: 46.206 ps (at most 60), u_core_reset.second_stage$_DFF_P_/CLK; 0 of 4829 pins over
+    slew/func/SS: 0 pins over; worst _46616_/B 0.3096 ns (at most 0.32)
+    drop/VDD: 2.0653 % (at most 3), 14.5 mV at u_backtag.u_macro (79.478, 103.248)
+
+The project's checks, run by the same ``make signoff`` on the ECO
+database: four-state PASS (0 unknown values in 1,149 samples), SLVT 1.6%
+(758 of 46,980) PASS, layer use and reservation PASS (0 shapes on the
+1,296 reserved M7 tracks), scan flush 16 of 16 PASS, and the clock check
+FAIL on ``core_clk`` skew at SS (63 ps against 59 ps; FF 53 ps, insertion
+283.1 and 205.5 ps met), so the target exits non-zero. ``make
+check-floorplan`` was run by hand in the same clone afterwards and passed
+on the floorplan (utilization 46.76%) and placed (46.52%) databases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - commit 7f082fd
+     - commit b3a0f42
+   * - setup at SS
+     - +10.9 ps
+     - +53.4 ps
+   * - hold at SS / FF
+     - +13.3 / +1.8 ps
+     - +12.0 / +5.1 ps
+   * - clock-pin slew at TT
+     - 96.6 ps (17 pins over 60 ps)
+     - 46.2 ps
+   * - slew at SS
+     - 2 pins over 320 ps
+     - none over, worst 309.6 ps
+   * - core_clk skew at SS / FF (``make check-clock``)
+     - 62 / 52 ps
+     - 63 / 53 ps
+   * - IR drop
+     - 2.06% (14.4 mV)
+     - 2.07% VDD (14.5 mV), 2.01% VSS
+   * - power at TT (estimate)
+     - 53.2 mW
+     - 53.3 mW
+   * - wire length
+     - 602,407 um
+     - 603,065 um
+
+In the same clone, after sign-off: ``make views NUM_CORES=8`` built every
+hand-off view from the ECO database in 3.7 minutes, and its checks passed
+(``check-gds``: nothing above M7 and nothing on the 1,296 reserved M7
+tracks; ``check-derive``; ``check-abstract``: 1,297 reserved tracks open in
+the abstract, whose count also takes the track whose keep-out, not its
+wire, reaches the die's east edge, the straps, the 636 signal pins on their
+edges, and pin access on every pin with the block at 20.160, 20.160 um).
+``make liberty-check`` compared the Liberty views with the block's own
+timing (:doc:`liberty_check`). ``make check-abstract-test`` failed at
+first: its bad-abstract case looked for an obstruction 209.520 um high, the
+old die's height, and stopped before it made its bad input. With the height
+read from the abstract (commit d500b2a), the bad abstract and the bad GDS
+were both rejected, by six and two failures.
+
+Release run
+-----------
+
+``signoff run signoff/erat.toml --release --out build/signoff/release -j 8``
+ran in the same clone at commit 79caca7, which adds this build's sign-off
+record and pending list to the flow of commit b3a0f42, and took 38
+minutes::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS erat: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Its report marks the run as a release. ``core_clk`` skew stays listed in
+signoff/pending, a row of the project's own that the sign-off command does
+not judge; the project's clock check fails on it.

@@ -89,22 +89,42 @@ which the tables below set beside the earliest arrival.
 Not checked: the ``shift`` mode, which has no model; the reset ports, whose
 paths are bounded by ``set_max_delay`` alone; paths through the macros, whose
 figures rest on their typical-only views and are estimates on both sides.
-The figures below are those of the views rebuilt from the database of commit
-d2e9392. They are to be replaced by ``make views liberty-check`` on the next
-signed-off build.
+The tables included below are those of the views of the signed-off build
+(section "Views of the signed-off build"); the figures in the text above are
+the build of commit d2e9392's.
 
 .. include:: liberty_check_tables.txt
 
-Rebuilt views
--------------
+Views of the signed-off build
+-----------------------------
+
+``make views`` and ``make liberty-check`` ran on the ECO database of the
+empty-build run of commit b3a0f42, which passed sign-off (:doc:`closure`).
+The abstract, GDS and set-up script checks passed on its views, and
+runs/liberty_check_tables.txt holds its tables. Without derates and
+uncertainty, setup and hold of the model equal the block's own figures at
+both corners, and clock to output differs by +0.3 to +35.5 ps at SS and
++0.3 to +17.0 ps at FF::
+
+    liberty_ports: SS setup           298 ports, own - model +48.4 to +67.8 ps (mean +52.1), without derates and uncertainty +0.0 to +0.0 ps (mean +0.0)
+    liberty_ports: SS hold            298 ports, own - model +15.8 to +29.3 ps (mean +26.4), without derates and uncertainty +0.0 to +0.0 ps (mean +0.0)
+    liberty_ports: SS clock_to_output 216 ports, own - model +16.7 to +54.5 ps (mean +27.1), without derates and uncertainty +0.3 to +35.5 ps (mean +7.8)
+    liberty_ports: SS clock_to_output_min 216 ports, own - model -36.6 to -0.5 ps (mean -24.4), without derates and uncertainty -17.3 to +17.5 ps (mean -5.9)
+    liberty_ports: FF setup           298 ports, own - model +43.8 to +60.1 ps (mean +45.9), without derates and uncertainty +0.0 to +0.0 ps (mean +0.0)
+    liberty_ports: FF hold            298 ports, own - model +13.6 to +22.7 ps (mean +20.4), without derates and uncertainty +0.0 to +0.0 ps (mean +0.0)
+    liberty_ports: FF clock_to_output 216 ports, own - model +9.9 to +30.8 ps (mean +16.2), without derates and uncertainty +0.3 to +17.0 ps (mean +3.9)
+    liberty_ports: FF clock_to_output_min 216 ports, own - model -22.0 to -0.6 ps (mean -14.8), without derates and uncertainty -9.4 to +11.2 ps (mean -2.9)
+    liberty_ports: PASS 18 ports shown, 514 compared at SS
+
+Rebuilt views of commit 7f082fd
+-------------------------------
 
 ``make views`` and ``make liberty-check`` ran again on the ECO database of
 the empty-build run of commit 7f082fd (the abstract check passed on its
-abstract), and runs/liberty_check_tables.txt now holds that run's tables.
-The figures quoted in the text above are the build of commit d2e9392's.
-Without derates and uncertainty, setup and hold of the model now equal the
-block's own figures at both corners, and clock to output differs by +0.3 to
-+34.5 ps at SS and +0.3 to +16.8 ps at FF::
+abstract). Its tables were replaced by those of commit b3a0f42. Without
+derates and uncertainty, setup and hold of the model equalled the
+block's own figures at both corners, and clock to output differed by +0.3
+to +34.5 ps at SS and +0.3 to +16.8 ps at FF::
 
     liberty_ports: SS setup           298 ports, own - model +49.8 to +67.8 ps (mean +53.8), without derates and uncertainty +0.0 to +0.0 ps (mean +0.0)
     liberty_ports: SS clock_to_output 216 ports, own - model +17.7 to +54.2 ps (mean +27.2), without derates and uncertainty +0.3 to +34.5 ps (mean +7.8)

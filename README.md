@@ -13,48 +13,47 @@ ASAP7 kit cut to seven metal layers at 850 MHz.
 The picture is the routed block after its ECO round (south bank of port 0,
 north bank of port 1, back-tag macro in the west band, fill cells hidden),
 made by `scripts/picture.tcl` from the ECO database of the empty-build run
-of the flow at commit 7f082fd.
+of the flow at commit b3a0f42.
 
 ## Status
 
-**Not signed off: `SIGNOFF FAIL` (26 checks passed; `clocks`,
-`electrical` and `rebuilt` failed), and the project's clock check
-fails.** The RTL is frozen at commit 7b639b8. The block was rebuilt in a
-fresh clone with an empty build folder, the platform derivation
-included, on the outline of 1.2 on the die (248.832 by 207.360 um). The
-tree and global-route stages were changed three times while `make final`
-ran, and each time the clone was brought to the new commit and make started
-again, so the platform, synthesis, floorplan and placement come from the
-first start and the tree stage onwards from commit 6ba0ac5. `make signoff
-NUM_CORES=8 SIGNOFF_ARGS="-j 12 --record"` then ran the ECO round and the
-sign-off command at commit 7f082fd (runs/closure.rst). While the sign-off
-command ran, the clone was brought to later commits that change only
-documents, the views and CI. `rebuilt` failed for a Makefile fault that is
-fixed, as the note below the table says. The misses, each in
-signoff/pending:
+**Signed off: `SIGNOFF PASS erat: 29 passed; not applicable: frozen,
+antenna, levels, faults, record`**, on the ECO database of the empty-build
+run of commit b3a0f42 (runs/closure.rst, section "Empty build on a new
+machine"). The project's own checks on the same database pass, except the
+clock check: `core_clk` skew is 63 ps at SS against the specification's
+59 ps. That target stays open in signoff/pending with its best figure
+(62 ps, run of commit 7f082fd) and its cause, after six attempts in the tree
+stage (runs/clock_tree.rst). The RTL is frozen at commit 7b639b8.
 
-- `clocks`: 17 of 4,829 register clock pins over the 60 ps slew limit at
-  TT, worst 96.6 ps on the register leaf `clknet_leaf_47_core_clk_regs`.
-  The previous build split long register leaves in its ECO rounds. That step no longer runs after routing and
-  has not yet been put into the tree stage.
-- `electrical`: 2 pins over the 320 ps slew limit at SS (322.1 and
-  320.3 ps), which rose above it when the ECO round's changed cells were
-  routed again.
-- `make check-clock`: `core_clk` skew is 62 ps at SS against 59 ps. Skew at
-  FF (52 ps) and insertion (291 ps at SS, 207 ps at FF) are met. This is the
-  best figure after five attempts in the tree stage (runs/clock_tree.rst).
+The build ran in a fresh clone with an empty build folder on a new machine,
+the platform derivation included: `make place NUM_CORES=8` at commit
+e4c1aa3, then `make signoff NUM_CORES=8 SIGNOFF_ARGS="-j 12 --record"` at
+commit 1528c5f, stopped in detailed route, and the same command again at
+commit b3a0f42, which changes only the tree stage. The content stamps kept
+the platform, synthesis, floorplan and placement of the first command,
+whose inputs no later commit changes, and reran the tree stage and all that
+follows. The last command ran 116 minutes. `make views` and `make
+liberty-check` then ran in the same clone, and their checks passed.
 
-The same clone was then run again from the tree stage at commit 8f55807,
-with long register leaves split where a macro lies between a leaf buffer and
-some of its flops, and with the ECO round sizing for slew against 97% of the
-limit. Its routed layout read SS setup +31.4 ps, SS hold +9.3 ps and FF hold
--10.5 ps at one endpoint, and `core_clk` skew 64.8 ps at SS (52.6 ps at FF).
-Its ECO round did not route: detailed route stopped twice with DRT-1231 on
-the SE pin of one flop that the round had not touched, and a second route in
-the same session left 300 violations. That database was not signed off, and
-the cause is open (runs/closure.rst). The figures below are those of the
-run at commit 7f082fd, whose databases the rerun replaced in the build
-folder.
+Open items and known weaknesses:
+
+- `core_clk` skew at SS, 63 ps against 59 ps (signoff/pending). The latest
+  sinks hang below a level-3 buffer of the register tree that feeds ten leaf
+  buffers; splitting such nets in the tree stage has not been tried.
+- The ECO round's bookkeeping prints `0 nets to route again` for 124 changed
+  instances, and its own slack before repair reads lower than the final
+  report's (FF hold -6.7 against +2.8 ps). Neither is explained.
+- The round's new retry after DRT-1231 has not been exercised: the first
+  attempt routed. The cause of the DRT-1231 stop in the earlier rerun was
+  not found.
+- The tree stage's long-leaf rule came from a look at global-route
+  parasitics with the TT Liberty in a session outside the flow; the flow
+  itself judges clock-pin slew only at sign-off.
+- Mutant 109 (control) survives: it needs a fabric reset shorter than the
+  interface allows.
+- Every figure of a path through a macro, the IR drop and the power rest on
+  the SRAMs' typical-only views and are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -63,45 +62,49 @@ folder.
 | testbench quality | mutants 85% of 30, 70% of 20 in control; coverage 90% | 30 of 30, 19 of 20; lines 431 of 431, branches 144 of 144 | sign-off `mutants`, `coverage` |
 | gate-level runs | bench passes on both netlists from random starts | 22 of 22 | sign-off `gatesim` |
 | segment sweep acknowledgment | 264 + 2 per fill accepted meanwhile | checked on every sweep | bench `test=sweep`, `test=random` |
-| cells | about 50,000 | 45,435 at synthesis, 47,200 placed and routed (fill and taps aside) | sign-off `size`, `make check-slvt` |
-| setup at SS, 0.63 V, 100 C, 1,176 ps | slack at least 0 | +10.9 ps (estimate: macros typical-only) | sign-off `slack` |
-| hold at SS and FF | slack at least 0 | +13.3 ps at SS, +1.8 ps at FF | sign-off `slack` |
-| clock skew, `core_clk` | at most 59 ps at SS and FF | 62 ps at SS (open), 52 ps at FF | `make check-clock` |
-| clock insertion delay, `core_clk` | at most 300 ps at SS, 210 ps at FF | 291.3 ps; 206.8 ps at FF | `make check-clock` |
-| `fabric_clk` skew and insertion | 83 ps; 300 and 210 ps | 2 ps; 76 and 50 ps | `make check-clock` |
-| clock-pin slew at TT | at most 60 ps | 96.6 ps, 17 of 4,829 pins over (open) | sign-off `clocks` |
-| slew at SS and FF | at most 320 ps | 322.1 and 320.3 ps at 2 pins (open) | sign-off `electrical` |
-| SLVT share | at most 35% | 1.6% (747 of 47,200 cells) | `make check-slvt` |
+| cells | about 50,000 | 45,435 at synthesis, 46,980 placed and routed (fill and taps aside) | sign-off `size`, `make check-slvt` |
+| setup at SS, 0.63 V, 100 C, 1,176 ps | slack at least 0 | +53.4 ps (estimate: macros typical-only) | sign-off `slack` |
+| hold at SS and FF | slack at least 0 | +12.0 ps at SS, +5.1 ps at FF | sign-off `slack` |
+| clock skew, `core_clk` | at most 59 ps at SS and FF | 63 ps at SS (open; best 62 ps, commit 7f082fd), 53 ps at FF | `make check-clock` |
+| clock insertion delay, `core_clk` | at most 300 ps at SS, 210 ps at FF | 283.1 ps; 205.5 ps at FF | `make check-clock` |
+| `fabric_clk` skew and insertion | 83 ps; 300 and 210 ps | 2 ps; 75.6 and 49.7 ps | `make check-clock` |
+| clock-pin slew at TT | at most 60 ps | 46.2 ps, none of 4,829 pins over | sign-off `clocks` |
+| slew at SS and FF | at most 320 ps | none over; worst 309.6 ps at SS, 305.7 ps at FF | sign-off `electrical` |
+| SLVT share | at most 35% | 1.6% (758 of 46,980 cells) | `make check-slvt` |
 | starting utilization | 46% | 46.8% (cells, taps and macros over the core) | `make check-floorplan` |
 | aspect | 1.2 on the die, at most 52,700 um2 | 1.2000, die 248.832 by 207.360 um, 51,598 um2 | `make check-floorplan`, sign-off `goals` |
-| static IR drop per rail | at most 3% | 2.06% (14.4 mV, estimate: macros typical-only) | sign-off `ir` |
+| static IR drop per rail | at most 3% | 2.07% on VDD (14.5 mV), 2.005% on VSS (estimate: macros typical-only) | sign-off `ir` |
 | DRC and LVS | clean | clean; 105 of 525 windows drawn by the deck | sign-off `drc`, `lvs` |
 | no shape above M7, M7 reservation empty | none | 0 shapes on the 1,296 reserved tracks | `make check-layers`, `make check-gds` |
-| layer-use report | delivered | M5 grid 19.5%, signal 10.0%; M6 11.9%, 13.6%; M7 grid 33.0%, reserved 33.3%, signal 0.7% | `make check-layers`, `make views` |
+| layer-use report | delivered | M5 grid 19.5%, signal 9.9%; M6 11.9%, 13.4%; M7 grid 33.0%, reserved 33.3%, signal 0.7% | `make check-layers`, `make views` |
 | scan | 16 chains flushed on the final netlist | 16 of 16 | `make check-scan` |
-| power on the workload at TT | reported | 53.2 mW (estimate: macros typical-only) | sign-off `power` |
+| power on the workload at TT | reported | 53.3 mW (estimate: macros typical-only) | sign-off `power` |
 
-Every figure above except the placement figures and the utilization comes
-from the ECO database of the empty-build run of the flow at commit 7f082fd,
-the sign-off run named in the status (runs/signoff.csv) and the project's
-checks on the same database. Its sign-off also failed the `rebuilt` check,
-because the Makefile of that commit did not build the power-source file
-before sign-off. With that fixed (commit 1d1864f), `signoff run --only
-rebuilt` passed on the same build. The hand-off views (`make views`:
-Liberty at SS and FF, each in a session of its own from an SDC without the
-port driving cell, the LEF abstract with the 1,296 reserved M7 tracks left
-open, netlists, SPEF, GDS, picture and the layer-use report) were built from
-that database, and the abstract, GDS and set-up script checks passed on
-them. The release run (`signoff run --release`) has not been made.
+Every figure above except the utilization comes from the ECO database of
+the empty-build run of commit b3a0f42, its sign-off run named in the status
+(runs/signoff.csv) and the project's checks on the same database; the
+utilization comes from `make check-floorplan` on that run's floorplan
+database. The hand-off views (`make views`: Liberty at SS and FF, each in a
+session of its own from an SDC without the port driving cell, the LEF
+abstract with the reserved M7 tracks left open, netlists, SPEF, GDS,
+picture and the layer-use report) were built from that database, and the
+abstract, GDS and set-up script checks passed on them. `make
+liberty-check` compared the Liberty views with the block's own timing
+(runs/liberty_check.rst).
 
 ## Release 1.0
 
-Release 1.0 is not made. It needs a database that passes sign-off, and the
-last full sign-off (commit 7f082fd) failed `clocks` and `electrical`, with
-`core_clk` skew open in the project's clock check. `signoff run
-signoff/erat.toml --release` has not been run, because a release run allows
-no open item and the pending list holds five. The targets that stay open
-with their best figures and causes are the rows of signoff/pending.
+Release 1.0 is commit 79caca7. Its flow is that of commit b3a0f42, and it
+adds the sign-off record of that build (runs/signoff.csv) and the pending
+list. `signoff run signoff/erat.toml --release --out
+build/signoff/release -j 8`, run on that commit in the clone that built the
+database, gave `SIGNOFF PASS erat: 30 passed; not applicable: frozen,
+antenna, levels, faults`, with `record` comparing all 17 recorded figures
+(38 minutes). The target that stays listed is `core_clk` skew at SS: 63 ps
+against 59 ps, best 62 ps (run of commit 7f082fd), with its cause in
+signoff/pending and runs/clock_tree.rst. The commits after it change
+documents, records and one bad-input case of the abstract check (commit
+d500b2a), not the flow.
 
 ## Layout of the repository
 
@@ -132,7 +135,7 @@ Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and Python 3.
 | `bash .ci/run` | the test command, described under Continuous integration |
 | `make synth floorplan place` | the flow, each stage from the saved database of the stage before |
 | `make cts grt route final` | clock tree, global and detailed route, fill, final report and GDS, in the variant `layout` |
-| `make eco` | one ECO round (flow/eco.tcl) on the layout's routed database and its SPEF (sign-off's where sign-off extracted that database); it stops if the clock-tree stage left its scan and fill-gate repairs undone |
+| `make eco` | one ECO round (flow/eco.tcl) on the layout's routed database and its SPEF (sign-off's where sign-off extracted that database); it stops if the clock-tree stage left its scan and fill-gate repairs undone, and when detailed route stops with DRT-1231 it runs the round again in a new session, first with the named pins' nets' wires removed, then with every signal wire but the clock nets' removed |
 | `make signoff` | everything to the ECO round's GDS, then `signoff run signoff/erat.toml $(SIGNOFF_ARGS)` and the project's own checks |
 | `make views` | LEF abstract, netlists and SPEF, then Liberty for each corner in its own session on that SPEF, GDS, picture and layer-use report, and the hand-off checks below |
 | `make check-abstract`, `check-gds`, `check-derive` | the abstract held to the floorplan's pins, straps and M7 reservation, with a pin-access trial; the GDS held to the layer plan; the technology set-up script run alone into a scratch folder |
@@ -222,7 +225,15 @@ global placement took 1,515 s of it. The function checks with coverage took
 332 s, the placed checks 64 s, the floorplan targets 30 s, early sign-off
 123 s and the grid 83 s.
 
+The whole CI of commit d500b2a ran on a fresh clone with an empty `HOME`
+on the present build machine, which replaced the one of the runs above, and
+passed all 8 steps in 778 s (13.0 min). It shared the machine with the last
+single-threaded check of a sign-off run. The flow through global placement
+took 713 s of it, the function checks with coverage 183 s, the placed checks
+26 s, the floorplan targets 16 s, early sign-off 65 s and the grid 49 s.
+
 The whole run is the flow through placement (21.5 and 22.4 minutes in the
-last two runs of the table) and early sign-off after it. More threads do not
+last two runs of the table, 11.9 minutes on the present machine) and early
+sign-off after it. More threads do not
 shorten placement, because global placement keeps about two cores busy (172%
 and 218% CPU in those runs).
