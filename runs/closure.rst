@@ -439,3 +439,40 @@ minutes::
 Its report marks the run as a release. ``core_clk`` skew stays listed in
 signoff/pending, a row of the project's own that the sign-off command does
 not judge; the project's clock check fails on it.
+
+Retry paths of the ECO round
+----------------------------
+
+The round's first attempt routed, so the two retry paths that ``make eco``
+takes after DRT-1231 were run by hand on the same routed database, each as
+a flow variant of its own in the same build folder (``ecotest_named`` at 8
+threads, ``ecotest_all`` at 6, side by side), with the file that a failed
+attempt leaves given by hand. The DRT-1231 stop itself was not reproduced,
+so the parsing of its message was tried only in tclsh on the message of the
+earlier rerun.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clear file
+     - wires removed
+     - detailed route
+     - after the round, its own extraction
+     - time
+   * - ``scan_enable_tree_0_88_net``
+     - 1 net
+     - 0 violations
+     - SS setup +53.4 ps, hold +17.8 ps; FF hold +8.0 ps; 0 violators, the same as the first attempt
+     - 15.2 min
+   * - ``all``
+     - 47,851 signal nets, clock nets kept
+     - 22,106 violations after the first iteration, 0 after 8
+     - SS setup +54.7 ps, hold +17.3 ps; FF hold +7.7 ps; 7 pins over the 320 ps slew limit, worst ``_57678_/A`` at 323.6 ps
+     - 40.1 min
+
+The third path routes clean, but the slew repair was made on the wires that
+it removes, and seven pins of the new wires end over the limit. The round
+still prints ``eco: done`` with ``7 violators remain``, and ``make eco``
+would accept it, so a round that needed the third attempt would fail
+sign-off's ``electrical`` check. A slew repair after the full route is not
+in the round.

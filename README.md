@@ -44,9 +44,12 @@ Open items and known weaknesses:
 - The ECO round's bookkeeping prints `0 nets to route again` for 124 changed
   instances, and its own slack before repair reads lower than the final
   report's (FF hold -6.7 against +2.8 ps). Neither is explained.
-- The round's new retry after DRT-1231 has not been exercised: the first
-  attempt routed. The cause of the DRT-1231 stop in the earlier rerun was
-  not found.
+- The round's retries after DRT-1231 were needed by no attempt, and were
+  run by hand with the retry files given (runs/closure.rst): clearing the
+  named nets routed clean with the first attempt's figures, and clearing
+  every signal wire routed clean but left 7 pins over the 320 ps slew limit
+  (323.6 ps at worst), which `make eco` would accept. The cause of the
+  DRT-1231 stop in the earlier rerun was not found.
 - The tree stage's long-leaf rule came from a look at global-route
   parasitics with the TT Liberty in a session outside the flow; the flow
   itself judges clock-pin slew only at sign-off.
