@@ -247,6 +247,89 @@ foreach net [$block getNets] {
 puts "cts_repair: $long_leaves long leaves halved"
 incr split_leaves $long_leaves
 
+# wide branches
+# a branch net that feeds leaf buffers over a wide area arrives late once
+# routed. on the routed layout of commit b3a0f42 (extracted, SS) the three
+# register-tree nets above the leaves whose loads spread over more than
+# 100 um in width and height together (clknet_3_3_0, 3_1_0 and 3_7_0 of
+# core_clk_regs: 141, 133 and 106 um) held the latest sinks (283.1, 270.6
+# and 279.4 ps), and the five at 100 um or less reached 253.6 ps at most.
+# their far leaf buffers' inputs arrived 13 to 19 ps later than on the
+# placement estimate that the tree builder balanced with, and 33 ps after
+# the near ones on clknet_3_3_0_core_clk_regs. such a net is halved along
+# the longer side of its loads: the half nearer its buffer stays, and the
+# other half gets a buffer of the same cell, fed from the net that feeds
+# that buffer. both buffers then move to the middle of their loads below
+set wide_branches 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {![string match clknet_* $name] || [string match clknet_leaf_* $name] || [string match clknet_macro_* $name]} continue
+    set driver ""
+    set loads {}
+    set to_leaves 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } elseif {![string match clkload* [[$iterm getInst] getName]]} {
+            lassign [$iterm getAvgXY] found x y
+            lappend loads [list $iterm $x $y]
+            set below [[$iterm getInst] findITerm Y]
+            if {$below ne "NULL" && [$below getNet] ne "NULL" && [regexp {^clknet_(leaf|macro)_} [[$below getNet] getName]]} {
+                incr to_leaves
+            }
+        }
+    }
+    if {$driver eq "" || [llength $loads] < 4 || $to_leaves == 0} continue
+    set xs [lmap load $loads {lindex $load 1}]
+    set ys [lmap load $loads {lindex $load 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$width + $height <= 100 * $unit} continue
+    set index [expr {$width >= $height ? 1 : 2}]
+    set sorted [lsort -integer -index $index $loads]
+    set count [expr {[llength $sorted] / 2}]
+    set halves [list [lrange $sorted 0 [expr {$count - 1}]] [lrange $sorted $count end]]
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set distances {}
+    set middles {}
+    foreach half $halves {
+        set hx [lmap load $half {lindex $load 1}]
+        set hy [lmap load $half {lindex $load 2}]
+        set mx [expr {([tcl::mathfunc::min {*}$hx] + [tcl::mathfunc::max {*}$hx]) / 2}]
+        set my [expr {([tcl::mathfunc::min {*}$hy] + [tcl::mathfunc::max {*}$hy]) / 2}]
+        lappend middles [list $mx $my]
+        lappend distances [expr {abs($mx - $driver_x) + abs($my - $driver_y)}]
+    }
+    set far [expr {[lindex $distances 0] <= [lindex $distances 1] ? 1 : 0}]
+    set branch_inst [$driver getInst]
+    set feed ""
+    foreach input [$branch_inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} { set feed [$input getNet] }
+    }
+    if {$feed eq ""} {
+        error "cts_repair: branch buffer [$branch_inst getName] has no input net"
+    }
+    set split_name "${name}_split"
+    set buffer [odb::dbInst_create $block [$branch_inst getMaster] "clkbuf_[string range $split_name 7 end]"]
+    set split_net [odb::dbNet_create $block $split_name]
+    $split_net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $split_net
+    foreach load [lindex $halves $far] {
+        set iterm [lindex $load 0]
+        $iterm disconnect
+        $iterm connect $split_net
+    }
+    $buffer setLocation {*}[lindex $middles $far]
+    $buffer setPlacementStatus PLACED
+    puts [format "cts_repair: %s of %d loads over %.1f by %.1f um halved, %d loads moved to %s" \
+        $name [llength $loads] [expr {$width / double($unit)}] [expr {$height / double($unit)}] \
+        [llength [lindex $halves $far]] $split_name]
+    incr wide_branches
+}
+puts "cts_repair: $wide_branches wide branches halved"
+incr split_leaves $wide_branches
+
 # branch buffers
 # the tree builder puts a branch buffer at its H-tree point, which on this
 # floorplan lay up to 63 um from the middle of its loads, across a macro.
