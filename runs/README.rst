@@ -240,3 +240,25 @@ the stage that measures them is reached.
      - 124 added or resized; 46,980 placed and routed
      - 246.7 x 203.0 um, 46.8%
      - :doc:`closure`
+   * - uninterrupted empty build
+     - 7b639b8, flow 5b0a5fd (as b3a0f42)
+     - ECO, sign-off (SIGNOFF PASS)
+     - +53.4 ps, sign-off
+     - 0
+     - +5.1 ps at FF, sign-off
+     - 0
+     - 0, 0 in sign-off
+     - 124 added or resized; 46,980 placed and routed
+     - 246.7 x 203.0 um, 46.8%
+     - :doc:`closure`
+   * - wide branch nets halved in the tree stage
+     - 7b639b8, flow 0ab3852
+     - final (stopped in the ECO round, reverted)
+     - +52.4 ps
+     - 0
+     - -5.1 ps at FF (4 endpoints)
+     - 0
+     - 0
+     - 45,435 at synthesis
+     - 246.7 x 203.0 um, 46.8%
+     - :doc:`clock_tree`

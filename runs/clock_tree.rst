@@ -234,11 +234,74 @@ Long leaves halved
     buffers (53.7 fF) gives those leaves their late start; the earliest,
     ``u_port0.rsp_data[48]``, arrives at 220.1 ps.
 
+Where the routed arrivals part from the estimates
+    The uninterrupted empty-build run of commit 5b0a5fd (flow as at
+    b3a0f42) rebuilt the same tree and read the same 63 ps. Its arrivals
+    were read branch by branch at SS in analysis sessions outside the flow
+    (the clock check's method: one corner, no derates), on the tree stage's
+    database with M5 clock wires, on the global-route database with its
+    parasitics, and on the routed ECO database with its SPEF (the ECO round
+    edits no clock net).
+    Against the routed figures, the placement estimate put the outputs of
+    the level-3 register-tree buffers ``clkbuf_3_2_0``, ``3_1_0`` and
+    ``3_3_0`` 15.0, 12.0 and 11.5 ps late, and ``clkbuf_3_7_0`` 13.6 ps
+    early; the leaf buffers on ``clknet_3_7_0_core_clk_regs`` and the far
+    ones on ``clknet_3_3_0_core_clk_regs`` received their clock 13 to 19 ps
+    later than estimated. Global-route parasitics put every branch 24 to
+    44 ps later than routed, with a spread of 20 ps between branches. The
+    tree builder balances on the placement estimate, so branch errors of
+    this size, in both directions, stay in the routed skew. The routed
+    branch nets run on M4 to M6; the register tree's level-3 nets measured
+    54 to 212 um of wire in the ECO database's DEF, against 40 to 141 um for the width and
+    height of their loads' extent.
+
+Wide branches halved (attempt 7, commit 0ab3852, reverted in 324285a)
+    The three register-tree nets above the leaves whose loads spread over
+    more than 100 um in width and height together held the latest routed
+    sinks (``clknet_3_3_0``, ``3_7_0`` and ``3_1_0`` of
+    ``core_clk_regs``: up to 283.1, 279.4 and 270.6 ps, against 253.6 ps
+    at most on the five narrower ones). The tree stage halved every such
+    net above the leaves along the longer side of its loads, with a
+    buffer of the same cell for the far half fed from the net above. It
+    halved six nets (four of the register tree, two of the clock-gate
+    tree). The run was an empty build of that commit in a fresh clone;
+    it was stopped in the ECO round once the routed figure was read.
+
+    .. list-table::
+       :header-rows: 1
+
+       * - check
+         - core_clk skew SS / FF
+         - core_clk insertion SS / FF
+       * - ``make check-clock-cts`` (placement estimate)
+         - 51 / 42 ps
+         - 271 / 190 ps
+       * - ``make check-clock-grt`` (global-route parasitics)
+         - 68 / 58 ps
+         - 313 / 228 ps
+       * - routed, final-report SPEF (clock check run by hand on the
+           layout database, before the ECO round)
+         - 68 / 54 ps
+         - 286.5 / 202.1 ps
+
+    The halved branches arrived 18 to 23 ps earlier on global-route
+    parasitics, but the new buffers added a load to the level-2 nets, and
+    the moves of the level-1 and level-2 buffers to the middle of their
+    loads lengthened those nets: their outputs arrived 9 to 15 ps later
+    (``clkbuf_1_1_0_core_clk`` 14 ps), and the clock-gate tree's leaves
+    below the branches left whole 10 to 28 ps later. Routed, the earliest
+    sink was ``u_state.gen_set[207].tree[0]`` at 218.6 ps and the latest
+    ``u_state.gen_set[236].tree[0]`` at 286.5 ps, both clock-gate flops.
+    The final report of that layout read setup +52.4 ps at SS and hold
+    -5.1 ps at FF (4 endpoints) before the ECO round. The change was
+    reverted.
+
 Open
     The best routed skew at SS is 62 ps (the empty-build run of commit
-    7f082fd), against 59 ps; the tree with long leaves halved read 63 ps.
-    The first two routed trees named the level-1 net of the clock-gate
-    tree, whose four loads straddle a bank-1 macro, and the third the
-    level-3 net of the register tree that feeds ten leaf buffers. Splitting
-    those nets between two buffers fed from the net above is the next step
-    in the tree stage; it was not tried.
+    7f082fd), against 59 ps; the signed-off tree reads 63 ps. Seven
+    attempts in the tree stage were made; the last, halving wide branch
+    nets, read 68 ps. The cause found is the difference between the
+    estimates that the tree is built and judged on and the routed wires
+    (section above). A balance on the routed branch delays would need
+    the tree stage to see routed wires, which the flow does not give it;
+    no such step was tried.

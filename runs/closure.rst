@@ -476,3 +476,41 @@ still prints ``eco: done`` with ``7 violators remain``, and ``make eco``
 would accept it, so a round that needed the third attempt would fail
 sign-off's ``electrical`` check. A slew repair after the full route is not
 in the round.
+
+Uninterrupted empty build, commit 5b0a5fd
+-----------------------------------------
+
+The earlier empty build was three commands, with the tree stage and all
+after it run again at a later commit. A fresh clone of commit 5b0a5fd,
+whose flow is that of commit b3a0f42, ran with an empty build folder and
+the platform derivation included::
+
+    make signoff NUM_CORES=8 SIGNOFF_ARGS="-j 8 --record"
+    make views NUM_CORES=8
+
+``make signoff`` ran 115.1 minutes from the platform derivation to the
+project's checks, and ``make views`` 2.5 minutes. Stage times from the
+flow's logs: tree 4.6 min, global route 17.5 min, detailed route 29.9 min
+(0 violations). The round's first attempt routed.
+
+- The flow's figures were those of the run of commit b3a0f42: final report
+  SS setup +52.8 ps, SS hold +17.1 ps, FF hold +2.8 ps; the ECO round's
+  extraction SS setup +53.4 ps, SS hold +17.8 ps, FF hold +8.0 ps, 124
+  instances added or resized.
+- Sign-off: ``SIGNOFF PASS erat: 29 passed; not applicable: frozen,
+  antenna, levels, faults, record``. The runs/signoff.csv that ``--record``
+  wrote is byte for byte the committed one of the run of commit b3a0f42.
+- The project's checks: four-state, SLVT share (758 of 46,980 cells,
+  1.6%), layer use (0 shapes on the 1,296 reserved M7 tracks) and scan
+  flush (16 of 16 chains) PASS; clock FAIL on ``core_clk`` skew at SS,
+  63 ps against 59 ps (FF 53 ps, insertion 283.1 and 205.5 ps), as
+  before. ``make signoff`` therefore ended with a non-zero status after
+  the last check; the global-route stage's clock check had printed its
+  miss too (62 and 55 ps, insertion 317 and 232 ps on global-route
+  parasitics).
+- ``make views`` built every view, and its checks of the GDS, the abstract
+  and the technology set-up script passed. ``make check-abstract-test
+  check-gds-test liberty-check`` in the same clone passed: the bad abstract
+  and the bad GDS were rejected, and the Liberty comparison gave the same
+  figures as the tables from the earlier run (runs/liberty_check_tables.txt
+  now names this run).

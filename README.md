@@ -13,34 +13,35 @@ ASAP7 kit cut to seven metal layers at 850 MHz.
 The picture is the routed block after its ECO round (south bank of port 0,
 north bank of port 1, back-tag macro in the west band, fill cells hidden),
 made by `scripts/picture.tcl` from the ECO database of the empty-build run
-of the flow at commit b3a0f42.
+of the flow at commit b3a0f42, which the uninterrupted run of commit 5b0a5fd
+rebuilt with the same sign-off figures.
 
 ## Status
 
 **Signed off: `SIGNOFF PASS erat: 29 passed; not applicable: frozen,
-antenna, levels, faults, record`**, on the ECO database of the empty-build
-run of commit b3a0f42 (runs/closure.rst, section "Empty build on a new
-machine"). The project's own checks on the same database pass, except the
-clock check: `core_clk` skew is 63 ps at SS against the specification's
-59 ps. That target stays open in signoff/pending with its best figure
-(62 ps, run of commit 7f082fd) and its cause, after six attempts in the tree
-stage (runs/clock_tree.rst). The RTL is frozen at commit 7b639b8.
-
-The build ran in a fresh clone with an empty build folder on a new machine,
-the platform derivation included: `make place NUM_CORES=8` at commit
-e4c1aa3, then `make signoff NUM_CORES=8 SIGNOFF_ARGS="-j 12 --record"` at
-commit 1528c5f, stopped in detailed route, and the same command again at
-commit b3a0f42, which changes only the tree stage. The content stamps kept
-the platform, synthesis, floorplan and placement of the first command,
-whose inputs no later commit changes, and reran the tree stage and all that
-follows. The last command ran 116 minutes. `make views` and `make
-liberty-check` then ran in the same clone, and their checks passed.
+antenna, levels, faults, record`**, on the ECO database of one uninterrupted
+`make signoff NUM_CORES=8 SIGNOFF_ARGS="-j 8 --record"` in a fresh clone of
+commit 5b0a5fd with an empty build folder, the platform derivation included
+(115 minutes; runs/closure.rst, section "Uninterrupted empty build"). Its
+flow is that of commit b3a0f42, whose earlier empty build (three commands)
+gave the same figures: the runs/signoff.csv that this run recorded is byte
+for byte that run's. The project's own checks on the same database pass,
+except the clock check: `core_clk` skew is 63 ps at SS against the
+specification's 59 ps. That target stays open in signoff/pending with its
+best figure (62 ps, run of commit 7f082fd) and its cause, after seven
+attempts in the tree stage (runs/clock_tree.rst). Because of that check,
+`make signoff` ends with a non-zero status after its last check. `make
+views`, `make check-abstract-test check-gds-test` and `make liberty-check`
+then ran in the same clone, and their checks passed. The RTL is frozen at
+commit 7b639b8.
 
 Open items and known weaknesses:
 
-- `core_clk` skew at SS, 63 ps against 59 ps (signoff/pending). The latest
-  sinks hang below a level-3 buffer of the register tree that feeds ten leaf
-  buffers; splitting such nets in the tree stage has not been tried.
+- `core_clk` skew at SS, 63 ps against 59 ps (signoff/pending). The tree is
+  built and judged on estimates that put its level-3 branches 11 to 15 ps
+  off their routed delays, early for some and late for others. The seventh
+  attempt, halving the wide branch nets, read 68 ps routed and was
+  reverted. No step balances the tree on routed delays.
 - The ECO round's bookkeeping prints `0 nets to route again` for 124 changed
   instances, and its own slack before repair reads lower than the final
   report's (FF hold -6.7 against +2.8 ps). Neither is explained.
@@ -84,7 +85,7 @@ Open items and known weaknesses:
 | power on the workload at TT | reported | 53.3 mW (estimate: macros typical-only) | sign-off `power` |
 
 Every figure above except the utilization comes from the ECO database of
-the empty-build run of commit b3a0f42, its sign-off run named in the status
+the uninterrupted empty-build run of commit 5b0a5fd, its sign-off run named in the status
 (runs/signoff.csv) and the project's checks on the same database; the
 utilization comes from `make check-floorplan` on that run's floorplan
 database. The hand-off views (`make views`: Liberty at SS and FF, each in a
