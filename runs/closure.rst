@@ -514,3 +514,44 @@ flow's logs: tree 4.6 min, global route 17.5 min, detailed route 29.9 min
   and the bad GDS were rejected, and the Liberty comparison gave the same
   figures as the tables from the earlier run (runs/liberty_check_tables.txt
   now names this run).
+
+The ECO round's two unexplained readings
+----------------------------------------
+
+Both were read again on the routed database of the uninterrupted build of
+commit 5b0a5fd, in sessions outside the flow (the flow's ``run`` target with
+a variant of their own, removed afterwards).
+
+``0 nets to route again``
+    A copy of flow/eco.tcl that counts the nets with a wire at each step
+    printed 48,742 after reading the database, after ``remove_fillers``,
+    after ``global_route -start_incremental``, after the 18 slew sizings and
+    after ``repair_design``, then 48,584 after the timing repair
+    (``repair_timing_helper``) and after
+    ``detailed_placement``. The 158 wires of the nets that the sizing and the
+    hold buffers change are gone before the round's own loop looks for
+    them, so the loop, which counts only the wires that it removes itself,
+    finds none. In a plain session on the same database, ``swapMaster``,
+    a new buffer on a net and ``detailed_placement`` after
+    ``global_route -start_incremental`` left the net's wire in place, so
+    the wires go inside the timing repair. The count therefore says nothing
+    about what the router does again; the 158 nets have no wire and are
+    routed from the incremental global route's guides. The message was not
+    changed in this build.
+
+FF hold -6.7 ps before repair
+    A session that reads the database, the project's SDC (with
+    ``::clock_tree_built`` set, as the round does) and then the final
+    report's SPEF for each corner gave the round's figures exactly: hold
+    +5.0 ps at SS at ``u_fill.config_value[2]$_DFF_P_/D`` and -6.7 ps at FF
+    at ``u_port0.request_page[9]$_DFF_P_/D``, on the path from the input port
+    ``lookup0_req_data[11]``, whose input delay at FF (157.0 ps) is the
+    port budget. With the SDC read again after
+    the SPEF, the same endpoints read -1.7 and -10.3 ps. The SDC sets the
+    port budgets from the tree's mean arrival when it is read, so the
+    figures depend on the parasitics loaded at that moment; the final
+    report times the flow's written SDC, whose budgets were set in the
+    stages before routing. The round repairs against the budgets of an SDC
+    read before its SPEF; sign-off then read hold +12.0 ps at SS and
+    +5.1 ps at FF on the round's database. Reading the SDC after the SPEF
+    in the round was not tried.

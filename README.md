@@ -42,9 +42,14 @@ Open items and known weaknesses:
   off their routed delays, early for some and late for others. The seventh
   attempt, halving the wide branch nets, read 68 ps routed and was
   reverted. No step balances the tree on routed delays.
-- The ECO round's bookkeeping prints `0 nets to route again` for 124 changed
-  instances, and its own slack before repair reads lower than the final
-  report's (FF hold -6.7 against +2.8 ps). Neither is explained.
+- The ECO round prints `0 nets to route again` because its timing repair
+  removes the wires of the 158 nets that the round changes before the
+  round's own loop looks for them; the message counts only the wires that
+  the loop removes. Its reading before repair (FF hold -6.7 ps against the
+  final report's +2.8 ps) is on a path from an input port, whose budget the SDC sets
+  from the tree's mean arrival when it is read, before the round's SPEF
+  (runs/closure.rst, "The ECO round's two unexplained readings"). Neither
+  was changed in the flow.
 - The round's retries after DRT-1231 were needed by no attempt, and were
   run by hand with the retry files given (runs/closure.rst): clearing the
   named nets routed clean with the first attempt's figures, and clearing
