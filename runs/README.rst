@@ -262,3 +262,14 @@ the stage that measures them is reached.
      - 45,435 at synthesis
      - 246.7 x 203.0 um, 46.8%
      - :doc:`clock_tree`
+   * - release build
+     - 7b639b8, flow 36662e8 (as 5b0a5fd)
+     - ECO, sign-off with ``--release`` (SIGNOFF PASS, record 17 of 17)
+     - +53.4 ps, sign-off
+     - 0
+     - +5.1 ps at FF, sign-off
+     - 0
+     - 0, 0 in sign-off
+     - 124 added or resized; 46,980 placed and routed
+     - 246.7 x 203.0 um, 46.8%
+     - :doc:`closure`

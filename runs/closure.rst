@@ -555,3 +555,29 @@ FF hold -6.7 ps before repair
     read before its SPEF; sign-off then read hold +12.0 ps at SS and
     +5.1 ps at FF on the round's database. Reading the SDC after the SPEF
     in the round was not tried.
+
+Release build, commit 36662e8
+-----------------------------
+
+A fresh clone of commit 36662e8, with an empty build folder, ran::
+
+    make signoff NUM_CORES=8 SIGNOFF_ARGS="-j 8 --release"
+    make views NUM_CORES=8
+    make check-abstract-test check-gds-test
+
+``make signoff`` ran 90.4 minutes (21:36 to 23:07 on the build machine's
+clock), ``make views`` 2.2 minutes and the bad-input tests 12 s. The
+tree-stage and global-route clock checks, the final report (SS setup
++52.8 ps, SS hold +17.1 ps, FF hold +2.8 ps) and the ECO round (SS setup
++53.4 ps, SS hold +17.8 ps, FF hold +8.0 ps after it) read as in the
+uninterrupted build above. The sign-off run::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS erat: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Its report.json gives ``"verdict": "PASS"`` and ``"release": true``. The
+project's checks: four-state, SLVT share (758 of 46,980 cells), layer use
+and scan flush (16 of 16) PASS; clock FAIL, ``core_clk`` skew 63 ps at SS
+against 59 ps (53 ps at FF; insertion 283.1 and 205.5 ps). ``make views``
+built every view, and the GDS, abstract and set-up script checks passed;
+the bad abstract and the bad GDS were rejected.

@@ -103,17 +103,33 @@ liberty-check` compared the Liberty views with the block's own timing
 
 ## Release 1.0
 
-Release 1.0 is commit 79caca7. Its flow is that of commit b3a0f42, and it
-adds the sign-off record of that build (runs/signoff.csv) and the pending
-list. `signoff run signoff/erat.toml --release --out
-build/signoff/release -j 8`, run on that commit in the clone that built the
-database, gave `SIGNOFF PASS erat: 30 passed; not applicable: frozen,
-antenna, levels, faults`, with `record` comparing all 17 recorded figures
-(38 minutes). The target that stays listed is `core_clk` skew at SS: 63 ps
-against 59 ps, best 62 ps (run of commit 7f082fd), with its cause in
-signoff/pending and runs/clock_tree.rst. The commits after it change
-documents, records and one bad-input case of the abstract check (commit
-d500b2a), not the flow.
+Release 1.0 is commit 36662e8. Its flow is that of commits 5b0a5fd and
+b3a0f42; it adds the records of the uninterrupted empty build and of the
+seventh clock-tree attempt, whose change it reverts. A fresh clone of that
+commit, with an empty build folder, ran
+
+    make signoff NUM_CORES=8 SIGNOFF_ARGS="-j 8 --release"
+    make views NUM_CORES=8
+    make check-abstract-test check-gds-test
+
+`make signoff` ran 90.4 minutes, the platform derivation included. Its
+sign-off run, `signoff run signoff/erat.toml -j 8 --release`, gave
+`SIGNOFF PASS erat: 30 passed; not applicable: frozen, antenna, levels,
+faults`, with `record` comparing all 17 recorded figures with
+runs/signoff.csv (17 of 17), and its report marks the run as a release.
+The flow's figures and the project's checks were those of the table above:
+four-state, SLVT share, layer use and scan flush pass, and the clock check
+fails on `core_clk` skew at SS (63 ps against 59 ps), so `make signoff`
+ended with a non-zero status after its last check. `make views` built every
+hand-off view and its GDS, abstract and set-up script checks passed, and the
+bad abstract and the bad GDS were rejected.
+
+The target that stays listed is `core_clk` skew at SS: 63 ps against 59 ps,
+best 62 ps (run of commit 7f082fd), with its cause in signoff/pending and
+runs/clock_tree.rst. An earlier release point, commit 79caca7, had the
+same flow, but a fresh clone of it fails `make check-abstract-test`, whose
+bad-input case was mended in commit d500b2a. The commits after 36662e8
+change documents and records only.
 
 ## Layout of the repository
 
