@@ -257,8 +257,14 @@ single-threaded check of a sign-off run. The flow through global placement
 took 713 s of it, the function checks with coverage 183 s, the placed checks
 26 s, the floorplan targets 16 s, early sign-off 65 s and the grid 49 s.
 
+The whole CI of commit 5d346ab ran on a fresh clone with an empty `HOME`
+on a quiet machine and passed all 8 steps in 521 s (8.7 min). The flow
+through global placement took 479 s of it, the function checks with
+coverage 146 s, the placed checks 19 s, the floorplan targets 9 s, early
+sign-off 42 s and the grid 30 s.
+
 The whole run is the flow through placement (21.5 and 22.4 minutes in the
-last two runs of the table, 11.9 minutes on the present machine) and early
+last two runs of the table, 11.9 and 8.0 minutes on the present machine) and early
 sign-off after it. More threads do not
 shorten placement, because global placement keeps about two cores busy (172%
 and 218% CPU in those runs).
