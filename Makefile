@@ -45,7 +45,7 @@ define stamp
 	else mv $$digest $(STAMPS)/$(1).sum; echo "stamp: $(1) inputs changed"; fi
 endef
 
-.PHONY: FORCE platform synth floorplan place cts grt route final eco views signoff \
+.PHONY: FORCE platform synth floorplan place cts grt route final clock eco views signoff \
 	check-fourstate check-slvt check-clock check-clock-cts check-clock-grt check-layers check-scan \
 	ci-flow ci-grid ci-grid-VDD ci-grid-VSS check-floorplan check-floorplan-test timing power-sources model bench \
 	check-abstract check-abstract-test check-gds check-gds-test check-derive liberty-check
@@ -134,27 +134,31 @@ $(LAYOUT)/4_cts.odb: $(STAMPS)/cts.sum
 	cp $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(LAYOUT)/
 	$(ORFS_LAYOUT) do-cts > $(WORK)/cts.log 2>&1 || { tail -40 $(WORK)/cts.log; exit 1; }
 	@grep "^cts_repair:" $(LAYOUT_LOGS)/4_1_cts.log
-	@$(MAKE) --no-print-directory check-clock-cts || echo "cts: the tree misses the clock targets on placement estimates"
+	@$(MAKE) --no-print-directory check-clock-cts
 
 cts: $(LAYOUT)/4_cts.odb
 
-# the tree is judged on placement estimates with the clock wires as M5,
-# which came within 2 ps of the routed figures on the previous build
+# the tree's figures on placement estimates (clock wires as M5) and on
+# global routes are reported without a verdict. on the release build the
+# placement estimate put level-3 branches 11 to 15 ps off their routed
+# delays both ways, and global route put every branch 24 to 44 ps late, so
+# neither can pass or stop a tree. the clock stage after routing measures it
+# on extracted wires, and sign-off's clock check holds it to the targets.
+# a check that cannot measure still stops the flow
 check-clock-cts:
-	ERAT_ODB=$(LAYOUT)/4_cts.odb ERAT_SDC=constraints/erat_func.sdc $(CHECK_OPENROAD) scripts/checks/clock_tree.tcl
+	ERAT_ODB=$(LAYOUT)/4_cts.odb ERAT_SDC=constraints/erat_func.sdc ERAT_CLOCK_VERDICT=none \
+		$(CHECK_OPENROAD) scripts/checks/clock_tree.tcl
 
-# the placement estimate missed a 259 um clock route across a macro on an
-# earlier tree, so the tree is judged again on its global routes
 check-clock-grt:
 	ERAT_ODB=$(LAYOUT)/5_1_grt.odb ERAT_SDC=constraints/erat_func.sdc ERAT_CLOCK_ESTIMATE=global_routing \
-		$(CHECK_OPENROAD) scripts/checks/clock_tree.tcl
+		ERAT_CLOCK_VERDICT=none $(CHECK_OPENROAD) scripts/checks/clock_tree.tcl
 
 $(STAMPS)/grt.sum: FORCE $(LAYOUT)/4_cts.odb
 	$(call stamp,grt,$(LAYOUT)/4_cts.odb $(LAYOUT)/4_cts.sdc $(GRT_SCRIPTS) flow/config.mk flow/route.mk,$(DONT_USE))
 
 $(LAYOUT)/5_1_grt.odb: $(STAMPS)/grt.sum
 	$(ORFS_LAYOUT) do-5_1_grt > $(WORK)/grt.log 2>&1 || { tail -40 $(WORK)/grt.log; exit 1; }
-	@$(MAKE) --no-print-directory check-clock-grt || echo "grt: the tree misses the clock targets on global-route parasitics"
+	@$(MAKE) --no-print-directory check-clock-grt
 
 grt: $(LAYOUT)/5_1_grt.odb
 
@@ -185,8 +189,51 @@ define signoff_links
 	ln -sfn ../$(1)/6_final.v $(RESULTS)/6_final.v
 endef
 
+# clock balance
+# the tree is balanced on the extracted delays of its routed wires. the
+# plan resizes named clock buffers on the layout's SPEF at SS, the clock
+# check reads the tree and those buffers at SS and FF, and the round routes
+# the changed nets again, extracts and reads once more. a skew still over the target
+# is left to sign-off's clock check, and a reading without figures stops make
+CLOCK := $(WORK)/results/asap7/erat/clock
+CLOCK_LOGS := $(WORK)/logs/asap7/erat/clock
+CLOCK_SCRIPTS := flow/clock_balance.tcl flow/clock_eco.tcl scripts/checks/clock_session.tcl scripts/checks/clock_tree.tcl
+
+define clock_reading
+	ERAT_ODB=$(1) ERAT_SPEF=$(2) ERAT_SDC=constraints/erat_func.sdc ERAT_CLOCK_VERDICT=none \
+		ERAT_CLOCK_BUFFERS="$$(cut -d' ' -f1 $(CLOCK)/plan.txt)" \
+		$(CHECK_OPENROAD) scripts/checks/clock_tree.tcl > $(3) 2>&1 || { tail -20 $(3); exit 1; }
+	@grep "^clock_tree:" $(3)
+	@grep -q "^clock_tree: REPORT core_clk slow skew" $(3)
+endef
+
+$(STAMPS)/clock.sum: FORCE $(LAYOUT)/6_final.gds
+	$(call stamp,clock,$(LAYOUT)/6_final.odb $(CLOCK_SCRIPTS) flow/config.mk constraints/erat_func.sdc,$(DONT_USE))
+
+$(CLOCK)/6_final.odb: $(STAMPS)/clock.sum
+	@mkdir -p $(CLOCK)
+	rm -f $(CLOCK)/6_final.odb $(CLOCK)/6_final.spef $(CLOCK)/plan.txt
+	ERAT_ODB=$(LAYOUT)/6_final.odb ERAT_SPEF=$(LAYOUT)/6_final.spef ERAT_CLOCK_PLAN=$(CLOCK)/plan.txt \
+		DONT_USE_CELLS="$(DONT_USE)" $(CHECK_OPENROAD) flow/clock_balance.tcl > $(CLOCK)/balance.log 2>&1 \
+		|| { grep "^clock_balance:" $(CLOCK)/balance.log; tail -5 $(CLOCK)/balance.log; exit 1; }
+	@grep "^clock_balance:" $(CLOCK)/balance.log
+	$(call clock_reading,$(LAYOUT)/6_final.odb,$(LAYOUT)/6_final.spef,$(CLOCK)/before.log)
+	@if [ -s $(CLOCK)/plan.txt ]; then \
+		$(ORFS) FLOW_VARIANT=clock DONT_USE_CELLS="$(DONT_USE)" run RUN_SCRIPT=$(ROOT)/flow/clock_eco.tcl \
+			RUN_LOG_NAME_STEM=clock_eco ERAT_CLOCK_ODB=$(LAYOUT)/6_final.odb ERAT_CLOCK_PLAN=$(CLOCK)/plan.txt \
+			> /dev/null 2>&1 || { grep "^clock_eco:\|^Error\|ERROR" $(CLOCK_LOGS)/clock_eco.log; exit 1; }; \
+		grep "^clock_eco:\|DRT-0199\|Total number of violations" $(CLOCK_LOGS)/clock_eco.log; \
+		grep -q "^clock_eco: done" $(CLOCK_LOGS)/clock_eco.log || exit 1; \
+	else \
+		echo "clock: the plan changes no buffer, the layout goes on as it is"; \
+		cp $(LAYOUT)/6_final.odb $(CLOCK)/6_final.odb && cp $(LAYOUT)/6_final.spef $(CLOCK)/6_final.spef; \
+	fi
+	$(call clock_reading,$(CLOCK)/6_final.odb,$(CLOCK)/6_final.spef,$(CLOCK)/after.log)
+
+clock: $(CLOCK)/6_final.odb
+
 # eco
-# one round of repair on the layout's routed database, written as the flow
+# one round of repair on the clock stage's routed database, written as the flow
 # variant "eco". it is timed with sign-off's own SPEF where sign-off
 # extracted that database, else with the SPEF of its final report
 ECO := $(WORK)/results/asap7/erat/eco
@@ -195,8 +242,8 @@ SIGNOFF_OUT := $(BUILD)/signoff/erat
 ERAT_PARASITICS ?= $(SIGNOFF_OUT)/parasitics
 ORFS_ECO = $(ORFS) FLOW_VARIANT=eco DONT_USE_CELLS="$(DONT_USE)"
 
-$(STAMPS)/eco.sum: FORCE $(LAYOUT)/6_final.gds
-	$(call stamp,eco,$(LAYOUT)/6_final.odb flow/eco.tcl flow/config.mk constraints/erat_func.sdc,$(DONT_USE))
+$(STAMPS)/eco.sum: FORCE $(CLOCK)/6_final.odb
+	$(call stamp,eco,$(CLOCK)/6_final.odb flow/eco.tcl flow/config.mk constraints/erat_func.sdc,$(DONT_USE))
 
 $(ECO)/6_final.gds: $(STAMPS)/eco.sum
 	@mkdir -p $(ECO)
@@ -205,7 +252,7 @@ $(ECO)/6_final.gds: $(STAMPS)/eco.sum
 		echo "eco: attempt $$attempt"; \
 		rm -f $(ECO)/eco_failed_nets.txt; \
 		if $(ORFS_ECO) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=eco_attempt$$attempt \
-			ERAT_ECO_ODB=$(LAYOUT)/6_final.odb ERAT_PARASITICS=$(ERAT_PARASITICS) \
+			ERAT_ECO_ODB=$(CLOCK)/6_final.odb ERAT_PARASITICS=$(ERAT_PARASITICS) \
 			ERAT_ECO_CLEAR=$(ECO)/eco_clear.txt > /dev/null 2>&1; then \
 			cp $(ECO_LOGS)/eco_attempt$$attempt.log $(ECO_LOGS)/eco.log; break; \
 		fi; \
