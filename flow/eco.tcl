@@ -88,9 +88,20 @@ if {[dict size $spef] == 2} {
     set spef [dict create slow $path fast $path]
     puts "eco: parasitics from the final report's $path"
 }
-dict for {corner path} $spef {
-    read_spef -corner $corner $path
+
+# the SDC sets the port budgets from the mean clock arrival when it is
+# read, so it is read again after each SPEF, as sign-off reads it. read
+# only before the SPEF, it put the input delay of lookup0_req_data[11] at
+# 157.0 ps at FF against 153.4 ps, and FF hold before repair read -6.7 ps
+# against -10.3 ps
+proc read_parasitics {spef} {
+    dict for {corner path} $spef {
+        read_spef -corner $corner $path
+    }
+    uplevel #0 [list source $::env(ERAT_SDC)]
+    set_propagated_clock [all_clocks]
 }
+read_parasitics $spef
 
 # figures
 proc eco_figures {label} {
@@ -317,9 +328,7 @@ set_max_transition 320 [current_design]
 # warns once for each load that a split moved (STA-1651), because the SPEF
 # still names it on its old net
 estimate_parasitics -placement
-dict for {corner path} $spef {
-    read_spef -corner $corner $path
-}
+read_parasitics $spef
 repair_design -verbose
 
 # scan_enable is free for the timing repair, so the shift paths from each
@@ -449,15 +458,19 @@ global_connect
 
 # database first, figures after: extraction rewrites the wires in memory
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
 
 # figures on the new wires
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/eco_end.spef
-foreach corner {slow fast} {
-    read_spef -corner $corner $::env(RESULTS_DIR)/eco_end.spef
-}
+read_parasitics [dict create slow $::env(RESULTS_DIR)/eco_end.spef fast $::env(RESULTS_DIR)/eco_end.spef]
+
+# the SDC is written after the last read, so that the final report times
+# the ports against the reference register that sign-off picks. the
+# layout's own SDC names u_port1.stage_page[2][25]$_DFF_P_/CLK, picked
+# before routing, whose clock arrives 14.5 ps after the mean at FF on the
+# routed wires (180.0 against 165.5 ps)
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
 eco_figures after
 
 # remaining violators
