@@ -360,7 +360,11 @@ foreach inst [$block getInsts] {
 check_placement
 
 # wires of changed nets
+# every changed net is counted, with or without a wire: the timing repair
+# removes the wires of the nets it changes itself (158 of them on the build
+# of commit 5b0a5fd, which this count then read as 0)
 set rerouted 0
+set removed 0
 foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     set name [$net getName]
@@ -380,12 +384,14 @@ foreach net [$block getNets] {
             }
         }
     }
-    if {$moved && [$net getWire] ne "NULL"} {
+    if {!$moved} continue
+    incr rerouted
+    if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
-        incr rerouted
+        incr removed
     }
 }
-puts "eco: $changed instances added or resized, $rerouted nets to route again"
+puts "eco: $changed instances added or resized, $rerouted nets to route again, $removed of their wires removed by this step"
 
 # wires cleared after a failed attempt
 # a detailed route that stops with DRT-1231 leaves the names of the pins
