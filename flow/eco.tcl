@@ -3,6 +3,7 @@
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source [file join [file dirname [file normalize [info script]]] eco_accept.tcl]
 read_db $::env(ERAT_ECO_ODB)
 set block [ord::get_db_block]
 set ::clock_tree_built 1
@@ -116,53 +117,40 @@ proc eco_figures {label} {
     puts $line
 }
 
-# each pin over its slew or capacitance limit: kind, pin or port, limit,
-# value and slack as the report gives them
-proc limit_violators {args} {
-    sta::redirect_string_begin
-    report_check_types -violators {*}$args
-    set report [sta::redirect_string_end]
-    set violators {}
-    set kind ""
-    foreach line [split $report "\n"] {
-        switch -- [string trim $line] {
-            "max slew" { set kind slew }
-            "max capacitance" { set kind capacitance }
-        }
-        if {![string match "*(VIOLATED)*" $line]} continue
-        if {$kind eq "" || [llength $line] != 5} { error "eco: check report line not understood: $line" }
-        lappend violators [list $kind {*}[lrange $line 0 3]]
-    }
-    return $violators
-}
-
 eco_figures before
 
 # starting state
 # each instance's master and place, and each net's pins, so that only the
 # wires of changed nets are removed
-remove_fillers
-set before_insts {}
-foreach inst [$block getInsts] {
-    dict set before_insts [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getPlacementStatus]]
-}
 proc net_pins {net} {
     set pins {}
     foreach iterm [$net getITerms] { lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }
     foreach bterm [$net getBTerms] { lappend pins [$bterm getName] }
     return [lsort $pins]
 }
-set before_nets {}
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    dict set before_nets [$net getName] [net_pins $net]
+
+proc record_state {} {
+    global before_insts before_nets
+    set block [ord::get_db_block]
+    set before_insts {}
+    foreach inst [$block getInsts] {
+        dict set before_insts [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getPlacementStatus]]
+    }
+    set before_nets {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        dict set before_nets [$net getName] [net_pins $net]
+    }
 }
+
+remove_fillers
+record_state
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 global_route -start_incremental
 
-# slew and capacitance on the routed wires
+# slew, capacitance and fanout on the routed wires
 # repair_design judges a net on its own estimate of its wire, and a routed
 # wire can be longer: AO22x1 nets of about 44 um read up to 339 ps at SS
 # against the 320 ps limit, and a BUFx24 with 76 loads read 322 ps where
@@ -197,130 +185,138 @@ proc stronger_sizes {master} {
 # the step judges the routed wires against 97% of the slew limit (310 of
 # 320 ps). on the previous build the wires routed again after the round
 # took two pins that it had left under the limit to 320.3 and 322.1 ps at
-# sign-off. the limit is set back before repair_design
-set_max_transition 310 [current_design]
-set over {}
-foreach violator [limit_violators -max_slew -max_capacitance] {
-    set name [lindex $violator 1]
-    set pin [get_pins -quiet $name]
-    if {$pin eq ""} { set pin [get_ports -quiet $name] }
-    if {$pin eq ""} { error "eco: no pin or port $name" }
-    set net [get_nets -quiet -of_objects $pin]
-    if {$net eq ""} { error "eco: no net at $name" }
-    dict lappend over [get_full_name $net] $name
-}
-
-set sized 0
-set split 0
-set unfixed 0
-dict for {net_name pins} $over {
-    set net [get_nets $net_name]
-    set count [llength [lsort -unique $pins]]
-    if {[llength [limit_violators -max_slew -max_capacitance -net $net]] == 0} {
-        puts "eco: $net_name ($count over) cleared by an earlier change"
-        continue
-    }
-    set drivers [get_pins -quiet -of_objects $net -filter "direction==output"]
-    set reason ""
-    set ports [get_ports -quiet -of_objects $net -filter "direction==input"]
-    if {[llength $drivers] == 0 && $ports ne ""} {
-        set reason "driven by port [get_full_name $ports]"
-    } elseif {[llength $drivers] != 1} {
-        set reason "[llength $drivers] drivers"
-    } elseif {[sta::is_clock $drivers]} {
-        set reason "a clock net, left to the clock-tree stage"
-    }
-    if {$reason ne ""} {
-        puts "eco: cannot fix $net_name ($count over, worst [lindex $pins 0]): $reason"
-        incr unfixed
-        continue
-    }
-
-    set cell [get_cells -of_objects $drivers]
-    set inst [sta::sta_to_db_inst $cell]
-    set driver [sta::sta_to_db_pin $drivers]
-    set db_net [sta::sta_to_db_net $net]
-    set master [[$inst getMaster] getName]
-    set cleared 0
-    foreach size [stronger_sizes $master] {
-        replace_cell $cell $size
-        if {[llength [limit_violators -max_slew -max_capacitance -net $net]] == 0} {
-            set cleared 1
-            break
+# sign-off. the limit is set back at the end of the step
+proc repair_routed_limits {} {
+    set block [ord::get_db_block]
+    set_max_transition 310 [current_design]
+    set over {}
+    foreach violator [limit_violators -max_slew -max_capacitance -max_fanout] {
+        set name [lindex $violator 1]
+        set pin [get_pins -quiet $name]
+        if {$pin ne ""} {
+            set net [get_nets -quiet -of_objects $pin]
+        } elseif {[get_ports -quiet $name] ne ""} {
+            set net [get_nets -quiet $name]
+        } else {
+            error "eco: no pin or port $name"
         }
-    }
-    set strongest [[$inst getMaster] getName]
-    if {$cleared} {
-        puts "eco: $net_name ($count over): [$inst getName] $master to $strongest"
-        incr sized
-        continue
-    }
-    if {$strongest ne $master} {
-        puts "eco: $net_name ($count over): [$inst getName] $master to $strongest, still over"
-        incr sized
+        if {$net eq ""} { error "eco: no net at $name" }
+        dict lappend over [get_full_name $net] $name
     }
 
-    # split
-    set loads {}
-    foreach iterm [$db_net getITerms] {
-        if {![$iterm isOutputSignal]} { lappend loads $iterm }
-    }
-    set outputs 0
-    foreach mterm [[$inst getMaster] getMTerms] {
-        if {[$mterm getIoType] eq "OUTPUT" && [$mterm getSigType] eq "SIGNAL"} { incr outputs }
-    }
-    if {[[$inst getMaster] getType] ne "CORE"} {
-        set reason "driver [$inst getName] ($strongest) is a macro"
-    } elseif {[[$inst getMaster] isSequential]} {
-        set reason "driver [$inst getName] ($strongest) is a register at its strongest size, and a copy would add a register"
-    } elseif {$outputs != 1} {
-        set reason "driver [$inst getName] ($strongest) has $outputs outputs"
-    } elseif {[llength $loads] < 2} {
-        set reason "driver [$inst getName] ($strongest) at its strongest size with [llength $loads] load, nothing to split"
-    }
-    if {$reason ne ""} {
-        puts "eco: cannot fix $net_name ($count over, worst [lindex $pins 0]): $reason"
-        incr unfixed
-        continue
-    }
-    lassign [$driver getAvgXY] found driver_x driver_y
-    set ranked {}
-    foreach iterm $loads {
-        lassign [$iterm getAvgXY] found x y
-        lappend ranked [list $iterm [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y]
-    }
-    set ranked [lsort -integer -index 1 $ranked]
-    set far [lrange $ranked [expr {[llength $ranked] / 2}] end]
-    set suffix ""
-    set number 0
-    while {[$block findInst "[$inst getName]_far$suffix"] ne "NULL" || [$block findNet "[$db_net getName]_far$suffix"] ne "NULL"} {
-        set suffix [incr number]
-    }
-    set copy_name "[$inst getName]_far$suffix"
-    set copy [odb::dbInst_create $block [$inst getMaster] $copy_name]
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-            [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+    set sized 0
+    set split 0
+    set unfixed 0
+    dict for {net_name pins} $over {
+        set net [get_nets $net_name]
+        set count [llength [lsort -unique $pins]]
+        if {[llength [limit_violators -max_slew -max_capacitance -max_fanout -net $net]] == 0} {
+            puts "eco: $net_name ($count over) cleared by an earlier change"
+            continue
         }
+        set drivers [get_pins -quiet -of_objects $net -filter "direction==output"]
+        set reason ""
+        set ports [get_ports -quiet -of_objects $net -filter "direction==input"]
+        if {[llength $drivers] == 0 && $ports ne ""} {
+            set reason "driven by port [get_full_name $ports]"
+        } elseif {[llength $drivers] != 1} {
+            set reason "[llength $drivers] drivers"
+        } elseif {[sta::is_clock $drivers]} {
+            set reason "a clock net, left to the clock-tree stage"
+        }
+        if {$reason ne ""} {
+            puts "eco: cannot fix $net_name ($count over, worst [lindex $pins 0]): $reason"
+            incr unfixed
+            continue
+        }
+
+        set cell [get_cells -of_objects $drivers]
+        set inst [sta::sta_to_db_inst $cell]
+        set driver [sta::sta_to_db_pin $drivers]
+        set db_net [sta::sta_to_db_net $net]
+        set master [[$inst getMaster] getName]
+        set cleared 0
+        foreach size [stronger_sizes $master] {
+            replace_cell $cell $size
+            if {[llength [limit_violators -max_slew -max_capacitance -max_fanout -net $net]] == 0} {
+                set cleared 1
+                break
+            }
+        }
+        set strongest [[$inst getMaster] getName]
+        if {$cleared} {
+            puts "eco: $net_name ($count over): [$inst getName] $master to $strongest"
+            incr sized
+            continue
+        }
+        if {$strongest ne $master} {
+            puts "eco: $net_name ($count over): [$inst getName] $master to $strongest, still over"
+            incr sized
+        }
+
+        # split
+        set loads {}
+        foreach iterm [$db_net getITerms] {
+            if {![$iterm isOutputSignal]} { lappend loads $iterm }
+        }
+        set outputs 0
+        foreach mterm [[$inst getMaster] getMTerms] {
+            if {[$mterm getIoType] eq "OUTPUT" && [$mterm getSigType] eq "SIGNAL"} { incr outputs }
+        }
+        if {[[$inst getMaster] getType] ne "CORE"} {
+            set reason "driver [$inst getName] ($strongest) is a macro"
+        } elseif {[[$inst getMaster] isSequential]} {
+            set reason "driver [$inst getName] ($strongest) is a register at its strongest size, and a copy would add a register"
+        } elseif {$outputs != 1} {
+            set reason "driver [$inst getName] ($strongest) has $outputs outputs"
+        } elseif {[llength $loads] < 2} {
+            set reason "driver [$inst getName] ($strongest) at its strongest size with [llength $loads] load, nothing to split"
+        }
+        if {$reason ne ""} {
+            puts "eco: cannot fix $net_name ($count over, worst [lindex $pins 0]): $reason"
+            incr unfixed
+            continue
+        }
+        lassign [$driver getAvgXY] found driver_x driver_y
+        set ranked {}
+        foreach iterm $loads {
+            lassign [$iterm getAvgXY] found x y
+            lappend ranked [list $iterm [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y]
+        }
+        set ranked [lsort -integer -index 1 $ranked]
+        set far [lrange $ranked [expr {[llength $ranked] / 2}] end]
+        set suffix ""
+        set number 0
+        while {[$block findInst "[$inst getName]_far$suffix"] ne "NULL" || [$block findNet "[$db_net getName]_far$suffix"] ne "NULL"} {
+            set suffix [incr number]
+        }
+        set copy_name "[$inst getName]_far$suffix"
+        set copy [odb::dbInst_create $block [$inst getMaster] $copy_name]
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+            }
+        }
+        set far_net [odb::dbNet_create $block "[$db_net getName]_far$suffix"]
+        [$copy findITerm [[$driver getMTerm] getName]] connect $far_net
+        set sum_x 0
+        set sum_y 0
+        foreach entry $far {
+            set iterm [lindex $entry 0]
+            $iterm disconnect
+            $iterm connect $far_net
+            incr sum_x [lindex $entry 2]
+            incr sum_y [lindex $entry 3]
+        }
+        $copy setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+        $copy setPlacementStatus PLACED
+        puts "eco: $net_name ($count over): [$inst getName] ($strongest) keeps [expr {[llength $ranked] - [llength $far]}] loads and $copy_name takes [llength $far] on [$far_net getName]"
+        incr split
     }
-    set far_net [odb::dbNet_create $block "[$db_net getName]_far$suffix"]
-    [$copy findITerm [[$driver getMTerm] getName]] connect $far_net
-    set sum_x 0
-    set sum_y 0
-    foreach entry $far {
-        set iterm [lindex $entry 0]
-        $iterm disconnect
-        $iterm connect $far_net
-        incr sum_x [lindex $entry 2]
-        incr sum_y [lindex $entry 3]
-    }
-    $copy setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
-    $copy setPlacementStatus PLACED
-    puts "eco: $net_name ($count over): [$inst getName] ($strongest) keeps [expr {[llength $ranked] - [llength $far]}] loads and $copy_name takes [llength $far] on [$far_net getName]"
-    incr split
+    puts "eco: slew, capacitance and fanout on the routed wires: $sized drivers sized up, $split nets split, $unfixed nets cannot be fixed"
+    set_max_transition 320 [current_design]
 }
-puts "eco: slew and capacitance on the routed wires: $sized drivers sized up, $split nets split, $unfixed nets cannot be fixed"
-set_max_transition 320 [current_design]
+repair_routed_limits
 
 # repair
 # the nets changed above and the new nets of the repairs are timed on
@@ -341,56 +337,68 @@ eco_figures "after repair, before routing,"
 
 # placement of new and resized cells
 # unchanged cells are locked, so only the new and resized ones move
-set changed 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before_insts $name] || [lindex [dict get $before_insts $name] 0] ne [[$inst getMaster] getName]} {
-        incr changed
-    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
+proc place_changed {} {
+    global before_insts
+    set block [ord::get_db_block]
+    set changed 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before_insts $name] || [lindex [dict get $before_insts $name] 0] ne [[$inst getMaster] getName]} {
+            incr changed
+        } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+        }
     }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before_insts $name] && [$inst getPlacementStatus] eq "LOCKED"} {
-        $inst setPlacementStatus [lindex [dict get $before_insts $name] 3]
+    detailed_placement
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before_insts $name] && [$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus [lindex [dict get $before_insts $name] 3]
+        }
     }
+    check_placement
+    return $changed
 }
-check_placement
 
 # wires of changed nets
 # every changed net is counted, with or without a wire: the timing repair
 # removes the wires of the nets it changes itself (158 of them on the build
 # of commit 5b0a5fd, which this count then read as 0)
-set rerouted 0
-set removed 0
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set name [$net getName]
-    set moved [expr {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_pins $net]}]
-    if {!$moved} {
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            set name [$inst getName]
-            if {![dict exists $before_insts $name]} {
-                set moved 1
-                break
-            }
-            set old [dict get $before_insts $name]
-            if {[lrange $old 1 2] ne [$inst getLocation] || [lindex $old 0] ne [[$inst getMaster] getName]} {
-                set moved 1
-                break
+proc remove_changed_wires {} {
+    global before_insts before_nets
+    set block [ord::get_db_block]
+    set changed 0
+    set removed 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set moved [expr {![dict exists $before_nets [$net getName]] || [dict get $before_nets [$net getName]] ne [net_pins $net]}]
+        if {!$moved} {
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                set name [$inst getName]
+                if {![dict exists $before_insts $name]} {
+                    set moved 1
+                    break
+                }
+                set old [dict get $before_insts $name]
+                if {[lrange $old 1 2] ne [$inst getLocation] || [lindex $old 0] ne [[$inst getMaster] getName]} {
+                    set moved 1
+                    break
+                }
             }
         }
+        if {!$moved} continue
+        incr changed
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr removed
+        }
     }
-    if {!$moved} continue
-    incr rerouted
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr removed
-    }
+    return [list $changed $removed]
 }
+
+set changed [place_changed]
+lassign [remove_changed_wires] rerouted removed
 puts "eco: $changed instances added or resized, $rerouted nets to route again, $removed of their wires removed by this step"
 
 # wires cleared after a failed attempt
@@ -438,38 +446,73 @@ global_route -end_incremental
 # nets it had not been given. the round now fails, writes the database as
 # the failed route leaves it and the nets of the named pins, and make runs
 # the round again in a new session (see the wires cleared above)
-if {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1} message]} {
-    write_db $::env(RESULTS_DIR)/eco_route_failed.odb
-    set failed_nets {}
-    foreach {match pin} [regexp -all -inline {(\S+) does not have} $message] {
-        set pin [string map {\\ {}} $pin]
-        set iterm [$block findITerm $pin]
-        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-            puts "eco: pin $pin of the route error is not in the database"
-            continue
+proc route_and_fill {} {
+    set block [ord::get_db_block]
+    if {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1} message]} {
+        write_db $::env(RESULTS_DIR)/eco_route_failed.odb
+        set failed_nets {}
+        foreach {match pin} [regexp -all -inline {(\S+) does not have} $message] {
+            set pin [string map {\\ {}} $pin]
+            set iterm [$block findITerm $pin]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+                puts "eco: pin $pin of the route error is not in the database"
+                continue
+            }
+            lappend failed_nets [[$iterm getNet] getName]
         }
-        lappend failed_nets [[$iterm getNet] getName]
+        if {[llength $failed_nets]} {
+            set channel [open $::env(RESULTS_DIR)/eco_failed_nets.txt w]
+            puts $channel [join [lsort -unique $failed_nets] "\n"]
+            close $channel
+            puts "eco: nets of the pins without access: [lsort -unique $failed_nets]"
+        }
+        error "eco: detailed route failed ($message); the database is in eco_route_failed.odb"
     }
-    if {[llength $failed_nets]} {
-        set channel [open $::env(RESULTS_DIR)/eco_failed_nets.txt w]
-        puts $channel [join [lsort -unique $failed_nets] "\n"]
-        close $channel
-        puts "eco: nets of the pins without access: [lsort -unique $failed_nets]"
-    }
-    error "eco: detailed route failed ($message); the database is in eco_route_failed.odb"
+    filler_placement $::env(FILL_CELLS)
+    check_placement
+    global_connect
+    write_db $::env(RESULTS_DIR)/6_1_fill.odb
 }
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
 
-# database first, figures after: extraction rewrites the wires in memory
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
+# extraction
+# extract_parasitics rewrites the wires in memory (see the parasitics
+# above), and the round may route again after it, so the written database
+# is extracted in a session of its own
+proc extract_and_read {} {
+    set script $::env(OBJECTS_DIR)/eco_extract.tcl
+    set channel [open $script w]
+    puts $channel [list read_db $::env(RESULTS_DIR)/6_1_fill.odb]
+    puts $channel "define_process_corner -ext_model_index 0 X"
+    puts $channel [list extract_parasitics -ext_model_file $::env(RCX_RULES)]
+    puts $channel [list write_spef $::env(RESULTS_DIR)/eco_end.spef]
+    close $channel
+    exec {*}$::env(OPENROAD_CMD) -no_splash $script >& $::env(LOG_DIR)/eco_extract.log
+    read_parasitics [dict create slow $::env(RESULTS_DIR)/eco_end.spef fast $::env(RESULTS_DIR)/eco_end.spef]
+}
 
-# figures on the new wires
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/eco_end.spef
-read_parasitics [dict create slow $::env(RESULTS_DIR)/eco_end.spef fast $::env(RESULTS_DIR)/eco_end.spef]
+route_and_fill
+extract_and_read
+eco_figures after
+
+# slew, capacitance and fanout after the route
+# the routed wires can differ from those that the step above was judged
+# on: a full clear of the signal wires routed clean and left 7 pins over
+# the 320 ps slew limit, worst 323.6 ps. each pass repairs on the round's
+# own extraction, routes the changed nets again and extracts again
+for {set pass 1} {$pass <= 2} {incr pass} {
+    if {[llength [limit_violators -max_slew -max_capacitance -max_fanout]] == 0} break
+    remove_fillers
+    record_state
+    global_route -start_incremental
+    repair_routed_limits
+    set changed [place_changed]
+    lassign [remove_changed_wires] rerouted removed
+    puts "eco: pass $pass: $changed instances added or resized, $rerouted nets to route again, $removed of their wires removed by this step"
+    global_route -end_incremental
+    route_and_fill
+    extract_and_read
+    eco_figures "after pass $pass,"
+}
 
 # the SDC is written after the last read, so that the final report times
 # the ports against the reference register that sign-off picks. the
@@ -477,27 +520,6 @@ read_parasitics [dict create slow $::env(RESULTS_DIR)/eco_end.spef fast $::env(R
 # before routing, whose clock arrives 14.5 ps after the mean at FF on the
 # routed wires (180.0 against 165.5 ps)
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
-eco_figures after
 
-# remaining violators
-set remaining {}
-foreach {corner name} {slow SS fast FF} {
-    foreach {side check} {max setup min hold} {
-        foreach path [find_timing_paths -corner $corner -path_delay $side -group_path_count 100000 \
-                          -endpoint_path_count 1 -slack_max 0] {
-            set slack [sta::time_sta_ui [$path slack]]
-            set pin [get_full_name [$path pin]]
-            if {$slack >= 0 || [dict exists $remaining "$check $name $pin"]} continue
-            dict set remaining "$check $name $pin" [format "%.1f ps" $slack]
-        }
-    }
-}
-foreach violator [limit_violators -max_slew -max_capacitance] {
-    lassign $violator kind pin limit value
-    dict set remaining "$kind $pin" "$value (limit $limit)"
-}
-dict for {item value} $remaining {
-    puts "eco: remaining $item $value"
-}
-puts "eco: [dict size $remaining] violators remain"
+eco_accept
 puts "eco: done"
