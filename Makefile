@@ -196,7 +196,7 @@ ERAT_PARASITICS ?= $(SIGNOFF_OUT)/parasitics
 ORFS_ECO = $(ORFS) FLOW_VARIANT=eco DONT_USE_CELLS="$(DONT_USE)"
 
 $(STAMPS)/eco.sum: FORCE $(LAYOUT)/6_final.gds
-	$(call stamp,eco,$(LAYOUT)/6_final.odb flow/eco.tcl flow/config.mk constraints/erat_func.sdc,$(DONT_USE))
+	$(call stamp,eco,$(LAYOUT)/6_final.odb flow/eco.tcl flow/eco_accept.tcl flow/config.mk constraints/erat_func.sdc,$(DONT_USE))
 
 $(ECO)/6_final.gds: $(STAMPS)/eco.sum
 	@mkdir -p $(ECO)
