@@ -225,6 +225,20 @@ $(ECO)/6_final.gds: $(STAMPS)/eco.sum
 
 eco: $(ECO)/6_final.gds
 
+# the round's acceptance on its own database and extraction, with the
+# drivers that the case names set to weaker sizes
+.PHONY: check-eco-accept-test
+check-eco-accept-test: $(ECO)/6_1_fill.odb $(ECO)/eco_end.spef
+	$(ORFS_ECO) run RUN_SCRIPT=$(ROOT)/tests/cases/eco_accept.tcl RUN_LOG_NAME_STEM=eco_accept_bad \
+		ERAT_ECO_ODB=$(ECO)/6_1_fill.odb ERAT_ECO_SPEF=$(ECO)/eco_end.spef \
+		ERAT_ECO_SIZES=$(ROOT)/tests/cases/eco_accept_bad.txt > /dev/null 2>&1; test $$? -ne 0
+	@grep "^eco_accept:\|FAIL" $(ECO_LOGS)/eco_accept_bad.log
+	@grep -q "^eco: FAIL slew _48043_/B" $(ECO_LOGS)/eco_accept_bad.log
+	@grep -q "^eco: FAIL slew place11832/A" $(ECO_LOGS)/eco_accept_bad.log
+	@grep -q "^eco: FAIL slew _47541_/B" $(ECO_LOGS)/eco_accept_bad.log
+	@grep -q "^Error: .*failures on the round's own extraction" $(ECO_LOGS)/eco_accept_bad.log
+	@echo "check-eco-accept-test: the weakened drivers are rejected"
+
 # views
 # each Liberty file is written in a session with its corner alone, from a
 # copy of the SDC without set_driving_cell, because the driving cell would
