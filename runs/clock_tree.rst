@@ -3,11 +3,14 @@ Clock tree to the specification's targets
 
 The signed-off build of commit d2e9392 missed the specification's skew of
 59 ps for ``core_clk`` (69 ps at SS, 60 ps at FF) and its FF insertion of
-210 ps (213.0 ps). Its ECO rounds had edited the tree after routing. The tree
-is now corrected in the clock-tree stage only, and judged there with ``make
-check-clock-cts`` (placement estimates, clock wires as M5) and after global
-route with ``make check-clock-grt`` (global-route parasitics). Nothing edits
-a clock net after routing.
+210 ps (213.0 ps). Its ECO rounds had edited the tree after routing. Seven
+attempts then corrected the tree in the clock-tree stage alone, judged there
+with ``make check-clock-cts`` (placement estimates, clock wires as M5) and
+after global route with ``make check-clock-grt`` (global-route parasitics).
+They did not reach 59 ps at SS on the routed tree, and the eighth attempt
+(below) added a clock stage after routing, which balances the tree on the
+extracted delays of its routed wires. Both estimate checks now print their
+figures without a verdict.
 
 Correlation of the estimate
 ---------------------------
@@ -296,12 +299,107 @@ Wide branches halved (attempt 7, commit 0ab3852, reverted in 324285a)
     -5.1 ps at FF (4 endpoints) before the ECO round. The change was
     reverted.
 
-Open
-    The best routed skew at SS is 62 ps (the empty-build run of commit
-    7f082fd), against 59 ps; the signed-off tree reads 63 ps. Seven
-    attempts in the tree stage were made; the last, halving wide branch
-    nets, read 68 ps. The cause found is the difference between the
-    estimates that the tree is built and judged on and the routed wires
-    (section above). A balance on the routed branch delays would need
-    the tree stage to see routed wires, which the flow does not give it;
-    no such step was tried.
+Balance on routed delays (attempt 8, commit 72d3eb2)
+    The clock stage (``make clock``) runs between the layout's final
+    report and the ECO round. Its plan (``flow/clock_balance.tcl``) opens
+    the routed layout database with its final-report SPEF in the clock
+    check's own session at SS (one corner, no derates). Each step tries
+    every other size of the same threshold voltage for each named clock
+    buffer between the port and the earliest sink, and between the port
+    and the latest sink, and keeps the one that gives the lowest skew
+    without raising the tree's worst clock-pin slew (54.0 ps at SS); of
+    sizes within 0.2 ps of the best, the one nearest the buffer's own
+    drive wins. It stops 7 ps inside the target (52 ps), or after eight
+    changes. The round (``flow/clock_eco.tcl``) then resizes those
+    buffers, legalizes them with every other cell locked, removes the
+    wires of their output nets and, where the input pin changes or the
+    cell moves, of their input nets, routes those nets again, fails on any
+    violation left by detailed route, writes the database and only then
+    extracts. The clock check reads the tree before and after, at SS and
+    FF, with the changed buffers' arrivals.
+
+    On the layout of the release build (the same layout database as
+    commit 36662e8's), run by ``make clock`` at commit 72d3eb2::
+
+        clock_balance: clkbuf_3_0_0_core_clk_regs BUFx12_ASAP7_75t_SL to BUFx5_ASAP7_75t_SL (the earliest sink's branch, delayed, at u_port0.rsp_data[48]$_SDFF_PN0_/CLK 220.1 ps; in place): skew 63.0 to 56.1 ps, insertion 227.0 to 283.1 ps
+        clock_balance: clkbuf_3_3_0_core_clk_regs BUFx12_ASAP7_75t_SL to BUFx12f_ASAP7_75t_SL (the latest sink's branch, sped up, at u_port1.stage_page[2][13]$_DFF_P_/CLK 283.1 ps; to be legalized): skew 56.1 to 51.4 ps, insertion 227.0 to 278.3 ps
+        clock_eco: 2 buffers resized, 4 nets to route again (clknet_2_0_0_core_clk_regs clknet_2_1_0_core_clk_regs clknet_3_0_0_core_clk_regs clknet_3_3_0_core_clk_regs)
+        [INFO DRT-0199]   Number of violations = 0.
+        clock_tree: REPORT core_clk slow skew 52/59 insertion 280/300; core_clk fast skew 46/59 insertion 200/210; ...
+
+    .. list-table::
+       :header-rows: 1
+
+       * - buffer
+         - cell before / after
+         - input SS before / after
+         - output SS before / after
+         - output FF before / after
+       * - ``clkbuf_3_0_0_core_clk_regs``
+         - BUFx12 / BUFx5
+         - 158.2 / 157.9 ps
+         - 187.6 / 196.2 ps
+         - 131.1 / 134.2 ps
+       * - ``clkbuf_3_3_0_core_clk_regs``
+         - BUFx12 / BUFx12f
+         - 158.3 / 164.4 ps
+         - 193.4 / 195.6 ps
+         - 132.1 / 134.3 ps
+
+    The first change delays the whole west branch below
+    ``clkbuf_3_0_0``, whose leaves held the earliest sinks (port-0 flops
+    from 220.1 ps): the weaker driver of its long net puts its output
+    8.6 ps later at SS and 3.1 ps later at FF. The second changes the
+    driver of the level-3 net that held the latest sinks. Its own output
+    reads 2.2 ps later, since the larger input pin and the move to a free
+    site two rows away load the level-2 net more, but the tree's latest
+    sink now arrives at 279.6 ps against 283.1 ps. In analysis sessions
+    before the plan was written, the weaker sizes of the earliest leaf
+    buffer (``clkbuf_leaf_2_core_clk_regs``) moved the earliest sink by
+    -3.4 to +1.4 ps, and a BUFx16f or BUFx24 at the latest leaf buffer
+    moved the latest sink by -0.5 and +0.5 ps, so the plan's choice of
+    level-3 drivers is what the routed delays give.
+
+    .. list-table::
+       :header-rows: 1
+
+       * - reading
+         - core_clk skew SS / FF
+         - core_clk insertion SS / FF
+       * - tree stage, placement estimate (report)
+         - 41 / 31 ps
+         - 265 / 184 ps
+       * - global route, global-route parasitics (report)
+         - 62 / 55 ps
+         - 317 / 232 ps
+       * - routed layout, final-report SPEF (before the clock stage)
+         - 63.0 / 53.0 ps
+         - 283.1 / 205.5 ps
+       * - plan, routed SPEF with the new sizes (SS only)
+         - 51.4 ps / not read
+         - 278.3 ps / not read
+       * - clock stage, its own extraction
+         - 52.1 / 45.8 ps
+         - 279.6 / 200.1 ps
+       * - ECO round, its own extraction
+         - 52.1 / 45.8 ps
+         - 279.5 / 200.0 ps
+
+    The plan's figure came within 0.7 ps of the routed one. The ECO round
+    after it left the tree's figures within 0.1 ps. The fabric tree, which the stage
+    does not touch, read 74.1 to 76.3 ps at SS on the final-report SPEF and
+    73.4 to 75.6 ps on the stage's extraction, so the two extractions of the
+    same wires differ by up to 0.7 ps.
+
+    Setup and hold were read again after the stage. The ECO round's
+    reading before its repair (SDC read before the SPEF, as the round then
+    did) gave SS setup +39.3 ps and hold -1.7 ps, FF hold -14.6 ps, and
+    its repair added or resized 321 instances, against 124 on the tree
+    before. Its final report read SS setup +39.3 ps, SS hold +32.2 ps and
+    FF hold +4.7 ps. The worst setup path now starts on the delayed branch
+    (``u_sweep.filter[5]``, leaf ``clkbuf_leaf_3``) and ends on a
+    clock gate of the set array, 13.5 ps less than the +52.8 ps before.
+    ``signoff run signoff/erat.toml -D final=eco -j 8`` on that ECO
+    database gave ``SIGNOFF PASS erat: 30 passed``, setup +39.3 ps and hold
+    +9.3 ps, and its ``clocks`` check (port registers near the mean
+    arrival, clock-pin slew at TT) passed 16 of 16.

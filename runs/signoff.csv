@@ -1,16 +1,16 @@
 name,figure,value
 erat,bench_cycles,12000
 erat,bench_lookup_rate_pct,100
-erat,cell_area_um2,6018.32
+erat,cell_area_um2,6025.59
 erat,core_area_um2,50084.3
 erat,die_area_um2,51597.8
 erat,excepted_endpoints,96
 erat,exceptions,22
-erat,hold_slack_ns,0.005105
+erat,hold_slack_ns,0.008232
 erat,max_delays_ns,2.843
 erat,period_ns,1.176
-erat,power_mw,53.2765
-erat,setup_slack_ns,0.053438
+erat,power_mw,53.2654
+erat,setup_slack_ns,0.039321
 erat,synth_cells,45435
 erat,timed_endpoints,24204
-erat,wire_length_um,603065
+erat,wire_length_um,603060

@@ -18,44 +18,29 @@ rebuilt with the same sign-off figures.
 
 ## Status
 
-**Signed off: `SIGNOFF PASS erat: 29 passed; not applicable: frozen,
-antenna, levels, faults, record`**, on the ECO database of one uninterrupted
-`make signoff NUM_CORES=8 SIGNOFF_ARGS="-j 8 --record"` in a fresh clone of
-commit 5b0a5fd with an empty build folder, the platform derivation included
-(115 minutes; runs/closure.rst, section "Uninterrupted empty build"). Its
-flow is that of commit b3a0f42, whose earlier empty build (three commands)
-gave the same figures: the runs/signoff.csv that this run recorded is byte
-for byte that run's. The project's own checks on the same database pass,
-except the clock check: `core_clk` skew is 63 ps at SS against the
-specification's 59 ps. That target stays open in signoff/pending with its
-best figure (62 ps, run of commit 7f082fd) and its cause, after seven
-attempts in the tree stage (runs/clock_tree.rst). Because of that check,
-`make signoff` ends with a non-zero status after its last check. `make
-views`, `make check-abstract-test check-gds-test` and `make liberty-check`
-then ran in the same clone, and their checks passed. The RTL is frozen at
-commit 7b639b8.
+**`SIGNOFF PASS erat: 29 passed; not applicable: frozen, antenna, levels,
+faults, record`**, and every project check passes, the clock check
+included, on the build of this flow (commit 94ac5c9) from the release 1.0
+layout database: `make clock`, `make eco`, then `signoff run
+signoff/erat.toml -j 8 --record` and the project's checks, whose figures
+are in runs/signoff.csv. The clock stage after routing (runs/clock_tree.rst,
+attempt 8) brought `core_clk` skew to 52 ps at SS and 46 ps at FF against
+59 ps, so signoff/pending is empty. The ECO round now reads its port
+budgets after its SPEF, repairs and accepts on its own extraction, and
+counts every net it changed (runs/eco_acceptance.rst). Release 1.1, a
+build of this flow from an empty build folder, follows; until then the
+table below gives release 1.0's figures. The RTL is frozen at commit
+7b639b8.
 
 Open items and known weaknesses:
 
-- `core_clk` skew at SS, 63 ps against 59 ps (signoff/pending). The tree is
-  built and judged on estimates that put its level-3 branches 11 to 15 ps
-  off their routed delays, early for some and late for others. The seventh
-  attempt, halving the wide branch nets, read 68 ps routed and was
-  reverted. No step balances the tree on routed delays.
-- The ECO round prints `0 nets to route again` because its timing repair
-  removes the wires of the 158 nets that the round changes before the
-  round's own loop looks for them; the message counts only the wires that
-  the loop removes. Its reading before repair (FF hold -6.7 ps against the
-  final report's +2.8 ps) is on a path from an input port, whose budget the SDC sets
-  from the tree's mean arrival when it is read, before the round's SPEF
-  (runs/closure.rst, "The ECO round's two unexplained readings"). Neither
-  was changed in the flow.
-- The round's retries after DRT-1231 were needed by no attempt, and were
-  run by hand with the retry files given (runs/closure.rst): clearing the
-  named nets routed clean with the first attempt's figures, and clearing
-  every signal wire routed clean but left 7 pins over the 320 ps slew limit
-  (323.6 ps at worst), which `make eco` would accept. The cause of the
-  DRT-1231 stop in the earlier rerun was not found.
+- The ECO round's acceptance has failed only in its test session: no
+  `make eco` has yet stopped on it, and the case of a round still over a
+  limit after its two passes was not run. Neither Liberty nor the SDC sets
+  a fanout limit, so that part of the acceptance judges nothing.
+- The cause of the DRT-1231 stop in an earlier rerun of the ECO round was
+  not found. The retries after it were run by hand with the retry files
+  given (runs/closure.rst, runs/eco_acceptance.rst).
 - The tree stage's long-leaf rule came from a look at global-route
   parasitics with the TT Liberty in a session outside the flow; the flow
   itself judges clock-pin slew only at sign-off.
@@ -159,8 +144,10 @@ Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and Python 3.
 |---|---|
 | `bash .ci/run` | the test command, described under Continuous integration |
 | `make synth floorplan place` | the flow, each stage from the saved database of the stage before |
-| `make cts grt route final` | clock tree, global and detailed route, fill, final report and GDS, in the variant `layout` |
-| `make eco` | one ECO round (flow/eco.tcl) on the layout's routed database and its SPEF (sign-off's where sign-off extracted that database); it stops if the clock-tree stage left its scan and fill-gate repairs undone, and when detailed route stops with DRT-1231 it runs the round again in a new session, first with the named pins' nets' wires removed, then with every signal wire but the clock nets' removed |
+| `make cts grt route final` | clock tree, global and detailed route, fill, final report and GDS, in the variant `layout`; the tree's figures on placement estimates and on global routes are printed without a verdict |
+| `make clock` | the clock stage (flow/clock_balance.tcl, flow/clock_eco.tcl): `core_clk` balanced on the routed layout's extracted delays by resizing named clock buffers, the changed nets routed again and extracted, and the tree read by the clock check before and after at SS and FF |
+| `make eco` | one ECO round (flow/eco.tcl) on the clock stage's routed database and its SPEF, with the SDC read again after each SPEF; after its route it repairs slew and capacitance on its own extraction in at most two passes, and fails when any pin is over a limit or setup or hold is negative at SS or FF (flow/eco_accept.tcl); it stops if the clock-tree stage left its scan and fill-gate repairs undone, and when detailed route stops with DRT-1231 it runs the round again in a new session, first with the named pins' nets' wires removed, then with every signal wire but the clock nets' removed |
+| `make check-eco-accept-test` | the ECO round's acceptance on its own database with four drivers weakened (tests/cases), which it must reject |
 | `make signoff` | everything to the ECO round's GDS, then `signoff run signoff/erat.toml $(SIGNOFF_ARGS)` and the project's own checks |
 | `make views` | LEF abstract, netlists and SPEF, then Liberty for each corner in its own session on that SPEF, GDS, picture and layer-use report, and the hand-off checks below |
 | `make check-abstract`, `check-gds`, `check-derive` | the abstract held to the floorplan's pins, straps and M7 reservation, with a pin-access trial; the GDS held to the layer plan; the technology set-up script run alone into a scratch folder |
