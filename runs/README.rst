@@ -273,3 +273,14 @@ the stage that measures them is reached.
      - 124 added or resized; 46,980 placed and routed
      - 246.7 x 203.0 um, 46.8%
      - :doc:`closure`
+   * - clock stage and ECO fixes on the release layout
+     - 7b639b8, flow 94ac5c9, layout of 36662e8
+     - clock stage, ECO, sign-off with ``--record`` (SIGNOFF PASS)
+     - +39.3 ps, sign-off
+     - 0
+     - +8.2 ps at FF, sign-off
+     - 0
+     - 0, 0 in sign-off
+     - 2 clock buffers resized; 225 added or resized; 47,081 placed and routed
+     - 246.7 x 203.0 um, 46.8%
+     - :doc:`clock_tree`, :doc:`eco_acceptance`

@@ -391,15 +391,64 @@ Balance on routed delays (attempt 8, commit 72d3eb2)
     73.4 to 75.6 ps on the stage's extraction, so the two extractions of the
     same wires differ by up to 0.7 ps.
 
-    Setup and hold were read again after the stage. The ECO round's
-    reading before its repair (SDC read before the SPEF, as the round then
-    did) gave SS setup +39.3 ps and hold -1.7 ps, FF hold -14.6 ps, and
-    its repair added or resized 321 instances, against 124 on the tree
-    before. Its final report read SS setup +39.3 ps, SS hold +32.2 ps and
-    FF hold +4.7 ps. The worst setup path now starts on the delayed branch
-    (``u_sweep.filter[5]``, leaf ``clkbuf_leaf_3``) and ends on a
-    clock gate of the set array, 13.5 ps less than the +52.8 ps before.
-    ``signoff run signoff/erat.toml -D final=eco -j 8`` on that ECO
-    database gave ``SIGNOFF PASS erat: 30 passed``, setup +39.3 ps and hold
-    +9.3 ps, and its ``clocks`` check (port registers near the mean
-    arrival, clock-pin slew at TT) passed 16 of 16.
+    Setup and hold were read again after the stage, on the layout's and
+    the stage's databases with their SPEF, both corners in one session of
+    the flow, the SDC read after the SPEF and its derates kept (an analysis
+    session outside the flow). Worst slack in ps, before and after the stage:
+
+    .. list-table::
+       :header-rows: 1
+
+       * - paths
+         - SS setup
+         - SS hold
+         - FF setup
+         - FF hold
+       * - from inputs
+         - 178.0 / 178.4
+         - -1.7 / -0.5
+         - 353.9 / 354.5
+         - -10.3 / -9.8
+       * - to outputs
+         - 323.7 / 323.1
+         - 66.4 / 77.0
+         - 454.3 / 453.4
+         - 27.5 / 31.4
+       * - all
+         - 52.8 / 39.3
+         - -1.7 / -0.5
+         - 353.9 / 354.5
+         - -10.3 / -9.8
+
+    The hold misses are on input paths (``u_fill.config_value[2]`` at SS,
+    ``u_port0.request_page[9]`` at FF) before the ECO round's repair, as
+    on the tree before. The worst setup path now starts on the delayed
+    branch (``u_sweep.filter[5]``, leaf ``clkbuf_leaf_3``) and ends on a
+    clock gate of the set array (``u_state.gen_set[153].u_valid_gate``),
+    13.5 ps less than before. The ECO round of the same flow (commit
+    94ac5c9) then added or resized 225 instances and was accepted with SS
+    setup +39.3 ps, SS hold +32.3 ps and FF hold +8.2 ps
+    (:doc:`eco_acceptance`). ``signoff run signoff/erat.toml -j 8
+    --record`` on its database gave ``SIGNOFF PASS erat: 29 passed``,
+    setup +39.3 ps and hold +8.2 ps, and its ``clocks`` check (port
+    registers near the mean arrival, clock-pin slew at TT) passed 16 of
+    16. ``make check-clock`` on that database read::
+
+        clock_tree: PASS core_clk slow skew 52/59 insertion 279/300; core_clk fast skew 46/59 insertion 200/210; fabric_clk slow skew 2/83 insertion 76/300; fabric_clk fast skew 2/83 insertion 50/210 ps, figure/target
+
+    An earlier trial with the ECO round as it was before (SDC read before
+    the SPEF) also passed sign-off, with hold +9.3 ps.
+
+    The readings of the stage print figures and no verdict, and one that
+    cannot measure stops make. Given a SPEF that does not exist, the
+    reading exited 1 with::
+
+        clock_tree: FAIL at the slow corner, read_spef: cannot read file /nonexistent.spef.
+
+    Limits of the stage: the plan judges SS alone, and FF is only read
+    before and after (here FF skew fell with SS skew, from 53.0 to
+    45.8 ps). It tries sizes of buffers on the paths to the earliest and
+    the latest sink only, and inserts no delay buffer. The aim of 52 ps
+    leaves 7 ps for the reroute and the ECO round, which moved the figure
+    by 0.7 ps here; a tree whose plan cannot reach the aim goes on with
+    what it reached, and sign-off's clock check judges it.

@@ -13,24 +13,22 @@ ASAP7 kit cut to seven metal layers at 850 MHz.
 The picture is the routed block after its ECO round (south bank of port 0,
 north bank of port 1, back-tag macro in the west band, fill cells hidden),
 made by `scripts/picture.tcl` from the ECO database of the empty-build run
-of the flow at commit b3a0f42, which the uninterrupted run of commit 5b0a5fd
-rebuilt with the same sign-off figures.
+of the flow at commit b3a0f42 (release 1.0's layout).
 
 ## Status
 
 **`SIGNOFF PASS erat: 29 passed; not applicable: frozen, antenna, levels,
-faults, record`**, and every project check passes, the clock check
-included, on the build of this flow (commit 94ac5c9) from the release 1.0
-layout database: `make clock`, `make eco`, then `signoff run
-signoff/erat.toml -j 8 --record` and the project's checks, whose figures
-are in runs/signoff.csv. The clock stage after routing (runs/clock_tree.rst,
-attempt 8) brought `core_clk` skew to 52 ps at SS and 46 ps at FF against
-59 ps, so signoff/pending is empty. The ECO round now reads its port
-budgets after its SPEF, repairs and accepts on its own extraction, and
-counts every net it changed (runs/eco_acceptance.rst). Release 1.1, a
-build of this flow from an empty build folder, follows; until then the
-table below gives release 1.0's figures. The RTL is frozen at commit
-7b639b8.
+faults, record`** on the build of this flow (commit 94ac5c9) from the
+release 1.0 layout database: `make clock`, `make eco`, then `signoff run
+signoff/erat.toml -j 8 --record`. The project's checks on its database
+pass (clock tree, SLVT share, layer use, scan flush), and the four-state
+simulation, which reads the RTL alone, passed in CI. The table below
+gives that build's figures. The release 1.1 build of commit eb3927c from an
+empty build folder is running, and this status is not yet its result.
+signoff/pending is empty. The clock stage after routing balances
+`core_clk` on its routed delays (runs/clock_tree.rst, attempt 8), so its
+skew is 52 ps at SS and 46 ps at FF against 59 ps. The RTL is frozen at
+commit 7b639b8.
 
 Open items and known weaknesses:
 
@@ -56,18 +54,18 @@ Open items and known weaknesses:
 | testbench quality | mutants 85% of 30, 70% of 20 in control; coverage 90% | 30 of 30, 19 of 20; lines 431 of 431, branches 144 of 144 | sign-off `mutants`, `coverage` |
 | gate-level runs | bench passes on both netlists from random starts | 22 of 22 | sign-off `gatesim` |
 | segment sweep acknowledgment | 264 + 2 per fill accepted meanwhile | checked on every sweep | bench `test=sweep`, `test=random` |
-| cells | about 50,000 | 45,435 at synthesis, 46,980 placed and routed (fill and taps aside) | sign-off `size`, `make check-slvt` |
-| setup at SS, 0.63 V, 100 C, 1,176 ps | slack at least 0 | +53.4 ps (estimate: macros typical-only) | sign-off `slack` |
-| hold at SS and FF | slack at least 0 | +12.0 ps at SS, +5.1 ps at FF | sign-off `slack` |
-| clock skew, `core_clk` | at most 59 ps at SS and FF | 63 ps at SS (open; best 62 ps, commit 7f082fd), 53 ps at FF | `make check-clock` |
-| clock insertion delay, `core_clk` | at most 300 ps at SS, 210 ps at FF | 283.1 ps; 205.5 ps at FF | `make check-clock` |
-| `fabric_clk` skew and insertion | 83 ps; 300 and 210 ps | 2 ps; 75.6 and 49.7 ps | `make check-clock` |
-| clock-pin slew at TT | at most 60 ps | 46.2 ps, none of 4,829 pins over | sign-off `clocks` |
-| slew at SS and FF | at most 320 ps | none over; worst 309.6 ps at SS, 305.7 ps at FF | sign-off `electrical` |
-| SLVT share | at most 35% | 1.6% (758 of 46,980 cells) | `make check-slvt` |
+| cells | about 50,000 | 45,435 at synthesis, 47,081 placed and routed (fill and taps aside) | sign-off `size`, `make check-slvt` |
+| setup at SS, 0.63 V, 100 C, 1,176 ps | slack at least 0 | +39.3 ps (estimate: macros typical-only) | sign-off `slack` |
+| hold at SS and FF | slack at least 0 | +32.3 ps at SS, +8.2 ps at FF | sign-off `slack` |
+| clock skew, `core_clk` | at most 59 ps at SS and FF | 52.1 ps at SS, 45.8 ps at FF | `make check-clock` |
+| clock insertion delay, `core_clk` | at most 300 ps at SS, 210 ps at FF | 279.5 ps; 200.0 ps at FF | `make check-clock` |
+| `fabric_clk` skew and insertion | 83 ps; 300 and 210 ps | 2 ps; 75.5 and 49.6 ps | `make check-clock` |
+| clock-pin slew at TT | at most 60 ps | 46.6 ps, none of 4,829 pins over | sign-off `clocks` |
+| slew at SS and FF | at most 320 ps | none over; worst 309.2 ps at SS, 305.7 ps at FF | sign-off `electrical` |
+| SLVT share | at most 35% | 1.6% (758 of 47,081 cells) | `make check-slvt` |
 | starting utilization | 46% | 46.8% (cells, taps and macros over the core) | `make check-floorplan` |
 | aspect | 1.2 on the die, at most 52,700 um2 | 1.2000, die 248.832 by 207.360 um, 51,598 um2 | `make check-floorplan`, sign-off `goals` |
-| static IR drop per rail | at most 3% | 2.07% on VDD (14.5 mV), 2.005% on VSS (estimate: macros typical-only) | sign-off `ir` |
+| static IR drop per rail | at most 3% | 2.065% on VDD (14.5 mV), 2.005% on VSS (estimate: macros typical-only) | sign-off `ir` |
 | DRC and LVS | clean | clean; 105 of 525 windows drawn by the deck | sign-off `drc`, `lvs` |
 | no shape above M7, M7 reservation empty | none | 0 shapes on the 1,296 reserved tracks | `make check-layers`, `make check-gds` |
 | layer-use report | delivered | M5 grid 19.5%, signal 9.9%; M6 11.9%, 13.4%; M7 grid 33.0%, reserved 33.3%, signal 0.7% | `make check-layers`, `make views` |
@@ -75,16 +73,46 @@ Open items and known weaknesses:
 | power on the workload at TT | reported | 53.3 mW (estimate: macros typical-only) | sign-off `power` |
 
 Every figure above except the utilization comes from the ECO database of
-the uninterrupted empty-build run of commit 5b0a5fd, its sign-off run named in the status
-(runs/signoff.csv) and the project's checks on the same database; the
-utilization comes from `make check-floorplan` on that run's floorplan
-database. The hand-off views (`make views`: Liberty at SS and FF, each in a
-session of its own from an SDC without the port driving cell, the LEF
-abstract with the reserved M7 tracks left open, netlists, SPEF, GDS,
-picture and the layer-use report) were built from that database, and the
-abstract, GDS and set-up script checks passed on them. `make
-liberty-check` compared the Liberty views with the block's own timing
-(runs/liberty_check.rst).
+the build named in the status, its sign-off run and the
+project's checks on the same database; the utilization comes from `make
+check-floorplan` on the floorplan database of the same layout. The
+hand-off views (`make views`) and `make liberty-check` on record
+(runs/liberty_check.rst) are those of release 1.0; the release 1.1 build
+rebuilds them.
+
+## Release 1.1
+
+Release 1.1 is commit eb3927c. A fresh clone of it, with an empty build
+folder, runs
+
+    make signoff NUM_CORES=8 SIGNOFF_ARGS="-j 8 --release"
+    make views NUM_CORES=8
+    make check-abstract-test check-gds-test check-eco-accept-test
+    make liberty-check
+
+The release build is running; its results are not yet recorded here.
+
+Changes since release 1.0, in the flow only (the RTL is that of 1.0):
+
+- A clock stage after routing (`make clock`) balances `core_clk` on the
+  routed tree's extracted delays. It resized two level-3 clock buffers,
+  `clkbuf_3_0_0_core_clk_regs` (BUFx12 to BUFx5, which delays the branch
+  that held the earliest sinks) and `clkbuf_3_3_0_core_clk_regs` (BUFx12 to
+  BUFx12f, which speeds the far leaves that held the latest), and routed
+  their four nets again. Skew went from 63 to 52 ps at SS and from 53 to
+  46 ps at FF. Setup at SS went from +53.4 to +39.3 ps, since the worst path
+  now starts on the delayed branch.
+- The tree stage's and global route's clock checks print their figures
+  without a verdict, since their estimates sit 11 to 44 ps off the routed
+  delays (runs/grt_correlation.rst, runs/clock_tree.rst).
+- The ECO round reads the SDC again after each SPEF, so its port budgets
+  come from the routed arrivals, as sign-off's do. After its route it
+  repairs slew and capacitance on its own extraction, and it fails when any
+  pin is over a limit or setup or hold is negative at SS or FF. Its count
+  of nets to route again counts every net it changed (runs/eco_acceptance.rst).
+- runs/signoff.csv was recorded by `signoff run ... --record` on the build
+  of this flow from the release 1.0 layout (runs/README.rst), whose layout
+  database the release build rebuilt.
 
 ## Release 1.0
 
@@ -102,19 +130,18 @@ sign-off run, `signoff run signoff/erat.toml -j 8 --release`, gave
 `SIGNOFF PASS erat: 30 passed; not applicable: frozen, antenna, levels,
 faults`, with `record` comparing all 17 recorded figures with
 runs/signoff.csv (17 of 17), and its report marks the run as a release.
-The flow's figures and the project's checks were those of the table above:
-four-state, SLVT share, layer use and scan flush pass, and the clock check
-fails on `core_clk` skew at SS (63 ps against 59 ps), so `make signoff`
-ended with a non-zero status after its last check. `make views` built every
+Its figures were setup +53.4 ps at SS and hold +12.0 ps at SS and +5.1 ps
+at FF. Four-state, SLVT share, layer use and scan flush passed, and the
+clock check failed on `core_clk` skew at SS (63 ps against 59 ps), so
+`make signoff` ended with a non-zero status after its last check. `make views` built every
 hand-off view and its GDS, abstract and set-up script checks passed, and the
 bad abstract and the bad GDS were rejected.
 
-The target that stays listed is `core_clk` skew at SS: 63 ps against 59 ps,
-best 62 ps (run of commit 7f082fd), with its cause in signoff/pending and
-runs/clock_tree.rst. An earlier release point, commit 79caca7, had the
+Release 1.0 left `core_clk` skew at SS open (63 ps against 59 ps, best
+62 ps in the run of commit 7f082fd), which release 1.1 closes. An earlier release point, commit 79caca7, had the
 same flow, but a fresh clone of it fails `make check-abstract-test`, whose
 bad-input case was mended in commit d500b2a. The commits after 36662e8
-change documents and records only.
+up to 770c8d5 change documents and records only.
 
 ## Layout of the repository
 
@@ -249,6 +276,13 @@ on a quiet machine and passed all 8 steps in 521 s (8.7 min). The flow
 through global placement took 479 s of it, the function checks with
 coverage 146 s, the placed checks 19 s, the floorplan targets 9 s, early
 sign-off 42 s and the grid 30 s.
+
+The whole CI of commit eb3927c (release 1.1) ran on a fresh clone with an
+empty `HOME` and passed all 8 steps in 686 s (11.4 min). It shared the
+machine with the release build's synthesis and placement. The flow through
+global placement took 622 s of it, the function checks with coverage
+193 s, the placed checks 30 s, the floorplan targets 13 s, early sign-off
+64 s and the grid 46 s.
 
 The whole run is the flow through placement (21.5 and 22.4 minutes in the
 last two runs of the table, 11.9 and 8.0 minutes on the present machine) and early
