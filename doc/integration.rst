@@ -9,11 +9,16 @@ north and south edges, and every third M7 track across it belongs to the top
 level. The ports and their behaviour cycle by cycle are specified in
 :doc:`interface`, and the block's organization in :doc:`specification`.
 
-The figures of these notes come from the signed-off build: the ECO
-database of the empty-build run of commit b3a0f42, whose die is 248.832 by
-207.360 um (aspect 1.2 on the die), its sign-off run (SIGNOFF PASS) and the
-hand-off views that ``make views`` built from it, on which the abstract, GDS
-and set-up script checks passed. Each figure names its database. The tables
+The figures of these notes come from signed-off builds, their sign-off
+runs (SIGNOFF PASS) and the hand-off views that ``make views`` built from
+them, on which the abstract, GDS and set-up script checks passed. Each
+figure names its database. The clock latency and Liberty figures come from
+the ECO database of the release 1.1 build (commit eb3927c), and the rest
+from the ECO database of the empty-build run of commit b3a0f42. Release
+1.1 keeps that build's floorplan, die (248.832 by 207.360 um, aspect 1.2 on
+the die), pins, straps, reservation and scan chains, and its abstract check
+read the same outline, pins and straps; it resizes two clock buffers after
+routing and repairs again in its ECO round. The tables
 of the Liberty views against the block's own timing are in the run record
 *Liberty views against the block's own timing*.
 
@@ -265,8 +270,8 @@ The Liberty views give each input a setup and a hold figure against its clock
 pin and each output a clock-to-output table over its load. They are written
 without the SDC's derates and clock uncertainty, so a top level that times the
 block by its model must add its own margins for them. The figures of this
-section come from the views of the ECO database of the empty-build run of
-commit b3a0f42, which ``make liberty-check`` compares with the block's own
+section come from the views of the ECO database of the release 1.1 build,
+which ``make liberty-check`` compares with the block's own
 timing on the same netlist and SPEF. On those views the run record *Liberty
 views against the block's own timing* finds:
 
@@ -278,13 +283,13 @@ views against the block's own timing* finds:
      - own timing with them, beyond the model
    * - setup, every input
      - equal at SS and FF
-     - 48.4 to 67.8 ps at SS, 43.8 to 60.1 ps at FF
+     - 49.4 to 67.8 ps at SS, 44.1 to 60.1 ps at FF
    * - hold, every input
      - equal at SS and FF
-     - 15.8 to 29.3 ps at SS, 13.6 to 22.7 ps at FF
+     - 15.8 to 29.7 ps at SS, 13.6 to 22.7 ps at FF
    * - clock to output at 4 fF
      - model earlier by up to 35.5 ps at SS and 17.0 ps at FF
-     - 16.7 to 54.5 ps at SS, 9.9 to 30.8 ps at FF
+     - 17.4 to 54.5 ps at SS, 9.9 to 30.8 ps at FF
 
 The clock-to-output table leaves out the wire of the port net inside the
 block, which its driver sees as well, so it reads early on the outputs with
@@ -292,7 +297,7 @@ the longest nets (``lookup0_req_ready`` most). The model has one
 clock-to-output figure a corner, the latest arrival, so a hold check at the
 top level on a block output sees the latest arrival and not the earliest.
 With the SDC's derates the block's earliest arrival at an output comes up to
-22.0 ps at FF (36.6 ps at SS) before the model's figure, and the top level
+22.0 ps at FF (36.8 ps at SS) before the model's figure, and the top level
 must keep that much hold margin on the block's outputs.
 
 Clock latency
@@ -301,7 +306,7 @@ Clock latency
 The top level balances its own tree against the clock's insertion delay
 inside the block, from the clock pin to the clock pins of the registers and
 macros. ``scripts/checks/clock_tree.tcl`` (the check of ``make check-clock``)
-measured on the ECO database of the empty-build run of commit b3a0f42, in
+measured on the ECO database of the release 1.1 build (commit eb3927c), in
 the ``make signoff`` run that signed it off, with extracted wires and
 without the SDC's derates:
 
@@ -317,42 +322,41 @@ without the SDC's derates:
    * - ``core_clk``
      - SS
      - 4,768
-     - 220.2 ps
-     - 283.1 ps
-     - 245.9 ps
+     - 227.4 ps
+     - 279.5 ps
+     - 246.2 ps
    * - ``core_clk``
      - FF
      - 4,768
-     - 152.5 ps
-     - 205.5 ps
-     - 169.1 ps
+     - 154.2 ps
+     - 200.0 ps
+     - 169.0 ps
    * - ``fabric_clk``
      - SS
      - 68
      - 73.4 ps
-     - 75.6 ps
-     - 74.3 ps
+     - 75.5 ps
+     - 74.2 ps
    * - ``fabric_clk``
      - FF
      - 68
      - 47.4 ps
-     - 49.7 ps
-     - 48.4 ps
+     - 49.6 ps
+     - 48.3 ps
 
 The clock pin is driven by a ``BUFx4_ASAP7_75t_L``, as the SDC assumes,
 and each figure is the late arrival at a sink. The port budgets count from
 the mean, so the top level should deliver the edges of its own registers
 that talk to the block at the block's mean arrival. The skew of ``core_clk``
-at SS (62.9 ps) is over the specification's 59 ps, and the check fails on it.
-At FF its skew (53.0 ps) and its latest sink (205.5 ps, against 210 ps) are
-within the specification.
+(52.1 ps at SS, 45.8 ps at FF) and its latest sinks (279.5 and 200.0 ps,
+against 300 and 210 ps) are within the specification.
 
 The Liberty views carry each clock's insertion as the minimum and maximum
 clock tree path of its pin. They are measured from an ideal edge at the pin,
 without the driving cell, and the minimum is the earliest early arrival, so
-they read lower: 207.1 to 275.5 ps for ``core_clk`` and 62.6 to 67.6 ps for
+they read lower: 210.9 to 271.9 ps for ``core_clk`` and 62.7 to 67.6 ps for
 ``fabric_clk`` at SS, rising edges, in the views of the ECO database of the
-empty-build run of commit b3a0f42.
+release 1.1 build.
 
 Supply
 ------

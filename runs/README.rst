@@ -284,3 +284,14 @@ the stage that measures them is reached.
      - 2 clock buffers resized; 225 added or resized; 47,081 placed and routed
      - 246.7 x 203.0 um, 46.8%
      - :doc:`clock_tree`, :doc:`eco_acceptance`
+   * - release 1.1 build
+     - 7b639b8, flow eb3927c
+     - clock stage, ECO, sign-off with ``--release`` (SIGNOFF PASS, record 17 of 17)
+     - +39.3 ps, sign-off
+     - 0
+     - +8.2 ps at FF, sign-off
+     - 0
+     - 0, 0 in sign-off
+     - 2 clock buffers resized; 225 added or resized; 47,081 placed and routed
+     - 246.7 x 203.0 um, 46.8%
+     - :doc:`clock_tree`, :doc:`eco_acceptance`

@@ -439,6 +439,12 @@ Balance on routed delays (attempt 8, commit 72d3eb2)
     An earlier trial with the ECO round as it was before (SDC read before
     the SPEF) also passed sign-off, with hold +9.3 ps.
 
+    The release 1.1 build (a fresh clone of commit eb3927c with an empty
+    build folder) rebuilt the same layout database (its DEF equals that of
+    release 1.0's layout) and repeated the plan, the readings and the ECO
+    round's lines above exactly. Its ``make check-clock`` read the same
+    PASS line, and its sign-off's ``clocks`` items equal those above.
+
     The readings of the stage print figures and no verdict, and one that
     cannot measure stops make. Given a SPEF that does not exist, the
     reading exited 1 with::

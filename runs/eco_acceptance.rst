@@ -90,7 +90,12 @@ build of ``make eco`` at commit 94ac5c9::
     final_corners: fast hold worst 8.2 ps, total 0.0 ps, 0 failing endpoints
 
 No pass was needed. The round took 12 minutes and its final report and GDS
-3 minutes.
+3 minutes. The release 1.1 build (a fresh clone of commit eb3927c with an
+empty build folder) printed the same lines, and its ``make
+check-eco-accept-test`` failed the weakened database with the three FAIL
+lines above for ``_48043_/B``, ``place11832/A`` and ``_47541_/B``; the
+fourth pin of the 1.0 round's test, ``candidate[4]/D``, is not over the
+limit on this database.
 
 Not exercised
 -------------

@@ -89,9 +89,9 @@ which the tables below set beside the earliest arrival.
 Not checked: the ``shift`` mode, which has no model; the reset ports, whose
 paths are bounded by ``set_max_delay`` alone; paths through the macros, whose
 figures rest on their typical-only views and are estimates on both sides.
-The tables included below are those of the views of the signed-off build
-(section "Views of the signed-off build"); the figures in the text above are
-the build of commit d2e9392's.
+The tables included below are those of the views of the release 1.1 build
+(section "Views of release 1.1"); the figures in the text above are the
+build of commit d2e9392's.
 
 .. include:: liberty_check_tables.txt
 
@@ -130,3 +130,27 @@ to +34.5 ps at SS and +0.3 to +16.8 ps at FF::
     liberty_ports: SS clock_to_output 216 ports, own - model +17.7 to +54.2 ps (mean +27.2), without derates and uncertainty +0.3 to +34.5 ps (mean +7.8)
     liberty_ports: FF hold            298 ports, own - model +13.6 to +24.6 ps (mean +21.3), without derates and uncertainty +0.0 to +0.0 ps (mean +0.0)
     liberty_ports: FF clock_to_output 216 ports, own - model +9.9 to +29.7 ps (mean +16.2), without derates and uncertainty +0.3 to +16.8 ps (mean +3.9)
+
+Views of release 1.1
+--------------------
+
+``make views`` and ``make liberty-check`` ran on the ECO database of the
+release 1.1 build (commit eb3927c), whose clock stage resized two clock
+buffers after routing. The abstract, GDS and set-up script checks passed on
+its views, and runs/liberty_check_tables.txt now holds its tables. Without
+derates and uncertainty, setup and hold of the model equal the block's own
+figures at both corners, and clock to output differs by +0.3 to +35.5 ps at
+SS and +0.3 to +17.0 ps at FF, as on the tree before::
+
+    liberty_ports: SS setup           298 ports, own - model +49.4 to +67.8 ps (mean +52.6), without derates and uncertainty +0.0 to +0.0 ps (mean +0.0)
+    liberty_ports: SS hold            298 ports, own - model +15.8 to +29.7 ps (mean +26.9), without derates and uncertainty +0.0 to +0.0 ps (mean +0.0)
+    liberty_ports: SS clock_to_output 216 ports, own - model +17.4 to +54.5 ps (mean +27.3), without derates and uncertainty +0.3 to +35.5 ps (mean +7.8)
+    liberty_ports: SS clock_to_output_min 216 ports, own - model -36.8 to -0.4 ps (mean -24.9), without derates and uncertainty -17.2 to +17.6 ps (mean -6.2)
+    liberty_ports: FF setup           298 ports, own - model +44.1 to +60.1 ps (mean +46.1), without derates and uncertainty +0.0 to +0.0 ps (mean +0.0)
+    liberty_ports: FF hold            298 ports, own - model +13.6 to +22.7 ps (mean +20.6), without derates and uncertainty +0.0 to +0.0 ps (mean +0.0)
+    liberty_ports: FF clock_to_output 216 ports, own - model +9.9 to +30.8 ps (mean +16.2), without derates and uncertainty +0.3 to +17.0 ps (mean +3.9)
+    liberty_ports: FF clock_to_output_min 216 ports, own - model -22.0 to -0.6 ps (mean -14.9), without derates and uncertainty -9.3 to +11.2 ps (mean -3.0)
+    liberty_ports: PASS 18 ports shown, 514 compared at SS
+
+The clock tree path of ``core_clk`` in the views at SS (rise) is 210.9 to
+271.9 ps, against 207.1 to 275.5 ps in the views of commit b3a0f42.

@@ -12,20 +12,16 @@ ASAP7 kit cut to seven metal layers at 850 MHz.
 
 The picture is the routed block after its ECO round (south bank of port 0,
 north bank of port 1, back-tag macro in the west band, fill cells hidden),
-made by `scripts/picture.tcl` from the ECO database of the empty-build run
-of the flow at commit b3a0f42 (release 1.0's layout).
+made by `scripts/picture.tcl` from the ECO database of the release 1.1
+build (commit eb3927c).
 
 ## Status
 
-**`SIGNOFF PASS erat: 29 passed; not applicable: frozen, antenna, levels,
-faults, record`** on the build of this flow (commit 94ac5c9) from the
-release 1.0 layout database: `make clock`, `make eco`, then `signoff run
-signoff/erat.toml -j 8 --record`. The project's checks on its database
-pass (clock tree, SLVT share, layer use, scan flush), and the four-state
-simulation, which reads the RTL alone, passed in CI. The table below
-gives that build's figures. The release 1.1 build of commit eb3927c from an
-empty build folder is running, and this status is not yet its result.
-signoff/pending is empty. The clock stage after routing balances
+**Signed off: `SIGNOFF PASS erat: 30 passed; not applicable: frozen,
+antenna, levels, faults`**, with `--release`, and every project check
+passes, in one `make signoff NUM_CORES=8 SIGNOFF_ARGS="-j 8 --release"` in
+a fresh clone of commit eb3927c with an empty build folder (release 1.1,
+below). signoff/pending is empty. The clock stage after routing balances
 `core_clk` on its routed delays (runs/clock_tree.rst, attempt 8), so its
 skew is 52 ps at SS and 46 ps at FF against 59 ps. The RTL is frozen at
 commit 7b639b8.
@@ -39,6 +35,10 @@ Open items and known weaknesses:
 - The cause of the DRT-1231 stop in an earlier rerun of the ECO round was
   not found. The retries after it were run by hand with the retry files
   given (runs/closure.rst, runs/eco_acceptance.rst).
+- The clock stage's plan judges SS alone (FF is read before and after),
+  and tries only the sizes of the buffers on the paths to the earliest and
+  the latest sink. It aims 7 ps inside the skew target to leave room for
+  the reroute and the ECO round, which moved the figure by 0.7 ps.
 - The tree stage's long-leaf rule came from a look at global-route
   parasitics with the TT Liberty in a session outside the flow; the flow
   itself judges clock-pin slew only at sign-off.
@@ -73,24 +73,61 @@ Open items and known weaknesses:
 | power on the workload at TT | reported | 53.3 mW (estimate: macros typical-only) | sign-off `power` |
 
 Every figure above except the utilization comes from the ECO database of
-the build named in the status, its sign-off run and the
+the release 1.1 build, its sign-off run named in the status and the
 project's checks on the same database; the utilization comes from `make
 check-floorplan` on the floorplan database of the same layout. The
-hand-off views (`make views`) and `make liberty-check` on record
-(runs/liberty_check.rst) are those of release 1.0; the release 1.1 build
-rebuilds them.
+hand-off views (`make views`: Liberty at SS and FF, each in a session of
+its own from an SDC without the port driving cell, the LEF abstract with
+the reserved M7 tracks left open, netlists, SPEF, GDS, picture and the
+layer-use report) were built from that database, and the abstract, GDS and
+set-up script checks passed on them. `make liberty-check` compared the
+Liberty views with the block's own timing (runs/liberty_check.rst).
 
 ## Release 1.1
 
 Release 1.1 is commit eb3927c. A fresh clone of it, with an empty build
-folder, runs
+folder, ran
 
     make signoff NUM_CORES=8 SIGNOFF_ARGS="-j 8 --release"
     make views NUM_CORES=8
     make check-abstract-test check-gds-test check-eco-accept-test
     make liberty-check
 
-The release build is running; its results are not yet recorded here.
+`make signoff` ran 115.1 minutes, the platform derivation included; the
+release build shared its first 11 minutes with the CI run below. Its
+sign-off run gave `SIGNOFF PASS erat: 30 passed; not applicable: frozen,
+antenna, levels, faults`, with `record` comparing all 17 recorded figures
+with runs/signoff.csv (17 of 17), and its report marks the run as a
+release. Every sign-off item equals that of the record run on the release
+1.0 layout, and the release build's layout DEF equals release 1.0's. The
+project's checks that `make signoff` runs after it all passed, so it ended
+with status 0. `make views` (3.0 minutes) built every hand-off view, and its
+GDS, abstract and set-up script checks passed. The three bad-input tests
+rejected their inputs (75 s), and `make liberty-check` (3.5 minutes)
+passed and rewrote the tables of runs/liberty_check.rst.
+
+| check | result on the release build |
+|---|---|
+| `signoff run signoff/erat.toml -j 8 --release` | `SIGNOFF PASS erat: 30 passed; not applicable: frozen, antenna, levels, faults`; `record` 17 of 17 |
+| `make check-fourstate` | PASS, 0 unknown control-output values in 1,149 samples after reset |
+| `make check-slvt` | PASS, 1.6% SLVT (758 of 47,081 cells) |
+| `make check-clock` | PASS, `core_clk` skew 52/59 ps at SS and 46/59 ps at FF, insertion 279/300 and 200/210 ps |
+| `make check-layers` | PASS, 0 shapes on the 1,296 reserved M7 tracks |
+| `make check-scan` | PASS, 16 of 16 chains, 4,829 flops |
+| `make views` with its GDS, abstract and set-up script checks | PASS |
+| `make check-abstract-test`, `check-gds-test`, `check-eco-accept-test` | each bad input rejected |
+| `make liberty-check` | PASS, 514 ports compared |
+
+| check | result |
+|---|---|
+| `signoff run signoff/erat.toml -j 8 --release` | `SIGNOFF PASS erat: 30 passed; not applicable: frozen, antenna, levels, faults`; `record` 17 of 17 |
+| `make check-fourstate` | PASS |
+| `make check-slvt` | PASS, 1.6% SLVT |
+| `make check-clock` | PASS, `core_clk` skew 52/59 ps at SS and 46/59 ps at FF, insertion 279/300 and 200/210 ps |
+| `make check-layers` | PASS, 0 shapes on the 1,296 reserved M7 tracks |
+| `make check-scan` | PASS, 16 of 16 chains |
+| `make views` with its GDS, abstract and set-up script checks | PASS |
+| `make check-abstract-test`, `check-gds-test`, `check-eco-accept-test` | each bad input rejected |
 
 Changes since release 1.0, in the flow only (the RTL is that of 1.0):
 
@@ -111,8 +148,9 @@ Changes since release 1.0, in the flow only (the RTL is that of 1.0):
   pin is over a limit or setup or hold is negative at SS or FF. Its count
   of nets to route again counts every net it changed (runs/eco_acceptance.rst).
 - runs/signoff.csv was recorded by `signoff run ... --record` on the build
-  of this flow from the release 1.0 layout (runs/README.rst), whose layout
-  database the release build rebuilt.
+  of this flow from the release 1.0 layout (runs/README.rst), since a
+  release run compares figures and cannot record them. The release build
+  rebuilt that layout, and its figures equal the recorded ones.
 
 ## Release 1.0
 
