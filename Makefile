@@ -45,6 +45,7 @@ define stamp
 	else mv $$digest $(STAMPS)/$(1).sum; echo "stamp: $(1) inputs changed"; fi
 endef
 
+.PHONY: eco1-src eco1-bench-base eco1-bench check-fourstate-eco1
 .PHONY: FORCE platform synth floorplan place cts grt route final clock eco views signoff \
 	check-fourstate check-slvt check-clock check-clock-cts check-clock-grt check-layers check-scan \
 	ci-flow ci-grid ci-grid-VDD ci-grid-VSS check-floorplan check-floorplan-test timing power-sources model bench \
@@ -285,6 +286,53 @@ check-eco-accept-test: $(ECO)/6_1_fill.odb $(ECO)/eco_end.spef
 	@grep -q "^eco: FAIL slew _47541_/B" $(ECO_LOGS)/eco_accept_bad.log
 	@grep -q "^Error: .*failures on the round's own extraction" $(ECO_LOGS)/eco_accept_bad.log
 	@echo "check-eco-accept-test: the weakened drivers are rejected"
+
+# eco 1
+# the parity counters cleared by read. the RTL and testbench patches in eco/
+# are applied to a copy under build/, never to the checkout, and the copy's
+# file list names the patched sources. the bench-only copy takes the
+# testbench patch alone, to run the new bench on the release 1.1 RTL
+ECO1 := $(BUILD)/eco1
+ECO1_PATCHES := eco/erat_eco1_rtl.patch eco/erat_eco1_tb.patch
+ECO1_SOURCES := design.json $(wildcard rtl/*.sv) $(wildcard tb/*.sv)
+
+define eco1_copy
+	rm -rf $(ECO1)/$(1)
+	@mkdir -p $(ECO1)/$(1)
+	cp -r rtl tb design.json $(ECO1)/$(1)/
+	for patch in $(2); do patch -p1 -s -d $(ECO1)/$(1) --no-backup-if-mismatch < $$patch || exit 1; done
+	$(PYTHON_EXE) -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+		d["files"] = [sys.argv[2] + f for f in d["files"]]; \
+		d["bench"]["files"] = [sys.argv[2] + f for f in d["bench"]["files"]]; \
+		json.dump(d, open(sys.argv[1], "w"), indent=2)' $(ECO1)/$(1)/design.json build/eco1/$(1)/
+endef
+
+$(STAMPS)/eco1_src.sum: FORCE
+	$(call stamp,eco1_src,$(ECO1_SOURCES) $(ECO1_PATCHES),)
+
+$(ECO1)/src/design.json: $(STAMPS)/eco1_src.sum
+	$(call eco1_copy,src,$(ECO1_PATCHES))
+
+$(ECO1)/bench_only/design.json: $(STAMPS)/eco1_src.sum
+	$(call eco1_copy,bench_only,eco/erat_eco1_tb.patch)
+
+eco1-src: $(ECO1)/src/design.json $(ECO1)/bench_only/design.json
+
+# the patched testbench must fail on the release 1.1 RTL
+eco1-bench-base: $(ECO1)/bench_only/design.json
+	signoff run signoff/erat_eco1.toml -D copy=bench_only --only design,bench -j 8 \
+		--out $(BUILD)/signoff/erat_eco1_bench_base > $(BUILD)/signoff/erat_eco1_bench_base.log 2>&1; \
+		status=$$?; tail -n 30 $(BUILD)/signoff/erat_eco1_bench_base.log; test $$status -ne 0
+	@grep -q "^SIGNOFF FAIL" $(BUILD)/signoff/erat_eco1_bench_base.log
+	@echo "eco1-bench-base: the patched testbench fails on the release 1.1 RTL"
+
+eco1-bench: $(ECO1)/src/design.json
+	signoff run signoff/erat_eco1.toml --only lock,design,bench,mutants,coverage -j 8 --out $(BUILD)/signoff/erat_eco1_bench
+
+check-fourstate-eco1: $(ECO1)/src/design.json
+	python3 scripts/checks/fourstate.py --work $(BUILD)/checks/fourstate_eco1 \
+		--rtl $$($(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("$(ECO1)/src/design.json"))["files"]))')
+
 
 # views
 # each Liberty file is written in a session with its corner alone, from a
