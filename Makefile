@@ -45,7 +45,7 @@ define stamp
 	else mv $$digest $(STAMPS)/$(1).sum; echo "stamp: $(1) inputs changed"; fi
 endef
 
-.PHONY: eco1-src eco1-bench-base eco1-bench check-fourstate-eco1
+.PHONY: eco1 eco1-src eco1-synth eco1-bench-base eco1-bench check-fourstate-eco1
 .PHONY: FORCE platform synth floorplan place cts grt route final clock eco views signoff \
 	check-fourstate check-slvt check-clock check-clock-cts check-clock-grt check-layers check-scan \
 	ci-flow ci-grid ci-grid-VDD ci-grid-VSS check-floorplan check-floorplan-test timing power-sources model bench \
@@ -317,6 +317,52 @@ $(ECO1)/bench_only/design.json: $(STAMPS)/eco1_src.sum
 	$(call eco1_copy,bench_only,eco/erat_eco1_tb.patch)
 
 eco1-src: $(ECO1)/src/design.json $(ECO1)/bench_only/design.json
+
+# synthesis of the patched copy, with the base's settings, as the flow
+# variant "eco1", whose folder then takes the ECO's own databases
+ECO1_RESULTS := $(WORK)/results/asap7/erat/eco1
+ECO1_LOGS := $(WORK)/logs/asap7/erat/eco1
+ORFS_ECO1 = $(ORFS) FLOW_VARIANT=eco1
+ECO1_RTL = $$($(PYTHON_EXE) -c 'import json; print(" ".join("$(ROOT)/" + f for f in json.load(open("$(ECO1)/src/design.json"))["files"]))')
+
+$(STAMPS)/eco1_synth.sum: FORCE $(ECO1)/src/design.json $(PLATFORM_OUT)/derived
+	$(call stamp,eco1_synth,$(ECO1)/src/design.json $(ECO1)/src/rtl/*.sv flow/config.mk flow/synth.mk constraints/erat_func.sdc $(STAMPS)/platform.sum,$(SYNTH_DONT_USE))
+
+$(ECO1_RESULTS)/1_synth.odb: $(STAMPS)/eco1_synth.sum
+	@mkdir -p $(WORK)
+	$(ORFS_ECO1) DONT_USE_CELLS="$(SYNTH_DONT_USE)" ERAT_RTL_FILES="$(ECO1_RTL)" \
+		do-yosys-canonicalize do-yosys do-1_synth > $(WORK)/eco1_synth.log 2>&1 || { tail -40 $(WORK)/eco1_synth.log; exit 1; }
+	@grep -m1 -E "^ +[0-9]+ .* cells$$" $(WORK)/reports/asap7/erat/eco1/synth_stat.txt
+
+eco1-synth: $(ECO1_RESULTS)/1_synth.odb
+
+# the ECO stage
+# the changed registers' fan-in cones are copied from the patched netlist
+# into the ECO round's routed database, and the old cones' dead gates are
+# removed. this is an all-layer ECO, since the layout has no spare cells
+ECO1_REGISTERS := ^u_config\.parity_count[01]\[[0-9]+\]$$
+ECO1_LEFS := $(PLATFORM_OUT)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_OUT)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+	$(PLATFORM_OUT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(KIT_DIR)/lef/fakeram7_256x256.lef $(KIT_DIR)/lef/fakeram_256x64.lef
+
+$(STAMPS)/eco1.sum: FORCE $(ECO)/6_final.gds $(ECO1_RESULTS)/1_synth.odb
+	$(call stamp,eco1,$(ECO)/6_final.odb $(ECO)/6_final.spef $(RESULTS)/1_2_yosys.v $(ECO1_RESULTS)/1_2_yosys.v \
+		flow/eco1_cone.py flow/eco1.tcl flow/eco_accept.tcl flow/config.mk flow/final.mk constraints/erat_func.sdc,$(DONT_USE) $(ECO1_REGISTERS))
+
+$(ECO1_RESULTS)/6_final.gds: $(STAMPS)/eco1.sum
+	@mkdir -p $(ECO1_LOGS)
+	rm -f $(ECO1_RESULTS)/6_1_fill.odb $(ECO1_RESULTS)/6_final.odb $(ECO1_RESULTS)/6_final.gds
+	$(PYTHON_EXE) flow/eco1_cone.py --base $(RESULTS)/1_2_yosys.v --patched $(ECO1_RESULTS)/1_2_yosys.v \
+		--lef $(ECO1_LEFS) --registers '$(ECO1_REGISTERS)' --plan $(ECO1_RESULTS)/eco1_plan.tcl \
+		> $(ECO1_LOGS)/eco1_cone.log; status=$$?; cat $(ECO1_LOGS)/eco1_cone.log; test $$status -eq 0
+	$(ORFS_ECO1) DONT_USE_CELLS="$(DONT_USE)" run RUN_SCRIPT=$(ROOT)/flow/eco1.tcl RUN_LOG_NAME_STEM=eco1 \
+		ERAT_ECO_ODB=$(ECO)/6_final.odb ERAT_ECO_SPEF=$(ECO)/6_final.spef ERAT_ECO1_PLAN=$(ECO1_RESULTS)/eco1_plan.tcl \
+		ERAT_ECO1_CHANGES=$(ECO1_RESULTS)/eco1_changes.txt > /dev/null 2>&1; \
+		status=$$?; grep "^eco1:\|^Error\|ERROR\|DRT-0199\|Total number of violations" $(ECO1_LOGS)/eco1.log; test $$status -eq 0
+	@grep -q "^eco1: done" $(ECO1_LOGS)/eco1.log
+	$(ORFS_ECO1) DONT_USE_CELLS="$(DONT_USE)" do-6_report do-gds > $(WORK)/eco1_final.log 2>&1 || { tail -40 $(WORK)/eco1_final.log; exit 1; }
+	@grep "^final_corners:" $(ECO1_LOGS)/6_report.log
+
+eco1: $(ECO1_RESULTS)/6_final.gds
 
 # the patched testbench must fail on the release 1.1 RTL
 eco1-bench-base: $(ECO1)/bench_only/design.json
