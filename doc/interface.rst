@@ -3,7 +3,9 @@ Interface
 
 This is what is seen at the ports of ``erat`` and at its configuration
 registers, cycle by cycle. It is written to verify from: the testbench and the
-reference model are built from this document and the specification alone.
+reference model are built from this document and the specification alone. The
+text gives release 1.2. Release 1.1 (commit eb3927c) differs only in how the
+parity-error counters are cleared, as given under Configuration registers.
 
 Edges are counted on ``core_clk``. A transfer happens on a channel at the
 rising edge at which both valid and ready are high, and that edge is said to
@@ -497,14 +499,33 @@ number  name                bits  reset   function
                                           3 as 0
 1       leader select       4     0       ``K`` of the leader sets
 2       parity errors 0     16    0       port 0 lookups with a parity error,
-                                          saturating; a write clears it
+                                          saturating at 65,535 (0xFFFF),
+                                          cleared by a read or a write
 3       parity errors 1     16    0       the same for port 1
 4       selector            10    511     dueling selector, read only
 ======  ==================  ====  ======  ============================================
 
 Other register numbers read as zero and ignore writes. Values are returned in
-bits [31:0], zero-extended. A write that clears a parity counter wins over an
-error counted at the same edge.
+bits [31:0], zero-extended.
+
+A read of a parity counter accepted at ``a`` returns the count held in the
+cycle after ``a``, and the counter is cleared at ``a+1``, the edge that loads
+the reply. A write accepted at ``a`` clears it at ``a+1`` as well. An error
+counted at the clearing edge is kept, so the counter holds 1 after that edge.
+Consecutive reads of a counter therefore add up to every error that it
+counted, none lost and none counted twice, and software needs no write to
+clear it. A write after a read discards the errors counted from the read's
+clearing edge to the edge before the write's. A read of any other register
+clears nothing.
+
+The two releases clear a counter as follows:
+
+=======  ==================  ==========================================
+release  counter cleared by  error counted at the clearing edge
+=======  ==================  ==========================================
+1.1      a write             lost, the counter holds 0
+1.2      a read or a write   kept, the counter holds 1
+=======  ==================  ==========================================
 
 Where requests meet
 -------------------
@@ -569,8 +590,40 @@ Where requests meet
        ``walk_fill``
      - the fill is accepted, because ``walk_fill_ready`` never waits for
        ``walk_miss_ready``
-   * - a write to a parity counter and an error at one edge
-     - the write wins
+   * - a write to a parity counter accepted at ``a`` and an error counted at
+       ``a+1``
+     - the counter holds 1 after ``a+1``. In release 1.1 the write wins, the
+       counter holds 0 and the error is lost
+   * - a read of a parity counter accepted at ``a`` and an error counted at
+       ``a`` or ``a+1``
+     - an error counted at ``a`` is in the reply. One counted at ``a+1`` is
+       not, and the counter holds 1 after ``a+1``. In release 1.1 the read
+       clears nothing, and the counter holds the reply's count plus 1 unless
+       it is saturated
+   * - a read and a write of one parity counter
+     - they never act at one edge, because a packet carries one opcode and the
+       next packet is accepted three edges later at the earliest. With the
+       first accepted at ``a`` and the second at ``a+3``, they act in
+       acceptance order at ``a+1`` and ``a+4``. After a read and then a
+       write, the reply holds the count of the cycle after ``a``, the errors
+       counted at ``a+1`` to ``a+3`` are discarded and one counted at ``a+4``
+       is kept (lost in release 1.1). After a write and then a read, the reply
+       holds the errors counted at ``a+1`` to ``a+3`` (``a+2`` and ``a+3`` in
+       release 1.1)
+   * - a read of a saturated parity counter accepted at ``a``
+     - the reply is 65,535 and the counter is cleared at ``a+1``, to 1 if an
+       error is counted at that edge. Errors past saturation were never
+       counted. In release 1.1 the counter stays at 65,535
+   * - a configuration read accepted at ``b``, against the rule, while the
+       reply to a read accepted at ``a`` has not been accepted on
+       ``walk_miss``
+     - if the earlier reply is still in the reply register at ``b+1`` and the
+       ``walk_miss`` output register does not take it at that edge, it is
+       overwritten and never sent. A read of a parity counter has already
+       cleared the counter at ``a+1``, so the count held in the cycle after
+       ``a`` is lost, and a later read of that counter returns only the
+       errors counted from ``a+1``. In release 1.1 the reply is lost but its
+       count stays in the counter
 
 Resets
 ------
