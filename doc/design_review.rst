@@ -259,3 +259,37 @@ the channels with configuration reads were added to the message model.
      - ``+test=config``, the read-ahead case with one and two reads, and the
        ``protocol-configuration`` runs, which stop on a deadlock with the old
        rule
+
+Release 1.2
+-----------
+
+Release 1.2 changes how the parity-error counters are cleared, by ECO 1 on
+the release 1.1 layout. The case below is stated against release 1.1, and the
+new rule is given in :doc:`interface`, section Configuration registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 25
+     - Software reads register 2 and then writes it to clear it. The read is
+       accepted at edge 100, the counter holds 7 in the cycle after, and the
+       reply carries 7. Errors are counted at 101 and 120, the write is
+       accepted at 129, and a third error is counted at 130, the write's
+       clearing edge. The write wins at 130 and the counter holds 0, so the
+       errors of 101, 120 and 130 are lost. Under the new rule the read clears
+       the counter at 101 and keeps that edge's error. Without the write the
+       counter holds 3 after 130, the next read returns 3, and the two replies
+       add up to all 10 errors. With the write kept, the counter holds 1 after
+       130 and the errors of 101 and 120 are still lost.
+     - minor
+     - ECO 1. A read of register 2 or 3 clears the counter at the edge that
+       loads its reply, and an error counted at the edge at which a read or a
+       write clears a counter is kept. Saturation, the clearing write, the
+       other registers and the ports are unchanged.
+     - ``+test=counters`` and its random runs
