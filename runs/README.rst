@@ -295,3 +295,25 @@ the stage that measures them is reached.
      - 2 clock buffers resized; 225 added or resized; 47,081 placed and routed
      - 246.7 x 203.0 um, 46.8%
      - :doc:`clock_tree`, :doc:`eco_acceptance`
+   * - CI step times, serial to parallel, and whole CI runs
+     - 7b639b8, flow 40c4b90 to eb3927c
+     - CI: function checks, flow through global placement, placed checks, early sign-off
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`ci`
+   * - releases 1.0 and 1.1, views and bad-input tests
+     - 7b639b8, flow 36662e8 and eb3927c
+     - sign-off with ``--release``, views, bad-input tests (figures in the two release build rows)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`releases`

@@ -1,0 +1,119 @@
+Releases
+========
+
+Each release was built in a fresh clone of its commit with an empty build
+folder, and its sign-off ran with ``--release``.
+
+Release 1.1
+-----------
+
+Release 1.1 is commit eb3927c. A fresh clone of it, with an empty build
+folder, ran::
+
+    make signoff NUM_CORES=8 SIGNOFF_ARGS="-j 8 --release"
+    make views NUM_CORES=8
+    make check-abstract-test check-gds-test check-eco-accept-test
+    make liberty-check
+
+``make signoff`` ran 115.1 minutes, the platform derivation included. The
+release build shared its first 11 minutes with the CI run of the same
+commit (:doc:`ci`). Its sign-off run gave ``SIGNOFF PASS erat: 30 passed;
+not applicable: frozen, antenna, levels, faults``, with ``record`` comparing
+all 17 recorded figures with ``runs/signoff.csv`` (17 of 17), and its report
+marks the run as a release. Every sign-off item equals that of the record
+run on the release 1.0 layout, and the release build's layout DEF equals
+release 1.0's. The project's checks that ``make signoff`` runs after it all
+passed, so it ended with status 0. ``make views`` (3.0 minutes) built every
+hand-off view from the ECO database (Liberty at SS and FF, each in a
+session of its own from an SDC without the port driving cell, the LEF
+abstract with the reserved M7 tracks left open, netlists, SPEF, GDS,
+picture and the layer-use report), and its GDS, abstract and set-up script
+checks passed. The
+three bad-input tests rejected their inputs (75 s), and ``make
+liberty-check`` (3.5 minutes) passed and rewrote the tables of
+:doc:`liberty_check`.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result on the release build
+   * - ``signoff run signoff/erat.toml -j 8 --release``
+     - ``SIGNOFF PASS erat: 30 passed; not applicable: frozen, antenna,
+       levels, faults``; ``record`` 17 of 17
+   * - ``make check-fourstate``
+     - PASS, 0 unknown control-output values in 1,149 samples after reset
+   * - ``make check-slvt``
+     - PASS, 1.6% SLVT (758 of 47,081 cells)
+   * - ``make check-clock``
+     - PASS, ``core_clk`` skew 52/59 ps at SS and 46/59 ps at FF, insertion
+       279/300 and 200/210 ps
+   * - ``make check-layers``
+     - PASS, 0 shapes on the 1,296 reserved M7 tracks
+   * - ``make check-scan``
+     - PASS, 16 of 16 chains, 4,829 flops
+   * - ``make views`` with its GDS, abstract and set-up script checks
+     - PASS
+   * - ``make check-abstract-test``, ``check-gds-test``,
+       ``check-eco-accept-test``
+     - each bad input rejected
+   * - ``make liberty-check``
+     - PASS, 514 ports compared
+
+Changes since release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The changes are in the flow only, and the RTL is that of release 1.0.
+
+- A clock stage after routing (``make clock``) balances ``core_clk`` on the
+  routed tree's extracted delays. It resized two level-3 clock buffers,
+  ``clkbuf_3_0_0_core_clk_regs`` (BUFx12 to BUFx5, which delays the branch
+  that held the earliest sinks) and ``clkbuf_3_3_0_core_clk_regs`` (BUFx12
+  to BUFx12f, which speeds the far leaves that held the latest), and routed
+  their four nets again. Skew went from 63 to 52 ps at SS and from 53 to
+  46 ps at FF. Setup at SS went from +53.4 to +39.3 ps, since the worst
+  path now starts on the delayed branch.
+- The tree stage's and global route's clock checks print their figures
+  without a verdict, since their estimates sit 11 to 44 ps off the routed
+  delays (:doc:`grt_correlation`, :doc:`clock_tree`).
+- The ECO round reads the SDC again after each SPEF, so its port budgets
+  come from the routed arrivals, as sign-off's do. After its route it
+  repairs slew and capacitance on its own extraction, and it fails when any
+  pin is over a limit or setup or hold is negative at SS or FF. Its count
+  of nets to route again counts every net it changed
+  (:doc:`eco_acceptance`).
+- ``runs/signoff.csv`` was recorded by ``signoff run ... --record`` on the
+  build of this flow from the release 1.0 layout (:doc:`README`), since a
+  release run compares figures and cannot record them. The release build
+  rebuilt that layout, and its figures equal the recorded ones.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit 36662e8. Its flow is that of commits 5b0a5fd and
+b3a0f42. It adds the records of the uninterrupted empty build and of the
+seventh clock-tree attempt, whose change it reverts. A fresh clone of that
+commit, with an empty build folder, ran::
+
+    make signoff NUM_CORES=8 SIGNOFF_ARGS="-j 8 --release"
+    make views NUM_CORES=8
+    make check-abstract-test check-gds-test
+
+``make signoff`` ran 90.4 minutes, the platform derivation included. Its
+sign-off run, ``signoff run signoff/erat.toml -j 8 --release``, gave
+``SIGNOFF PASS erat: 30 passed; not applicable: frozen, antenna, levels,
+faults``, with ``record`` comparing all 17 recorded figures with
+``runs/signoff.csv`` (17 of 17), and its report marks the run as a release.
+Its figures were setup +53.4 ps at SS and hold +12.0 ps at SS and +5.1 ps
+at FF. Four-state, SLVT share, layer use and scan flush passed. The clock
+check failed on ``core_clk`` skew at SS (63 ps against 59 ps), so ``make
+signoff`` ended with a non-zero status after its last check. ``make views``
+built every hand-off view and its GDS, abstract and set-up script checks
+passed, and the bad abstract and the bad GDS were rejected.
+
+Release 1.0 left ``core_clk`` skew at SS open (63 ps against 59 ps, best
+62 ps in the run of commit 7f082fd), which release 1.1 closes. An earlier
+release point, commit 79caca7, had the same flow, but a fresh clone of it
+fails ``make check-abstract-test``, whose bad-input case was mended in
+commit d500b2a. The commits after 36662e8 up to 770c8d5 change documents
+and records only.

@@ -21,10 +21,10 @@ build (commit eb3927c).
 antenna, levels, faults`**, with `--release`, and every project check
 passes, in one `make signoff NUM_CORES=8 SIGNOFF_ARGS="-j 8 --release"` in
 a fresh clone of commit eb3927c with an empty build folder (release 1.1,
-below). signoff/pending is empty. The clock stage after routing balances
-`core_clk` on its routed delays (runs/clock_tree.rst, attempt 8), so its
-skew is 52 ps at SS and 46 ps at FF against 59 ps. The RTL is frozen at
-commit 7b639b8.
+under Releases). signoff/pending is empty. The clock stage after routing
+balances `core_clk` on its routed delays (runs/clock_tree.rst, attempt 8),
+so its skew is 52 ps at SS and 46 ps at FF against 59 ps. The RTL is frozen
+at commit 7b639b8.
 
 Open items and known weaknesses:
 
@@ -76,110 +76,17 @@ Every figure above except the utilization comes from the ECO database of
 the release 1.1 build, its sign-off run named in the status and the
 project's checks on the same database; the utilization comes from `make
 check-floorplan` on the floorplan database of the same layout. The
-hand-off views (`make views`: Liberty at SS and FF, each in a session of
-its own from an SDC without the port driving cell, the LEF abstract with
-the reserved M7 tracks left open, netlists, SPEF, GDS, picture and the
-layer-use report) were built from that database, and the abstract, GDS and
-set-up script checks passed on them. `make liberty-check` compared the
-Liberty views with the block's own timing (runs/liberty_check.rst).
+hand-off views were built from that database by `make views`, and their
+abstract, GDS and set-up script checks passed. `make liberty-check` compared
+the Liberty views with the block's own timing (runs/liberty_check.rst).
 
-## Release 1.1
+## Releases
 
-Release 1.1 is commit eb3927c. A fresh clone of it, with an empty build
-folder, ran
-
-    make signoff NUM_CORES=8 SIGNOFF_ARGS="-j 8 --release"
-    make views NUM_CORES=8
-    make check-abstract-test check-gds-test check-eco-accept-test
-    make liberty-check
-
-`make signoff` ran 115.1 minutes, the platform derivation included; the
-release build shared its first 11 minutes with the CI run below. Its
-sign-off run gave `SIGNOFF PASS erat: 30 passed; not applicable: frozen,
-antenna, levels, faults`, with `record` comparing all 17 recorded figures
-with runs/signoff.csv (17 of 17), and its report marks the run as a
-release. Every sign-off item equals that of the record run on the release
-1.0 layout, and the release build's layout DEF equals release 1.0's. The
-project's checks that `make signoff` runs after it all passed, so it ended
-with status 0. `make views` (3.0 minutes) built every hand-off view, and its
-GDS, abstract and set-up script checks passed. The three bad-input tests
-rejected their inputs (75 s), and `make liberty-check` (3.5 minutes)
-passed and rewrote the tables of runs/liberty_check.rst.
-
-| check | result on the release build |
-|---|---|
-| `signoff run signoff/erat.toml -j 8 --release` | `SIGNOFF PASS erat: 30 passed; not applicable: frozen, antenna, levels, faults`; `record` 17 of 17 |
-| `make check-fourstate` | PASS, 0 unknown control-output values in 1,149 samples after reset |
-| `make check-slvt` | PASS, 1.6% SLVT (758 of 47,081 cells) |
-| `make check-clock` | PASS, `core_clk` skew 52/59 ps at SS and 46/59 ps at FF, insertion 279/300 and 200/210 ps |
-| `make check-layers` | PASS, 0 shapes on the 1,296 reserved M7 tracks |
-| `make check-scan` | PASS, 16 of 16 chains, 4,829 flops |
-| `make views` with its GDS, abstract and set-up script checks | PASS |
-| `make check-abstract-test`, `check-gds-test`, `check-eco-accept-test` | each bad input rejected |
-| `make liberty-check` | PASS, 514 ports compared |
-
-| check | result |
-|---|---|
-| `signoff run signoff/erat.toml -j 8 --release` | `SIGNOFF PASS erat: 30 passed; not applicable: frozen, antenna, levels, faults`; `record` 17 of 17 |
-| `make check-fourstate` | PASS |
-| `make check-slvt` | PASS, 1.6% SLVT |
-| `make check-clock` | PASS, `core_clk` skew 52/59 ps at SS and 46/59 ps at FF, insertion 279/300 and 200/210 ps |
-| `make check-layers` | PASS, 0 shapes on the 1,296 reserved M7 tracks |
-| `make check-scan` | PASS, 16 of 16 chains |
-| `make views` with its GDS, abstract and set-up script checks | PASS |
-| `make check-abstract-test`, `check-gds-test`, `check-eco-accept-test` | each bad input rejected |
-
-Changes since release 1.0, in the flow only (the RTL is that of 1.0):
-
-- A clock stage after routing (`make clock`) balances `core_clk` on the
-  routed tree's extracted delays. It resized two level-3 clock buffers,
-  `clkbuf_3_0_0_core_clk_regs` (BUFx12 to BUFx5, which delays the branch
-  that held the earliest sinks) and `clkbuf_3_3_0_core_clk_regs` (BUFx12 to
-  BUFx12f, which speeds the far leaves that held the latest), and routed
-  their four nets again. Skew went from 63 to 52 ps at SS and from 53 to
-  46 ps at FF. Setup at SS went from +53.4 to +39.3 ps, since the worst path
-  now starts on the delayed branch.
-- The tree stage's and global route's clock checks print their figures
-  without a verdict, since their estimates sit 11 to 44 ps off the routed
-  delays (runs/grt_correlation.rst, runs/clock_tree.rst).
-- The ECO round reads the SDC again after each SPEF, so its port budgets
-  come from the routed arrivals, as sign-off's do. After its route it
-  repairs slew and capacitance on its own extraction, and it fails when any
-  pin is over a limit or setup or hold is negative at SS or FF. Its count
-  of nets to route again counts every net it changed (runs/eco_acceptance.rst).
-- runs/signoff.csv was recorded by `signoff run ... --record` on the build
-  of this flow from the release 1.0 layout (runs/README.rst), since a
-  release run compares figures and cannot record them. The release build
-  rebuilt that layout, and its figures equal the recorded ones.
-
-## Release 1.0
-
-Release 1.0 is commit 36662e8. Its flow is that of commits 5b0a5fd and
-b3a0f42; it adds the records of the uninterrupted empty build and of the
-seventh clock-tree attempt, whose change it reverts. A fresh clone of that
-commit, with an empty build folder, ran
-
-    make signoff NUM_CORES=8 SIGNOFF_ARGS="-j 8 --release"
-    make views NUM_CORES=8
-    make check-abstract-test check-gds-test
-
-`make signoff` ran 90.4 minutes, the platform derivation included. Its
-sign-off run, `signoff run signoff/erat.toml -j 8 --release`, gave
-`SIGNOFF PASS erat: 30 passed; not applicable: frozen, antenna, levels,
-faults`, with `record` comparing all 17 recorded figures with
-runs/signoff.csv (17 of 17), and its report marks the run as a release.
-Its figures were setup +53.4 ps at SS and hold +12.0 ps at SS and +5.1 ps
-at FF. Four-state, SLVT share, layer use and scan flush passed, and the
-clock check failed on `core_clk` skew at SS (63 ps against 59 ps), so
-`make signoff` ended with a non-zero status after its last check. `make views` built every
-hand-off view and its GDS, abstract and set-up script checks passed, and the
-bad abstract and the bad GDS were rejected.
-
-Release 1.0 left `core_clk` skew at SS open (63 ps against 59 ps, best
-62 ps in the run of commit 7f082fd), which release 1.1 closes. An earlier release point, commit 79caca7, had the
-same flow, but a fresh clone of it fails `make check-abstract-test`, whose
-bad-input case was mended in commit d500b2a. The commits after 36662e8
-up to 770c8d5 change documents and records only.
+Release 1.1 is commit eb3927c, whose fresh clone gave `SIGNOFF PASS erat:
+30 passed; not applicable: frozen, antenna, levels, faults` with `--release`
+and `record` 17 of 17. The builds and checks of each release, and the
+changes since release 1.0, are recorded in
+[runs/releases.rst](runs/releases.rst).
 
 ## Layout of the repository
 
@@ -192,6 +99,7 @@ up to 770c8d5 change documents and records only.
 | `flow/` | OpenROAD-flow-scripts configuration and the project's hook scripts |
 | `scripts/` | seven-layer platform derivation, floorplan check, own sign-off checks, layout picture |
 | `signoff/` | sign-off configuration, locked limits, IR sources, pending items |
+| `eco/` | RTL patches of the ECO, applied by `make eco1-src` to copies under `build/` |
 | `doc/` | specification, interface, integration notes, design review, model checking, verification |
 | `runs/` | table of runs and their records |
 | `tests/` | inputs of the project's own checks and the cases that make them fail |
@@ -228,9 +136,9 @@ Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and Python 3.
 `bash .ci/run` is the test command. It runs from a clean checkout with an
 empty `HOME` and needs only the tools named above, which its first step looks
 up. The flow is pinned at 8 threads, so its runs repeat exactly, and the other
-steps share the remaining 7 of the machine's 15 cores. The steps that run
-beside others are started in the background, and each is waited for by its
-process ID before its log and result are printed.
+steps share the remaining 7 of the machine's 15 cores. Steps that run beside
+others are started in the background and waited for by process ID before
+their logs and results are printed.
 
 | step | command | threads | starts |
 |---|---|---|---|
@@ -251,79 +159,6 @@ would start the flow again. The function checks and the four-state simulation
 are collected before the placed database's steps start, so the threads asked
 for never exceed 15.
 
-The table gives each step's time in a fresh clone, in four runs that each
-shared the machine with other work. The first is the previous CI with
-coverage added, the second the parallel CI at lowered thread counts, the
-third the parallel CI before the grid checks left ci_checks.tcl, and the last
-the present CI.
-
-| run | commit | threads | load beside it |
-|---|---|---|---|
-| serial | 40c4b90 | 4 for every step | another 8-thread flow and other jobs |
-| parallel, lowered | f8a0928 | flow 3, function `-j 2`, early `-j 1` | another 8-thread flow and other jobs |
-| parallel | 8e2034e | as above | none at the start, another 8-thread flow (clock tree, global route) from 5.5 minutes in |
-| parallel, grid apart | e24d13b | as above | none at the start, other jobs from 3 minutes in and another 8-thread flow (an ECO round) from 5 minutes in |
-
-The one-minute load average, the run's own threads included, was 5.4 to 12.2
-in the serial run, 7.9 to 12.9 in the lowered one, 1.7 to 10.0 in the third
-and 0.8 to 12.5 in the last. In the first two clones the floorplan check was
-set to expect the lowered `NUM_CORES`.
-
-| step | serial | parallel, lowered | parallel | parallel, grid apart |
-|---|---|---|---|---|
-| function checks and coverage | 383 s | 676 s | 292 s | 312 s |
-| synthesis | 277 s | 270 s | 276 s | 322 s |
-| floorplan | 194 s | 212 s | 174 s | 221 s |
-| placement | 789 s | 859 s | 838 s | 799 s |
-| checks on the placed design | 238 s with the grid | 250 s with the grid | 261 s with the grid | 58 s |
-| floorplan and scan targets | 23 s, then 16 s again | 25 s | 28 s | 21 s |
-| early sign-off on the placed design | 108 s | 277 s | 131 s | 125 s |
-| power grid of the placed design | in the placed checks | in the placed checks | in the placed checks | 77 s |
-| four-state simulation | 3 s | 3 s | 2 s | 3 s |
-| whole run | 2,035 s (33.9 min) | 1,619 s (27.0 min) | 1,550 s (25.8 min) | 1,467 s (24.5 min) |
-
-In the serial run every step waited for the one before. In the others the
-function checks and the four-state simulation ran beside the flow, and the
-steps on the placed database beside each other. `check_power_grid` on VDD and
-VSS took 150 to 170 s of ci_checks, measured apart on the third run's
-database, and ci_checks was the step that the run waited for last, so the
-grid check was moved to flow/ci_grid.tcl. In the last run early sign-off was
-the longest step after placement.
-
-In these four runs the `lock` check failed, in the function checks and in
-early sign-off, because the branch's copy of the locked limits still lacked
-the die-area goal. Every other check passed.
-
-The whole CI of commit fe6a77c ran on a fresh clone with an empty `HOME`
-(`env HOME=$(mktemp -d) bash .ci/run`) and passed all 8 steps in 1,638 s
-(27.3 min). It shared the machine with an 8-thread detailed route of the
-sign-off build and with a single-threaded early sign-off, so the flow through
-global placement took 1,515 s of it. The function checks with coverage took
-332 s, the placed checks 64 s, the floorplan targets 30 s, early sign-off
-123 s and the grid 83 s.
-
-The whole CI of commit d500b2a ran on a fresh clone with an empty `HOME`
-on the present build machine, which replaced the one of the runs above, and
-passed all 8 steps in 778 s (13.0 min). It shared the machine with the last
-single-threaded check of a sign-off run. The flow through global placement
-took 713 s of it, the function checks with coverage 183 s, the placed checks
-26 s, the floorplan targets 16 s, early sign-off 65 s and the grid 49 s.
-
-The whole CI of commit 5d346ab ran on a fresh clone with an empty `HOME`
-on a quiet machine and passed all 8 steps in 521 s (8.7 min). The flow
-through global placement took 479 s of it, the function checks with
-coverage 146 s, the placed checks 19 s, the floorplan targets 9 s, early
-sign-off 42 s and the grid 30 s.
-
-The whole CI of commit eb3927c (release 1.1) ran on a fresh clone with an
-empty `HOME` and passed all 8 steps in 686 s (11.4 min). It shared the
-machine with the release build's synthesis and placement. The flow through
-global placement took 622 s of it, the function checks with coverage
-193 s, the placed checks 30 s, the floorplan targets 13 s, early sign-off
-64 s and the grid 46 s.
-
-The whole run is the flow through placement (21.5 and 22.4 minutes in the
-last two runs of the table, 11.9 and 8.0 minutes on the present machine) and early
-sign-off after it. More threads do not
-shorten placement, because global placement keeps about two cores busy (172%
-and 218% CPU in those runs).
+The whole CI of commit eb3927c (release 1.1) passed all 8 steps in 686 s
+on a fresh clone. Step times of that and earlier runs are recorded in
+[runs/ci.rst](runs/ci.rst).
