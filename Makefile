@@ -45,7 +45,7 @@ define stamp
 	else mv $$digest $(STAMPS)/$(1).sum; echo "stamp: $(1) inputs changed"; fi
 endef
 
-.PHONY: eco1 eco1-src eco1-synth eco1-bench-base eco1-bench check-fourstate-eco1
+.PHONY: eco1 signoff-eco1 eco1-views eco1-src eco1-synth eco1-bench-base eco1-bench check-fourstate-eco1
 .PHONY: FORCE platform synth floorplan place cts grt route final clock eco views signoff \
 	check-fourstate check-slvt check-clock check-clock-cts check-clock-grt check-layers check-scan \
 	ci-flow ci-grid ci-grid-VDD ci-grid-VSS check-floorplan check-floorplan-test timing power-sources model bench \
@@ -363,6 +363,44 @@ $(ECO1_RESULTS)/6_final.gds: $(STAMPS)/eco1.sum
 	@grep "^final_corners:" $(ECO1_LOGS)/6_report.log
 
 eco1: $(ECO1_RESULTS)/6_final.gds
+
+# sign-off of the ECO'd block, and the project's own checks on its
+# database. the base's targets are run with the ECO's results folder
+signoff-eco1: eco1 $(POWER_SOURCES)
+	status=0; \
+	signoff run signoff/erat_eco1.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/erat_eco1 || status=1; \
+	$(MAKE) --no-print-directory -k check-slvt check-clock check-layers check-scan RESULTS=$(ECO1_RESULTS) || status=1; \
+	$(MAKE) --no-print-directory check-fourstate-eco1 || status=1; \
+	exit $$status
+
+# hand-off views of the ECO'd block, written and checked as the base's
+ECO1_VIEWS := $(BUILD)/views_eco1
+
+eco1-views: eco1
+	@mkdir -p $(ECO1_VIEWS)
+	$(ORFS_ECO1) DONT_USE_CELLS="$(DONT_USE)" run RUN_SCRIPT=$(ROOT)/flow/views.tcl RUN_LOG_NAME_STEM=views_abstract \
+		ERAT_VIEW=abstract ERAT_VIEW_ODB=$(ECO1_RESULTS)/6_final.odb ERAT_VIEWS=$(ECO1_VIEWS) > /dev/null 2>&1 \
+		|| { grep "^views:" $(ECO1_LOGS)/views_abstract.log; exit 1; }
+	@grep "^views:" $(ECO1_LOGS)/views_abstract.log
+	test -s $(ECO1_VIEWS)/erat.lef -a -s $(ECO1_VIEWS)/erat.v -a -s $(ECO1_VIEWS)/erat_slow.spef -a -s $(ECO1_VIEWS)/erat_fast.spef
+	grep -v "^set_driving_cell" constraints/erat_func.sdc > $(ECO1_VIEWS)/erat_func_model.sdc
+	for corner in slow fast; do \
+		$(ORFS_ECO1) DONT_USE_CELLS="$(DONT_USE)" run RUN_SCRIPT=$(ROOT)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner \
+			ERAT_VIEW=liberty ERAT_VIEW_ODB=$(ECO1_RESULTS)/6_final.odb ERAT_VIEWS=$(ECO1_VIEWS) \
+			ERAT_SDC=$(ECO1_VIEWS)/erat_func_model.sdc > /dev/null 2>&1 \
+			|| { grep "^views:" $(ECO1_LOGS)/views_$$corner.log; exit 1; }; \
+		grep "^views:" $(ECO1_LOGS)/views_$$corner.log; \
+		test -s $(ECO1_VIEWS)/erat_$$corner.lib || exit 1; \
+	done
+	cp $(ECO1_RESULTS)/6_final.gds $(ECO1_VIEWS)/erat.gds
+	cp constraints/erat_func.sdc $(ECO1_VIEWS)/erat_func.sdc
+	cp constraints/erat_shift.sdc $(ECO1_VIEWS)/erat_shift.sdc
+	cp scripts/platform/derive.tcl $(ECO1_VIEWS)/derive_platform.tcl
+	ERAT_ODB=$(ECO1_RESULTS)/6_final.odb ERAT_LAYER_REPORT=$(ECO1_VIEWS)/layer_use.csv \
+		$(CHECK_OPENROAD) scripts/checks/layer_use.tcl > $(ECO1_VIEWS)/layer_use.log 2>&1; \
+		grep "^layer_use:" $(ECO1_VIEWS)/layer_use.log
+	@grep -q "^layer_use: PASS" $(ECO1_VIEWS)/layer_use.log
+	$(MAKE) --no-print-directory check-gds check-derive check-abstract VIEWS=$(ECO1_VIEWS)
 
 # the patched testbench must fail on the release 1.1 RTL
 eco1-bench-base: $(ECO1)/bench_only/design.json

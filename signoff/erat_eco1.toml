@@ -6,10 +6,17 @@ design = "build/eco1/$copy/design.json"
 [vars]
 copy = "src"
 
+# the ECO starts from release 1.1's final database, which is the ECO
+# round's as make rebuilds it
+[frozen]
+start = "build/flow/results/asap7/erat/eco/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+
 [files]
 synth = "build/flow/results/asap7/erat/eco1/1_2_yosys.v"
 odb = "build/flow/results/asap7/erat/eco1/6_final.odb"
 gds = "build/flow/results/asap7/erat/eco1/6_final.gds"
+
 [platform]
 lef = [
   "build/platform/asap7_7m/lef/asap7_tech_1x_201209.lef",
