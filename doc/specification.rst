@@ -295,7 +295,8 @@ given in :doc:`interface`, sections Misses and Fills.
 
 Configuration packets ride the fill channel under their own opcodes. They set
 the replacement mode and the leader select, and they read or clear the two
-parity-error counters. A read is answered on ``walk_miss`` ahead of waiting
+parity-error counters. From release 1.2 a read of a counter also clears it.
+A read is answered on ``walk_miss`` ahead of waiting
 misses, from a reply register of its own. The walker sends no configuration
 read while the reply to an earlier one has not been taken, so the register is
 always free for a new reply. ``walk_fill_ready`` never depends on
