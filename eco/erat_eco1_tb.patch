@@ -154,7 +154,7 @@
 +      if (flip_check != NONE && erat_fault_pkg::flips_done != flip_check)
 +        fail($sformatf("macro model made %0d flips, expected %0d", erat_fault_pkg::flips_done, flip_check));
 +      flip_check = NONE;
-+      if (urange(0, 999) < flip_per_mille && pool.size() > 0) begin
++      if (flip_per_mille > 0 && urange(0, 999) < flip_per_mille && pool.size() > 0) begin
 +        page_t p;
 +        for (int tries = 0; tries < 8; tries++) begin
 +          p = pool[urange(0, pool.size() - 1)];
