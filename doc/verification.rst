@@ -629,3 +629,224 @@ Not checked
 - Scan ports, which stay at zero in functional mode.
 - Core reset pulses shorter than 8 cycles and fabric reset pulses shorter
   than 4, which :doc:`interface` excludes, and the two resets overlapping.
+
+ECO 1 testbench
+---------------
+
+In ECO 1 a read of configuration register 2 or 3 clears the counter that it
+returns. A read accepted at edge ``a`` still returns the count held in the
+cycle after ``a``, and the counter is cleared at ``a+1``, the edge that loads
+the reply. An error counted at an edge at which a read or a write clears the
+counter is kept, so the counter holds 1 after that edge. Saturation at 65,535,
+the clearing write and every other register are unchanged. Consecutive reads
+must therefore add up to every error counted.
+
+The testbench for ECO 1 is the patch ``eco/erat_eco1_tb.patch`` against the
+testbench, the model and ``design.json`` of release 1.1. ``make eco1-src``
+applies it to the copies in ``build/eco1/src``, with the ECO's RTL, and
+``build/eco1/bench_only``, with the RTL of release 1.1. The testbench and the
+model were written from :doc:`interface` and the rule above, without reading
+the ECO's RTL.
+
+Model
+~~~~~
+
+A read of register 2 or 3 queues a clear for ``a+1`` in the queue that holds
+configuration writes. At a clearing edge, from a read or a write, the counter
+is set to 1 when its port counts an error at that edge and to 0 otherwise. The
+reply is still taken from the state after ``a``, so it contains an error
+counted at ``a`` and leaves one counted at ``a+1`` to the next read.
+
+Testbench
+~~~~~~~~~
+
+``+test=counters`` is added as the twelfth run, the most that sign-off
+allows. The random runs first tell the two copies apart, then flip one tag bit
+in 8 of every 1,000 cycles, in copy 0, copy 1 or both, of a pool page that the
+model holds valid, and they send configuration packets in 6 of every 1,000
+cycles instead of 3. A flip is not requested while a lookup sampled at the
+previous edge reads that set, because the macros are read two edges after the
+sample edge and the model takes the contents one edge after it. Every reply
+is compared with the model, as before, and after each flip the number of
+halves that the macro model inverted is compared with the model's count. The
+other runs draw the same stimulus as in release 1.1.
+
+The parity run reads the counters after each case, so under ECO 1 each read
+returns only the errors since the previous read:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - case of the parity run
+     - release 1.1
+     - ECO 1
+   * - both copies, a hitting way on port 0 and a page not held on port 1
+     - 2 and 2
+     - 1 and 1
+   * - different copies and ways at one edge
+     - 3 and 3
+     - 1 and 1
+   * - an error in a way that is not valid
+     - 3 and 3
+     - 0 and 0
+   * - a clearing write that takes effect at the error's edge
+     - 0
+     - 1
+   * - a clearing write that takes effect one edge before the error
+     - 1
+     - 1
+
+Error pump
+~~~~~~~~~~
+
+Saturation takes 65,535 errors, and each error needs a valid entry with a
+flipped bit, which the error's own parity clear removes five edges after the
+lookup. The pump holds one page in each of sets 201 and 202. The walker
+answers each miss at once, and every copy that the fill writes is flipped in
+both copies at the next edge. Each port offers a pumped page only while
+``lookupN_req_ready`` is high and only at the edges at which the lookup must
+err, from the first erring lookup on the set to four edges later, the last
+edge sampled before the clear lands. Every pumped lookup therefore counts one
+error, and the testbench counts them itself, apart from the model. With two
+sets the pump gives about one error per port every two edges.
+
+Counters run
+~~~~~~~~~~~~
+
+Both copies of the page in set 210 are flipped before each case, so a lookup
+on either port errs. Edge ``c`` is the clearing edge ``a+1`` of the packet
+accepted at ``a``. Each expected count is held by the testbench and compared
+exactly, and the model checks every reply as well.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 44 34
+
+   * - case
+     - stimulus
+     - expected
+   * - reset values
+     - reads of registers 2 and 3 after a core reset
+     - 0 and 0
+   * - a read clears its own counter
+     - 3 errors on port 0 and 5 on port 1 at consecutive edges, then two
+       reads of each register
+     - 3 then 0, and 5 then 0
+   * - reads of other registers
+     - 4 and 2 errors, reads of registers 0, 1, 4, 5, 9 and 255, a read of
+       register 3, one more error on port 1, then reads of registers 2 and 3
+     - 2 from register 3, then 4 and 1
+   * - a clearing write of the other counter
+     - one error on each port, a write of register 3, reads of both
+     - 1 and 0
+   * - a read and an error
+     - errors on both ports at one edge from ``c-2`` to ``c+2``, with a
+       read of register 2, then of register 3, accepted at ``a``, then a
+       read of the same register
+     - the reply includes the error at ``c-2`` and ``c-1`` and not from
+       ``c`` on, the next read is 0 before ``c`` and 1 from ``c`` on, and
+       the other counter gains 1
+   * - a clearing write and an error
+     - the same with a write of register 2, then of register 3
+     - the next read is 0 for an error before ``c`` and 1 from ``c`` on
+   * - consecutive reads
+     - the pump for 4,000 cycles while registers 2, 3, 3, 2, 0, 2, 4 and 3
+       are read in turn, each read offered as soon as the previous reply
+       is accepted, then one last read of each counter
+     - the replies of each counter add up to the errors pumped on its port,
+       and at least 1,000 of them
+   * - saturation
+     - after a core reset, the pump until each port has counted 65,551
+       errors, then a read of register 2 with an error at ``a`` and a read
+       of register 3 with an error at ``c``
+     - 65,535 from both, port 1's counter still 65,535 after the error at
+       the first read, then 0 from register 2 and 1 from register 3
+
+In the run of sign-off below, 753 reads added up to 2,002 errors on each
+port, and the saturation pump ended at edge 127,150 with 65,551 errors on
+each port. The whole run took 127,297 core edges, 135,207 lookups and 19,263
+fills, in 8.6 s of CPU time.
+
+Results
+~~~~~~~
+
+Run on the copies made by ``make eco1-src`` from commit ef62bdf:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - command
+     - result
+   * - ``signoff run signoff/erat_eco1.toml -D copy=bench_only --only
+       design,bench -j 5 --out build/signoff/erat_eco1_bench_base``, the
+       testbench on the RTL of release 1.1
+     - ``FAIL bench 11 of 16 items passed``, ``SIGNOFF FAIL erat_eco1 (not
+       signed off): 1 passed; failed: bench``. The first failing line is
+       ``fail run/test=random,seed=1: BENCH FAIL: edge 6173: configuration
+       reply 40080000000000000010, expected 40080000000000000006``. The
+       parity, counters and other two random runs fail too, and the
+       earliest failure is the counters run's second read of register 2
+       at edge 161 (reply 3, expected 0)
+   * - ``signoff run signoff/erat_eco1.toml --only
+       lock,design,bench,mutants,coverage -j 5 --out
+       build/signoff/erat_eco1_bench``, the testbench on the ECO's RTL
+     - ``PASS bench 16 of 16 items passed``, ``PASS coverage 3 of 3 items
+       passed``, ``PASS mutants 2 of 2 items passed``, ``SIGNOFF PARTIAL
+       erat_eco1 (not signed off): 5 passed``, partial because only five
+       checks were asked for
+
+The first command is that of ``make eco1-bench-base`` with ``-j 5`` in
+place of ``-j 8``. In the second, the twelve runs took 18.4 s together
+(``rtl_simulation_s``), lines and branches were covered 431 of 431 and 144 of
+144, and the mutation check caught 30 of 30 mutants over all modules and 19 of
+20 in control logic, with 2 more in each draw proved equivalent. The
+survivor is the one described under Mutation, the write side of the fabric
+crossing's reset handshake stuck at acknowledged, which only a fabric reset
+shorter than :doc:`interface` allows can show. No test was added for it.
+
+A second draw, ``signoff run signoff/erat_eco1.toml --only mutants --seed 2
+-j 5``, caught 29 of 30 over all modules and 17 of 20 in control logic. Its
+one mutant in the configuration block, bit 6 of the reply's register number
+inverted, was caught by the parity run. The four survivors lie outside the
+change: the second stage of the crossing's echo synchronizer inverted, two
+changes to the read side's reset acknowledgment in the fabric crossing, and
+port 0's hit-valid term stuck at 1 in the pseudo-LRU update of set 7. They
+were not analysed further and remain open. That draw was not run on the
+testbench of release 1.1.
+
+The counters run was also built with the model changed on purpose and run on
+the ECO's RTL, and with the model's verdict only printed on the RTL of
+release 1.1:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - change
+     - first failure of the counters run
+   * - a clear wins over an error at the clearing edge
+     - edge 487: reply 1, expected 0, the read after the case with the
+       error at ``c``
+   * - a read clears its counter at ``a+2``
+     - edge 487, the same line
+   * - the counters wrap instead of saturating
+     - edge 127,188: reply ``ffff``, expected ``10``
+   * - release 1.1 RTL, the model's verdict printed only
+     - the model at edge 161 (reply 3, expected 0), then the testbench's
+       own check, ``register 2 reads 3, expected 0``
+
+Not checked
+~~~~~~~~~~~
+
+- A clearing write of a saturated counter. Saturation is reached once in the
+  run, and both of its cases are reads.
+- A clear in the edges around a core reset, which clears the counters
+  anyway.
+- Reads offered while a reply waits, which :doc:`interface` forbids the
+  walker, as in release 1.1.
+- How often a random run meets an error at a clearing edge. The random runs
+  count their counter reads and the errors those reads returned (11 to 17
+  reads and 25 to 40 errors in the three runs of sign-off), not the edges at
+  which they met.
