@@ -109,7 +109,8 @@ changes since release 1.0, are recorded in
 The project needs the machine's `signoff` command (the project's sign-off),
 OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`) with the asap7 platform,
 Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and Python 3.
-`make model` also needs Debian's `rumur` and a C compiler.
+`make model` also needs Debian's `rumur` and a C compiler. Only a
+`SIGNOFF PASS` line of that command counts as signed off.
 
 ## Commands
 
