@@ -39,6 +39,15 @@ proc eco_figures {label} {
 }
 eco_figures "frozen database:"
 
+# nets over a limit in the frozen database are the base's and are left as
+# they are. the acceptance still judges them
+set frozen_over {}
+foreach violator [limit_violators -max_slew -max_capacitance -max_fanout] {
+    set pin [get_pins -quiet [lindex $violator 1]]
+    if {$pin ne ""} { dict set frozen_over [get_full_name [get_nets -of_objects $pin]] 1 }
+}
+puts "eco1: [dict size $frozen_over] nets over a limit in the frozen database"
+
 # starting state
 # each instance's master and place, and each net's pins. the start
 # instances are those of the frozen database less its fill cells, which are
@@ -403,54 +412,8 @@ proc hold_start_cells {state} {
 }
 
 set changed [place_changed]
-eco_figures "new cones placed, before repair (placement estimates on new nets),"
 
-# repair
-estimate_parasitics -placement
-read_parasitics [dict create slow $::env(ERAT_ECO_SPEF) fast $::env(ERAT_ECO_SPEF)]
-hold_start_cells 1
-repair_design -verbose
-unset_case_analysis [get_ports scan_enable]
-repair_timing_helper
-set_case_analysis 0 [get_ports scan_enable]
-hold_start_cells 0
-eco_figures "after repair, before routing,"
-
-set changed [place_changed]
-lassign [remove_changed_wires] rerouted removed_wires
-puts "eco1: $changed instances added or resized, $rerouted nets to route again, $removed_wires of their wires removed"
-global_route -end_incremental
-
-# routing and fill
-proc route_and_fill {} {
-    detailed_route -output_drc $::env(REPORTS_DIR)/eco1_drc.rpt -verbose 1
-    filler_placement $::env(FILL_CELLS)
-    check_placement
-    global_connect
-    write_db $::env(RESULTS_DIR)/6_1_fill.odb
-}
-
-# extraction
-# extract_parasitics rewrites the wires in memory, and the stage may route
-# again after it, so the written database is extracted in a session of its
-# own
-proc extract_and_read {} {
-    set script $::env(OBJECTS_DIR)/eco1_extract.tcl
-    set channel [open $script w]
-    puts $channel [list read_db $::env(RESULTS_DIR)/6_1_fill.odb]
-    puts $channel "define_process_corner -ext_model_index 0 X"
-    puts $channel [list extract_parasitics -ext_model_file $::env(RCX_RULES)]
-    puts $channel [list write_spef $::env(RESULTS_DIR)/eco1_end.spef]
-    close $channel
-    exec {*}$::env(OPENROAD_CMD) -no_splash $script >& $::env(LOG_DIR)/eco1_extract.log
-    read_parasitics [dict create slow $::env(RESULTS_DIR)/eco1_end.spef fast $::env(RESULTS_DIR)/eco1_end.spef]
-}
-
-route_and_fill
-extract_and_read
-eco_figures "routed,"
-
-# slew, capacitance and fanout after the route
+# slew, capacitance and fanout
 # judged at 97% of the slew limit (310 of 320 ps), as in the ECO round. a
 # new driver takes the smallest stronger size of its family and threshold
 # voltage that clears its net. a start driver is never changed: a BUFx4
@@ -478,7 +441,7 @@ proc stronger_sizes {master} {
 }
 
 proc repair_new_limits {} {
-    global start_insts
+    global start_insts frozen_over
     set block [ord::get_db_block]
     set db [ord::get_db]
     set_max_transition 310 [current_design]
@@ -493,6 +456,10 @@ proc repair_new_limits {} {
     set split 0
     dict for {net_name pins} $over {
         set net [get_nets $net_name]
+        if {[dict exists $frozen_over $net_name]} {
+            puts "eco1: $net_name over a limit in the frozen database, left as it is"
+            continue
+        }
         if {[llength [limit_violators -max_slew -max_capacitance -max_fanout -net $net]] == 0} continue
         set db_net [sta::sta_to_db_net $net]
         set drivers [get_pins -quiet -of_objects $net -filter "direction==output"]
@@ -543,8 +510,79 @@ proc repair_new_limits {} {
     puts "eco1: limits on the routed wires: $sized new drivers sized up, $split nets split"
 }
 
+# repair
+# repair_design stops (RSZ-3006) on a net whose loads include a dont_touch
+# pin, so slew and capacitance on the placement estimates are repaired by
+# the same step as after routing, which changes only new cells. the timing
+# repair runs only when a slack is negative, and a stop of it is logged
+# and left to the acceptance
+estimate_parasitics -placement
+read_parasitics [dict create slow $::env(ERAT_ECO_SPEF) fast $::env(ERAT_ECO_SPEF)]
+eco_figures "new cones placed, placement estimates on new nets,"
+repair_new_limits
+set negative 0
+foreach corner {slow fast} {
+    foreach side {max min} {
+        if {[sta::worst_slack -corner $corner -$side] < 0} { set negative 1 }
+    }
+}
+if {$negative} {
+    hold_start_cells 1
+    unset_case_analysis [get_ports scan_enable]
+    if {[catch {repair_timing_helper} message]} {
+        puts "eco1: repair_timing stopped: $message"
+    }
+    set_case_analysis 0 [get_ports scan_enable]
+    hold_start_cells 0
+}
+eco_figures "after repair, before routing,"
+
+set changed [place_changed]
+lassign [remove_changed_wires] rerouted removed_wires
+puts "eco1: $changed instances added or resized, $rerouted nets to route again, $removed_wires of their wires removed"
+global_route -end_incremental
+
+# routing and fill
+proc route_and_fill {} {
+    detailed_route -output_drc $::env(REPORTS_DIR)/eco1_drc.rpt -verbose 1
+    filler_placement $::env(FILL_CELLS)
+    check_placement
+    global_connect
+    write_db $::env(RESULTS_DIR)/6_1_fill.odb
+}
+
+# extraction
+# extract_parasitics rewrites the wires in memory, and the stage may route
+# again after it, so the written database is extracted in a session of its
+# own
+proc extract_and_read {} {
+    set script $::env(OBJECTS_DIR)/eco1_extract.tcl
+    set channel [open $script w]
+    puts $channel [list read_db $::env(RESULTS_DIR)/6_1_fill.odb]
+    puts $channel "define_process_corner -ext_model_index 0 X"
+    puts $channel [list extract_parasitics -ext_model_file $::env(RCX_RULES)]
+    puts $channel [list write_spef $::env(RESULTS_DIR)/eco1_end.spef]
+    close $channel
+    exec {*}$::env(OPENROAD_CMD) -no_splash $script >& $::env(LOG_DIR)/eco1_extract.log
+    read_parasitics [dict create slow $::env(RESULTS_DIR)/eco1_end.spef fast $::env(RESULTS_DIR)/eco1_end.spef]
+}
+
+route_and_fill
+extract_and_read
+eco_figures "routed,"
+
+proc new_violations {} {
+    global frozen_over
+    set count 0
+    foreach violator [limit_violators -max_slew -max_capacitance -max_fanout] {
+        set pin [get_pins -quiet [lindex $violator 1]]
+        if {$pin eq "" || ![dict exists $frozen_over [get_full_name [get_nets -of_objects $pin]]]} { incr count }
+    }
+    return $count
+}
+
 for {set pass 1} {$pass <= 3} {incr pass} {
-    if {[llength [limit_violators -max_slew -max_capacitance -max_fanout]] == 0} break
+    if {[new_violations] == 0} break
     remove_fillers
     record_state
     global_route -start_incremental
