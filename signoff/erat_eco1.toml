@@ -11,6 +11,22 @@ copy = "src"
 [frozen]
 start = "build/flow/results/asap7/erat/eco/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+except = [
+  "_51387_", "_51388_", "_51389_", "_51390_", "_51391_", "_51392_", "_51394_", "_51395_",
+  "_51397_", "_51398_", "_51399_", "_51402_", "_51403_", "_51404_", "_51405_", "_51406_",
+  "_51407_", "_51408_", "_51409_", "_51410_", "_51411_", "_51412_", "_51413_", "_51414_",
+  "_51415_", "_51416_", "_51417_", "_51418_", "_51419_", "_51420_", "_51421_", "_51422_",
+  "_51423_", "_51424_", "_51425_", "_51426_", "_51427_", "_51428_", "_51429_", "_51430_",
+  "_51431_", "_51432_", "_51433_", "_51434_", "_51435_", "_51436_", "_51437_", "_51438_",
+  "_51439_", "_51440_", "_51441_", "_51442_", "_51443_", "_51444_", "_51445_", "_51446_",
+  "_51447_", "_51449_", "_51450_", "_51451_", "_51452_", "_51455_", "_51456_", "_51457_",
+  "_51458_", "_51459_", "_51460_", "_51461_", "_51462_", "_51463_", "_51464_", "_51465_",
+  "_51466_", "_51467_", "_51468_", "_51469_", "_51470_", "_51471_", "_51472_", "_51473_",
+  "_51474_", "_51475_", "_51476_", "_51477_", "_51478_", "_51479_", "_51480_", "_51482_",
+  "_51483_", "_51484_", "_51485_", "_51486_", "_51487_", "_51488_", "_51489_", "_51490_",
+  "_51491_", "_63767_", "_63768_", "_63769_", "_63770_", "place11580", "wire14274",
+]
+reason = "the gates of the parity counters' old fan-in cones that drive nothing once the counters read the new cones, removed by the ECO stage, whose change log (eco1_changes.txt) lists them"
 
 [files]
 synth = "build/flow/results/asap7/erat/eco1/1_2_yosys.v"
@@ -178,3 +194,15 @@ reason = "the write and read pointers of the invalidation FIFO are 3-bit Gray co
 scheme = "qualified"
 from = ["u_cdc.storage"]
 reason = "a FIFO word is written at the fabric edge that advances the write pointer, and the core side loads the word at its read pointer only while head_valid, which follows from that pointer through its two-flop synchronizer, so the word has been stable for over a core cycle"
+
+# the ECO's own bounds, derived in its run record from the synthesized
+# difference: the patched cones' 135 cells with a tenth more for repair, and
+# twice the 226 nets whose pins the patch changes, for the neighbours that
+# the detailed router routes again
+[[goal]]
+figure = "cells_added"
+max = 150
+
+[[goal]]
+figure = "nets_rerouted"
+max = 452
