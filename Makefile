@@ -45,7 +45,7 @@ define stamp
 	else mv $$digest $(STAMPS)/$(1).sum; echo "stamp: $(1) inputs changed"; fi
 endef
 
-.PHONY: eco1 signoff-eco1 eco1-views eco1-src eco1-synth eco1-bench-base eco1-bench check-fourstate-eco1
+.PHONY: eco1 signoff-eco1 check-eco1 eco1-views eco1-src eco1-synth eco1-bench-base eco1-bench check-fourstate-eco1
 .PHONY: FORCE platform synth floorplan place cts grt route final clock eco views signoff \
 	check-fourstate check-slvt check-clock check-clock-cts check-clock-grt check-layers check-scan \
 	ci-flow ci-grid ci-grid-VDD ci-grid-VSS check-floorplan check-floorplan-test timing power-sources model bench \
@@ -365,11 +365,19 @@ $(ECO1_RESULTS)/6_final.gds: $(STAMPS)/eco1.sum
 eco1: $(ECO1_RESULTS)/6_final.gds
 
 # sign-off of the ECO'd block, and the project's own checks on its
-# database. the base's targets are run with the ECO's results folder
+# database, each run whatever the others gave
 signoff-eco1: eco1 $(POWER_SOURCES)
 	status=0; \
 	signoff run signoff/erat_eco1.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/erat_eco1 || status=1; \
-	$(MAKE) --no-print-directory -k check-slvt check-clock check-layers check-scan RESULTS=$(ECO1_RESULTS) || status=1; \
+	$(MAKE) --no-print-directory check-eco1 || status=1; \
+	exit $$status
+
+check-eco1: $(ECO1)/src/design.json
+	status=0; \
+	ERAT_DESIGN=$(ECO1_RESULTS)/6_final.odb $(CHECK_OPENROAD) scripts/checks/slvt_share.tcl || status=1; \
+	ERAT_ODB=$(ECO1_RESULTS)/6_final.odb ERAT_SDC=constraints/erat_func.sdc $(CHECK_OPENROAD) scripts/checks/clock_tree.tcl || status=1; \
+	ERAT_ODB=$(ECO1_RESULTS)/6_final.odb $(CHECK_OPENROAD) scripts/checks/layer_use.tcl || status=1; \
+	ERAT_NETLIST=$(ECO1_RESULTS)/6_final.v $(CHECK_OPENROAD) scripts/checks/scan_flush.tcl || status=1; \
 	$(MAKE) --no-print-directory check-fourstate-eco1 || status=1; \
 	exit $$status
 
