@@ -45,7 +45,7 @@ define stamp
 	else mv $$digest $(STAMPS)/$(1).sum; echo "stamp: $(1) inputs changed"; fi
 endef
 
-.PHONY: eco1 signoff-eco1 check-eco1 eco1-views eco1-src eco1-synth eco1-bench-base eco1-bench check-fourstate-eco1
+.PHONY: eco1 signoff-eco1 check-eco1 eco1-liberty-check eco1-views eco1-src eco1-synth eco1-bench-base eco1-bench check-fourstate-eco1
 .PHONY: FORCE platform synth floorplan place cts grt route final clock eco views signoff \
 	check-fourstate check-slvt check-clock check-clock-cts check-clock-grt check-layers check-scan \
 	ci-flow ci-grid ci-grid-VDD ci-grid-VSS check-floorplan check-floorplan-test timing power-sources model bench \
@@ -409,6 +409,13 @@ eco1-views: eco1
 		grep "^layer_use:" $(ECO1_VIEWS)/layer_use.log
 	@grep -q "^layer_use: PASS" $(ECO1_VIEWS)/layer_use.log
 	$(MAKE) --no-print-directory check-gds check-derive check-abstract VIEWS=$(ECO1_VIEWS)
+
+# the ECO'd block's Liberty views against its own timing, written to a
+# table file of their own beside release 1.1's
+eco1-liberty-check:
+	ERAT_VIEWS=$(ECO1_VIEWS) ERAT_RECORD=$(ROOT)/runs/liberty_check_eco1_tables.txt ERAT_BUILD="$(LIBERTY_BUILD), ECO 1" \
+		$(CHECK_OPENROAD) scripts/checks/liberty_ports.tcl > $(ECO1_VIEWS)/liberty_ports.log 2>&1; \
+		status=$$?; grep "^liberty_ports:" $(ECO1_VIEWS)/liberty_ports.log; test $$status -eq 0
 
 # the patched testbench must fail on the release 1.1 RTL
 eco1-bench-base: $(ECO1)/bench_only/design.json
