@@ -551,6 +551,47 @@ every chain (4,829 flops in all). The floorplan check reads the same lengths
 on that run's placed database. They follow the stitching by location and
 change with every layout.
 
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1's layout after ECO 1, which makes a read of a
+parity counter clear it (:doc:`interface`, Configuration registers). The
+top level sees no change at the ports or pins. The die, the pins and their
+order, the straps, the M7 reservation, the clock tree and the scan chains
+are those of release 1.1, and the abstract that ``make eco1-views`` wrote
+equals release 1.1's line for line. The ECO adds 135 cells and removes 103
+near the configuration registers (runs/eco1.rst).
+
+The Liberty views moved as follows, release 1.1's views and the ECO's both
+written from the release 1.2 build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - release 1.2
+   * - area
+     - 23,226.566 um2
+     - 23,228.912 um2
+   * - ``core_clk`` pin capacitance, SS / FF
+     - 2.4202 / 2.9137 fF
+     - 2.4435 / 2.9371 fF
+   * - ``walk_miss_data[10]`` clock to output, SS, first table entry
+     - 443.6 ps
+     - 433.4 ps
+
+The pin capacitance of ``walk_miss_data[2]`` rose by 0.31 fF and that of
+``walk_miss_data[4]`` by 0.20 fF at both corners, and ten other pins moved
+by 0.05 fF or less. The clock-to-output tables of ``walk_miss_valid`` and ``walk_miss_data[11]``
+moved by -1.8 and +1.2 ps at SS (-0.9 and +0.6 ps at FF). The tables of
+every other pin moved by 0.5 ps or less. The ECO resized and moved no start
+cell, so the change at ``walk_miss_data[10]`` (10.4 ps earlier at SS, 4.9 ps
+at FF) comes from wires that the ECO's detailed route rebuilt; which wire
+was not traced. Against the block's own timing the ECO's views differ from
+release 1.1's by 0.1 ps at most (runs/liberty_check_eco1_tables.txt beside
+runs/liberty_check_tables.txt).
+
 Estimates
 ---------
 

@@ -507,7 +507,7 @@ proc repair_new_limits {} {
         incr split
     }
     set_max_transition 320 [current_design]
-    puts "eco1: limits on the routed wires: $sized new drivers sized up, $split nets split"
+    puts "eco1: slew, capacitance and fanout: $sized new drivers sized up, $split nets split"
 }
 
 # repair

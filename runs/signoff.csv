@@ -14,3 +14,18 @@ erat,setup_slack_ns,0.039321
 erat,synth_cells,45435
 erat,timed_endpoints,24204
 erat,wire_length_um,603060
+erat_eco1,bench_cycles,12000
+erat_eco1,bench_lookup_rate_pct,100
+erat_eco1,cell_area_um2,6027.93
+erat_eco1,core_area_um2,50084.3
+erat_eco1,die_area_um2,51597.8
+erat_eco1,excepted_endpoints,96
+erat_eco1,exceptions,22
+erat_eco1,hold_slack_ns,0.008697
+erat_eco1,max_delays_ns,2.843
+erat_eco1,period_ns,1.176
+erat_eco1,power_mw,53.2655
+erat_eco1,setup_slack_ns,0.039353
+erat_eco1,synth_cells,44787
+erat_eco1,timed_endpoints,24204
+erat_eco1,wire_length_um,603210
