@@ -45,7 +45,7 @@ define stamp
 	else mv $$digest $(STAMPS)/$(1).sum; echo "stamp: $(1) inputs changed"; fi
 endef
 
-.PHONY: eco1 signoff-eco1 check-eco1 eco1-liberty-check eco1-views eco1-src eco1-synth eco1-bench-base eco1-bench check-fourstate-eco1
+.PHONY: eco1 eco1-picture signoff-eco1 check-eco1 eco1-liberty-check eco1-views eco1-src eco1-synth eco1-bench-base eco1-bench check-fourstate-eco1
 .PHONY: FORCE platform synth floorplan place cts grt route final clock eco views signoff \
 	check-fourstate check-slvt check-clock check-clock-cts check-clock-grt check-layers check-scan \
 	ci-flow ci-grid ci-grid-VDD ci-grid-VSS check-floorplan check-floorplan-test timing power-sources model bench \
@@ -416,6 +416,12 @@ eco1-liberty-check:
 	ERAT_VIEWS=$(ECO1_VIEWS) ERAT_RECORD=$(ROOT)/runs/liberty_check_eco1_tables.txt ERAT_BUILD="$(LIBERTY_BUILD), ECO 1" \
 		$(CHECK_OPENROAD) scripts/checks/liberty_ports.tcl > $(ECO1_VIEWS)/liberty_ports.log 2>&1; \
 		status=$$?; grep "^liberty_ports:" $(ECO1_VIEWS)/liberty_ports.log; test $$status -eq 0
+
+# picture of the ECO's new cells for runs/eco1.rst
+eco1-picture: eco1
+	QT_QPA_PLATFORM=offscreen ERAT_ODB=$(ECO1_RESULTS)/6_final.odb ERAT_PNG=$(ROOT)/runs/eco1.png \
+		openroad -no_init -exit scripts/picture_eco1.tcl > $(ECO1_LOGS)/picture.log 2>&1 || { tail -5 $(ECO1_LOGS)/picture.log; exit 1; }
+	@grep "^picture_eco1:" $(ECO1_LOGS)/picture.log
 
 # the patched testbench must fail on the release 1.1 RTL
 eco1-bench-base: $(ECO1)/bench_only/design.json

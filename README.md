@@ -127,6 +127,11 @@ Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and Python 3.
 | `make check-abstract`, `check-gds`, `check-derive` | the abstract held to the floorplan's pins, straps and M7 reservation, with a pin-access trial; the GDS held to the layer plan; the technology set-up script run alone into a scratch folder |
 | `make check-abstract-test`, `check-gds-test` | the abstract and GDS checks on bad inputs made from the good views, which they must reject |
 | `make liberty-check` | the Liberty views against the block's own timing on the same netlist and SPEF, rewriting the tables of the Liberty record |
+| `make eco1-src` | copies of rtl/, tb/ and design.json under build/eco1 with the patches of eco/ applied (`src`: both, `bench_only`: the testbench's alone) |
+| `make eco1-bench-base` | the patched testbench on the release 1.1 RTL, which must fail |
+| `make eco1` | ECO 1 (flow/eco1_cone.py, flow/eco1.tcl) on the ECO round's routed database: the patched RTL synthesized with the base's settings, the counters' new fan-in cones copied in with every start cell locked, the old cones' dead gates removed, the changed nets routed, and the round's acceptance; every change is logged in eco1_changes.txt |
+| `make signoff-eco1` | `signoff run signoff/erat_eco1.toml $(SIGNOFF_ARGS)` and `make check-eco1`, the project's checks on the ECO database |
+| `make eco1-views`, `eco1-liberty-check` | the hand-off views of the ECO'd block and their checks, as `make views` and `make liberty-check` |
 | `make model` | the Murphi models (outside CI) |
 | `make check-floorplan` | floorplan, pin, macro, reservation and scan targets on the floorplan and placed databases |
 
@@ -144,8 +149,9 @@ their logs and results are printed.
 | step | command | threads | starts |
 |---|---|---|---|
 | installed tools | a look-up of each tool | 1 | first |
-| function checks and coverage | `signoff run signoff/erat.toml --only lock,design,bench,mutants,coverage -j 6` | 6 | beside the flow |
+| function checks and coverage | `signoff run signoff/erat.toml --only lock,design,bench,mutants,coverage -j 5` | 5 | beside the flow |
 | four-state simulation | `make check-fourstate` | 1 | beside the flow |
+| ECO 1 patches and bench | `make eco1-src`, then `signoff run signoff/erat_eco1.toml --only lock,design,bench -j 1` | 1 | beside the flow |
 | flow through global placement | `make place NUM_CORES=8` | 8 | first |
 | checks on the placed design | `make ci-flow NUM_CORES=8` (flow/ci_checks.tcl) | 8 | after placement |
 | floorplan and scan targets | `make check-floorplan check-floorplan-test` | 2 | after the placed checks |
@@ -156,8 +162,8 @@ Every step ends with a line `=== STEP: passed (N s)` or `=== STEP: FAILED (N s)`
 and the last line counts the steps that passed and failed. Any failed step
 makes the exit status non-zero. When the flow fails, the four steps on the
 placed database are counted as failed without running, because their makes
-would start the flow again. The function checks and the four-state simulation
-are collected before the placed database's steps start, so the threads asked
+would start the flow again. The function checks, the four-state simulation
+and the ECO 1 bench are collected before the placed database's steps start, so the threads asked
 for never exceed 15.
 
 The whole CI of commit eb3927c (release 1.1) passed all 8 steps in 686 s
