@@ -295,6 +295,17 @@ the stage that measures them is reached.
      - 2 clock buffers resized; 225 added or resized; 47,081 placed and routed
      - 246.7 x 203.0 um, 46.8%
      - :doc:`clock_tree`, :doc:`eco_acceptance`
+   * - release 1.2 build, ECO 1
+     - 7b639b8 with eco/erat_eco1_rtl.patch, flow 950cb58
+     - ECO 1 on the ECO round's database, sign-off of both levels with ``--release`` (SIGNOFF PASS, record 17 of 17 each)
+     - +39.4 ps, sign-off
+     - 0
+     - +8.7 ps, sign-off
+     - 0
+     - 0 after the stage's route, 0 in sign-off
+     - 135 added, 103 removed; 47,113 placed and routed
+     - 246.7 x 203.0 um, 46.8%
+     - :doc:`eco1`
    * - CI step times, serial to parallel, and whole CI runs
      - 7b639b8, flow 40c4b90 to eb3927c
      - CI: function checks, flow through global placement, placed checks, early sign-off

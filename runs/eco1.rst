@@ -95,8 +95,8 @@ stage's script:
 Run
 ---
 
-Build of commit RUN_COMMIT from an empty build folder, at 8 threads, after
-the base's ``make signoff``. The stage took 15 minutes with the patched
+Release build of commit 950cb58 from an empty build folder, at 8 threads,
+after the base's ``make signoff``. The stage took 15 minutes with the patched
 synthesis; detailed route took 6 min 45 s and went from 299 violations to 0
 in 5 iterations.
 
@@ -105,15 +105,14 @@ in 5 iterations.
    eco1: frozen database: SS setup 39.3 ps hold 32.3 ps, FF setup 355.9 ps hold 8.2 ps, 0 slew and 0 capacitance violations
    eco1: 135 cells of the new cones created
    eco1: 103 gates of the old cones removed
-   eco1: limits on the routed wires: 0 new drivers sized up, 0 nets split
+   eco1: slew, capacitance and fanout: 0 new drivers sized up, 0 nets split
    eco1: 135 instances added or resized, 186 nets to route again, 51 of their wires removed
    [INFO DRT-0199]   Number of violations = 0.
    eco1: routed, SS setup 39.4 ps hold 32.3 ps, FF setup 355.8 ps hold 8.2 ps, 0 slew and 0 capacitance violations
    eco1: against the frozen database: 135 cells added, 103 removed, 0 resized, 0 moved, 186 nets with changed pins
    eco: accepted, no pin over a slew, capacitance or fanout limit, SS setup 39.4 ps, SS hold 32.3 ps, FF setup 355.8 ps, FF hold 8.2 ps
 
-The line "limits on the routed wires" is printed by the repair step before
-the route too, where the wires are placement estimates. The largest move of
+The largest move of
 a new cell in legalization was 15.9 um. 51 of the 186 nets had a wire; the
 others were new.
 
@@ -148,7 +147,30 @@ paths are not among them.
 Sign-off
 --------
 
-SIGNOFF_SECTION
+``make signoff-eco1 SIGNOFF_ARGS="-j 8 --release"`` on the release build
+gave ``SIGNOFF PASS erat_eco1: 31 passed; not applicable: antenna, levels,
+faults``. ``design`` names the patched copy (build/eco1/src/design.json),
+and ``files.synth`` its synthesized netlist, so ``equiv`` (6 of 6) and
+``rtl`` (7 of 7) compare the ECO layout's netlist with the new RTL, and
+``gatesim`` ran the patched testbench on both netlists (24 of 24). The
+bench (16 of 16), coverage (lines 431 of 431, branches 144 of 144) and
+mutants (30 of 30; 19 of 20 in control, mutant 109 surviving as in release
+1.1) ran on the patched copy.
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed
+           note: placement: frozen.except allows 103 changes
+   figures: cells_added=135 cells_removed=103 cells_resized=0 cells_moved=0 nets_rerouted=308
+
+``frozen`` starts from the ECO round's database and keeps ports, pins, pin
+order, outline, clock tree and placement. Its ``except`` lists the 103
+removed gates, which the first ``--only frozen`` run printed as placement
+changes (``_51387_ (removed)`` and 102 more). The project's checks on the
+ECO database all passed (``make check-eco1``): SLVT 1.6% (758 of 47,113),
+``core_clk`` skew 52 of 59 ps at SS and 46 of 59 ps at FF, 0 shapes on the
+reserved M7 tracks, 16 of 16 scan chains flushed, and the four-state
+simulation of the patched RTL with 0 unknown values in 1,149 samples.
 
 Bounds
 ------

@@ -4,6 +4,66 @@ Releases
 Each release was built in a fresh clone of its commit with an empty build
 folder, and its sign-off ran with ``--release``.
 
+Release 1.2
+-----------
+
+Release 1.2 is commit 950cb58: release 1.1's RTL, constraints and flow with
+ECO 1 (:doc:`eco1`), the patches of eco/ and their sign-off configuration
+signoff/erat_eco1.toml. A fresh clone of it, with an empty build folder,
+ran at 8 threads::
+
+    make signoff NUM_CORES=8 SIGNOFF_ARGS="-j 8 --release"
+    make eco1
+    make signoff-eco1 SIGNOFF_ARGS="-j 8 --release"
+    make eco1-views
+    make eco1-liberty-check
+
+RELEASE_TIMES
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - ``erat`` (release 1.1's layout)
+     - ``erat_eco1`` (ECO 1)
+   * - sign-off with ``--release``
+     - SIGNOFF PASS, 30 passed; N/A: frozen, antenna, levels, faults
+     - SIGNOFF PASS, 31 passed; N/A: antenna, levels, faults
+   * - ``record``
+     - 17 of 17
+     - 17 of 17, against the ``erat_eco1`` rows
+   * - ``frozen``
+     - N/A
+     - 7 of 7: ports, pins, pin order, outline, clock tree, placement (103
+       removed cells excepted); 135 added, 0 resized, 0 moved, 308 nets
+       rerouted
+   * - ``equiv``, ``rtl``, ``gatesim``
+     - pass
+     - pass against the patched RTL and its netlist; gatesim 24 of 24
+   * - four-state
+     - PASS
+     - PASS on the patched RTL, 0 unknown in 1,149 samples
+   * - SLVT share
+     - 1.6%, 758 of 47,081
+     - 1.6%, 758 of 47,113
+   * - ``core_clk`` skew, SS and FF
+     - 52 and 46 ps
+     - 52 and 46 ps
+   * - layer use, scan
+     - 0 shapes on reserved tracks; 16 of 16 chains
+     - 0 shapes on reserved tracks; 16 of 16 chains
+   * - hand-off views
+     - built by ``make views``
+     - ``make eco1-views``: GDS, abstract and set-up script checks
+       passed, ``make eco1-liberty-check`` passed
+
+The figures of ``erat_eco1`` in runs/signoff.csv come from a run of
+``signoff run signoff/erat_eco1.toml -j 6 --record`` on the build of commit
+c2aa819, whose stage ran the same script as the release but for the wording
+of one log line, because a release run does not record. Its stage's lines
+and figures equal the release build's. The ``erat`` rows were left as
+recorded for release 1.1.
+
 Release 1.1
 -----------
 

@@ -17,14 +17,21 @@ build (commit eb3927c).
 
 ## Status
 
-**Signed off: `SIGNOFF PASS erat: 30 passed; not applicable: frozen,
-antenna, levels, faults`**, with `--release`, and every project check
-passes, in one `make signoff NUM_CORES=8 SIGNOFF_ARGS="-j 8 --release"` in
-a fresh clone of commit eb3927c with an empty build folder (release 1.1,
-under Releases). signoff/pending is empty. The clock stage after routing
-balances `core_clk` on its routed delays (runs/clock_tree.rst, attempt 8),
-so its skew is 52 ps at SS and 46 ps at FF against 59 ps. The RTL is frozen
-at commit 7b639b8.
+**Release 1.2 is signed off at both levels**, in one build of commit
+950cb58 from a fresh clone with an empty build folder (under Releases):
+
+- `erat`, release 1.1's layout: `SIGNOFF PASS erat: 30 passed; not
+  applicable: frozen, antenna, levels, faults`, `record` 17 of 17.
+- `erat_eco1`, that layout after ECO 1 (parity counters cleared by a read):
+  `SIGNOFF PASS erat_eco1: 31 passed; not applicable: antenna, levels,
+  faults`, with `frozen`, `equiv`, `rtl` and `gatesim` judged on the ECO
+  layout.
+
+Both ran with `--release`, and every project check passes on both
+databases. signoff/pending is empty. The table of targets below holds
+release 1.1's figures, and release 1.2's that differ are given under
+Releases. The RTL is frozen at commit 7b639b8; the ECO's RTL change is
+eco/erat_eco1_rtl.patch.
 
 Open items and known weaknesses:
 
@@ -82,11 +89,31 @@ the Liberty views with the block's own timing (runs/liberty_check.rst).
 
 ## Releases
 
-Release 1.1 is commit eb3927c, whose fresh clone gave `SIGNOFF PASS erat:
-30 passed; not applicable: frozen, antenna, levels, faults` with `--release`
-and `record` 17 of 17. The builds and checks of each release, and the
-changes since release 1.0, are recorded in
-[runs/releases.rst](runs/releases.rst).
+Release 1.1 is commit eb3927c (`SIGNOFF PASS erat: 30 passed`, `record` 17
+of 17). Release 1.2 is commit 950cb58, release 1.1's layout with ECO 1
+(runs/eco1.rst): registers 2 and 3 are cleared by a read too, and an error
+at the clearing edge is kept (doc/interface.rst). Its fresh clone ran the
+base's `make signoff` with `--release`, then `make eco1`, `make
+signoff-eco1` with `--release`, `make eco1-views` and `make
+eco1-liberty-check`, all passing (RELEASE_RUN).
+
+Against release 1.1's final database, `frozen` counted 135 cells added,
+103 removed (each listed under `except`), 0 resized, 0 moved and 308 nets
+rerouted, against goals of at most 150 cells added and 452 nets.
+
+| figure (sign-off and project checks) | release 1.1 | release 1.2 |
+|---|---|---|
+| setup at SS (estimate: macros typical-only) | +39.3 ps | +39.4 ps |
+| worst hold | +8.2 ps | +8.7 ps |
+| cells placed and routed | 47,081 | 47,113 |
+| synthesized cells | 45,435 | 44,787 |
+| SLVT share, `core_clk` skew at SS and FF | 1.6%; 52 and 46 ps | 1.6%; 52 and 46 ps |
+| scan, layers, four-state | 16 of 16; 0 shapes; PASS | 16 of 16; 0 shapes; PASS on the patched RTL |
+
+The ECO's figures are recorded under the name `erat_eco1` in
+runs/signoff.csv by a run of its own with `--record`, beside the base's
+rows, which stay as they were. The builds of each release are recorded
+in [runs/releases.rst](runs/releases.rst).
 
 ## Layout of the repository
 
