@@ -95,10 +95,11 @@ stage's script:
 Run
 ---
 
-Release build of commit 950cb58 from an empty build folder, at 8 threads,
-after the base's ``make signoff``. The stage took 15 minutes with the patched
-synthesis; detailed route took 6 min 45 s and went from 299 violations to 0
-in 5 iterations.
+Release build of commit 950cb58 from an empty build folder, at 8 threads
+(:doc:`releases`). The stage took 18.0 minutes with the patched synthesis,
+beside the base's sign-off. Its detailed route took 7.0 minutes and went
+from 299 violations to 0 in 5 iterations. The build of commit c2aa819 gave
+the same lines and the same final DEF.
 
 .. code-block:: text
 
@@ -184,6 +185,12 @@ lose loads. The detailed router routes neighbours of those nets again too,
 so ``nets_rerouted`` may reach twice that, 452. The bounds were written
 after the first run of ``signoff run --only frozen`` on this database had
 printed 135 and 308.
+
+The picture shows the window of the new cells on the ECO database, with
+the 135 new cells highlighted and no wires (``make eco1-picture``,
+scripts/picture_eco1.tcl). Most sit in one cluster, and a few lie to the north of it.
+
+.. image:: eco1.png
 
 Not checked
 -----------

@@ -18,7 +18,29 @@ ran at 8 threads::
     make eco1-views
     make eco1-liberty-check
 
-RELEASE_TIMES
+``make signoff`` ran 123.3 minutes (15:29 to 17:33), the platform
+derivation included, and gave ``SIGNOFF PASS erat: 30 passed; not
+applicable: frozen, antenna, levels, faults`` with ``record`` 17 of 17 and
+every project check passing. The CI run of commit 5276774 (11.1 minutes)
+shared the machine from 16:08 to 16:19, during the base's routing and clock stage. ``make eco1`` was started by hand
+beside the base's sign-off, once the ECO round's GDS was written, and took
+18.0 minutes; the scripted ``make eco1`` after the base found it done (2 s).
+Its lines, change log and final DEF equal those of the build of commit
+c2aa819, whose stage differs in the wording of one log line.
+``make signoff-eco1`` took 35.8 minutes and gave ``SIGNOFF PASS erat_eco1:
+31 passed; not applicable: antenna, levels, faults``, and ``make check-eco1``
+passed. ``make eco1-views`` (130 s) passed its GDS, set-up script and
+abstract checks, and ``make eco1-liberty-check`` (219 s) passed and wrote
+runs/liberty_check_eco1_tables.txt. ``make views`` in the same build wrote
+release 1.1's views for the comparison in the integration notes.
+
+One minute before that hand start, a first one came while the base make
+was still writing the ECO round's final report. It found the round's GDS
+missing, removed the round's ``6_1_fill.odb`` and ``eco.log``, started the
+round again and was stopped within a minute. The base make's final report
+had read the database already, and the round's final DEF and netlist equal
+those of the build of commit c2aa819, so the release layout is the one that
+make rebuilds. The removed files are read by no later step of the release.
 
 .. list-table::
    :header-rows: 1
@@ -53,7 +75,7 @@ RELEASE_TIMES
      - 0 shapes on reserved tracks; 16 of 16 chains
      - 0 shapes on reserved tracks; 16 of 16 chains
    * - hand-off views
-     - built by ``make views``
+     - ``make views``: abstract, GDS and set-up script checks passed
      - ``make eco1-views``: GDS, abstract and set-up script checks
        passed, ``make eco1-liberty-check`` passed
 

@@ -12,8 +12,7 @@ ASAP7 kit cut to seven metal layers at 850 MHz.
 
 The picture is the routed block after its ECO round (south bank of port 0,
 north bank of port 1, back-tag macro in the west band, fill cells hidden),
-made by `scripts/picture.tcl` from the ECO database of the release 1.1
-build (commit eb3927c).
+made by `scripts/picture.tcl` from the release 1.1 build (commit eb3927c).
 
 ## Status
 
@@ -46,11 +45,14 @@ Open items and known weaknesses:
   and tries only the sizes of the buffers on the paths to the earliest and
   the latest sink. It aims 7 ps inside the skew target to leave room for
   the reroute and the ECO round, which moved the figure by 0.7 ps.
-- The tree stage's long-leaf rule came from a look at global-route
-  parasitics with the TT Liberty in a session outside the flow; the flow
-  itself judges clock-pin slew only at sign-off.
+- The tree stage's long-leaf rule came from a global-route look outside
+  the flow; the flow judges clock-pin slew only at sign-off.
 - Mutant 109 (control) survives: it needs a fabric reset shorter than the
-  interface allows.
+  interface allows. A second mutant draw on the ECO's copy left four
+  survivors, not yet answered (doc/verification.rst, ECO 1 testbench).
+- ECO 1: the bench does not run a clearing write of a saturated counter, a
+  clear near a core reset or a read against the reply rule, and the stage
+  has no retry for a DRT-1231 stop of its route (runs/eco1.rst).
 - Every figure of a path through a macro, the IR drop and the power rest on
   the SRAMs' typical-only views and are estimates.
 
@@ -79,13 +81,11 @@ Open items and known weaknesses:
 | scan | 16 chains flushed on the final netlist | 16 of 16 | `make check-scan` |
 | power on the workload at TT | reported | 53.3 mW (estimate: macros typical-only) | sign-off `power` |
 
-Every figure above except the utilization comes from the ECO database of
-the release 1.1 build, its sign-off run named in the status and the
-project's checks on the same database; the utilization comes from `make
-check-floorplan` on the floorplan database of the same layout. The
-hand-off views were built from that database by `make views`, and their
-abstract, GDS and set-up script checks passed. `make liberty-check` compared
-the Liberty views with the block's own timing (runs/liberty_check.rst).
+Every figure above except the utilization comes from the base's ECO
+database, its sign-off and the project's checks, in the release builds of
+1.1 and 1.2, which agree; the utilization comes from `make check-floorplan`.
+The hand-off views passed their checks, and `make liberty-check` compared
+their Liberty with the block's own timing (runs/liberty_check.rst).
 
 ## Releases
 
@@ -95,7 +95,8 @@ of 17). Release 1.2 is commit 950cb58, release 1.1's layout with ECO 1
 at the clearing edge is kept (doc/interface.rst). Its fresh clone ran the
 base's `make signoff` with `--release`, then `make eco1`, `make
 signoff-eco1` with `--release`, `make eco1-views` and `make
-eco1-liberty-check`, all passing (RELEASE_RUN).
+eco1-liberty-check`, all passing (123.3 min for the base, 18.0 and 35.8 min
+for the stage and its sign-off).
 
 Against release 1.1's final database, `frozen` counted 135 cells added,
 103 removed (each listed under `except`), 0 resized, 0 moved and 308 nets
