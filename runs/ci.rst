@@ -176,6 +176,15 @@ d500b2a shared it with the last single-threaded check of a sign-off run,
 and the run of 5d346ab was made on a quiet machine. The run of eb3927c shared
 it with the release build's synthesis and placement (:doc:`releases`).
 
+The run of commit 5276774 has a ninth step, the ECO 1 patches and bench
+(``make eco1-src`` and ``signoff run signoff/erat_eco1.toml --only
+lock,design,bench -j 1``), beside the flow, and the function checks run at
+5 jobs. It passed all 9 steps in 666 s (11.1 min): flow through global
+placement 620 s, function checks with coverage 184 s, ECO 1 bench 80 s,
+placed checks 23 s, floorplan targets 10 s, early sign-off 46 s, grid 34 s.
+It shared the machine with the release 1.2 build's routing and clock stage
+(8 threads). The commits after it change records and documents only.
+
 The whole run is the flow through placement and the early sign-off after
 it. The flow through placement took 21.5 and 22.4 minutes in the runs of
 8e2034e and e24d13b, and 11.9 and 8.0 minutes in those of d500b2a and

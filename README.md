@@ -194,6 +194,6 @@ would start the flow again. The function checks, the four-state simulation
 and the ECO 1 bench are collected before the placed database's steps start, so the threads asked
 for never exceed 15.
 
-The whole CI of commit eb3927c (release 1.1) passed all 8 steps in 686 s
-on a fresh clone. Step times of that and earlier runs are recorded in
+The whole CI of commit 5276774 passed all 9 steps in 666 s on a fresh
+clone with an empty `HOME`. Step times of that and earlier runs are recorded in
 [runs/ci.rst](runs/ci.rst).
