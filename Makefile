@@ -155,7 +155,7 @@ $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sum
 floorplan: $(RESULTS)/2_floorplan.odb
 
 # placement
-PLACE_SCRIPTS := flow/scan_stitch.tcl flow/global_connect.tcl
+PLACE_SCRIPTS := flow/global_place_hooks.tcl flow/scan_stitch.tcl flow/spare_cells.tcl flow/global_connect.tcl
 
 $(STAMPS)/place.sum: FORCE $(RESULTS)/2_floorplan.odb
 	$(call stamp,place,$(RESULTS)/2_floorplan.odb $(PLACE_SCRIPTS) flow/config.mk flow/place.mk constraints/erat_func.sdc,$(DONT_USE))

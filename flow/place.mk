@@ -9,5 +9,7 @@ export GPL_ROUTABILITY_DRIVEN = 0
 # violations (mostly M3 shorts) followed those bins. 0.45 brings them to
 # about 40%
 export PLACE_DENSITY = 0.45
-export POST_GLOBAL_PLACE_TCL = $(ERAT_ROOT)/flow/scan_stitch.tcl
+# after global placement the scan chains are stitched, then the spare cells
+# are placed and fixed (spare_cells.tcl), at a pitch of at most 30 um
+export POST_GLOBAL_PLACE_TCL = $(ERAT_ROOT)/flow/global_place_hooks.tcl
 export POST_DETAIL_PLACE_TCL = $(ERAT_ROOT)/flow/global_connect.tcl
