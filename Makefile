@@ -510,6 +510,48 @@ check-fourstate-eco1: $(ECO1)/src/design.json
 		--rtl $$($(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("$(ECO1)/src/design.json"))["files"]))')
 
 
+# eco 2
+# replacement mode 3 holds the selector. the copy takes ECO 1's patches and
+# then ECO 2's, under build/eco2, and the bench-only copy ECO 1's RTL with
+# both testbench patches
+ECO2 := $(BUILD)/eco2
+ECO2_PATCHES := eco/erat_eco1_rtl.patch eco/erat_eco1_tb.patch eco/erat_eco2_rtl.patch eco/erat_eco2_tb.patch
+ECO2_BENCH_PATCHES := eco/erat_eco1_rtl.patch eco/erat_eco1_tb.patch eco/erat_eco2_tb.patch
+
+define eco2_copy
+	rm -rf $(ECO2)/$(1)
+	@mkdir -p $(ECO2)/$(1)
+	cp -r rtl tb design.json $(ECO2)/$(1)/
+	for patch in $(2); do patch -p1 -s -d $(ECO2)/$(1) --no-backup-if-mismatch < $$patch || exit 1; done
+	$(PYTHON_EXE) -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+		d["files"] = [sys.argv[2] + f for f in d["files"]]; \
+		d["bench"]["files"] = [sys.argv[2] + f for f in d["bench"]["files"]]; \
+		json.dump(d, open(sys.argv[1], "w"), indent=2)' $(ECO2)/$(1)/design.json build/eco2/$(1)/
+endef
+
+$(STAMPS)/eco2_src.sum: FORCE
+	$(call stamp,eco2_src,$(ECO1_SOURCES) $(ECO2_PATCHES),)
+
+$(ECO2)/src/design.json: $(STAMPS)/eco2_src.sum
+	$(call eco2_copy,src,$(ECO2_PATCHES))
+
+$(ECO2)/bench_only/design.json: $(STAMPS)/eco2_src.sum
+	$(call eco2_copy,bench_only,$(ECO2_BENCH_PATCHES))
+
+.PHONY: eco2-src eco2-bench-base eco2-bench
+eco2-src: $(ECO2)/src/design.json $(ECO2)/bench_only/design.json
+
+# the patched testbench must fail on ECO 1's RTL
+eco2-bench-base: $(ECO2)/bench_only/design.json
+	signoff run signoff/erat_eco2.toml -D copy=bench_only --only design,bench -j 8 \
+		--out $(BUILD)/signoff/erat_eco2_bench_base > $(BUILD)/signoff/erat_eco2_bench_base.log 2>&1; \
+		status=$$?; tail -n 30 $(BUILD)/signoff/erat_eco2_bench_base.log; test $$status -ne 0
+	@grep -q "^SIGNOFF FAIL" $(BUILD)/signoff/erat_eco2_bench_base.log
+	@echo "eco2-bench-base: the patched testbench fails on ECO 1's RTL"
+
+eco2-bench: $(ECO2)/src/design.json
+	signoff run signoff/erat_eco2.toml --only lock,design,bench,mutants,coverage -j 8 --out $(BUILD)/signoff/erat_eco2_bench
+
 # views
 # each Liberty file is written in a session with its corner alone, from a
 # copy of the SDC without set_driving_cell, because the driving cell would
