@@ -1,4 +1,5 @@
 # after global placement: the scan chains are stitched by location, then
 # the spare cells are placed and fixed, so that they join no chain
-source $::env(ERAT_ROOT)/flow/scan_stitch.tcl
-source $::env(ERAT_ROOT)/flow/spare_cells.tcl
+set ::erat_flow_dir [file dirname [file normalize [info script]]]
+source $::erat_flow_dir/scan_stitch.tcl
+source $::erat_flow_dir/spare_cells.tcl
