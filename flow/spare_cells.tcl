@@ -176,7 +176,7 @@ proc spare_group {group masters x row} {
     global spare_block spare_kinds
     set orient [$row getOrient]
     set y [[$row getBBox] yMin]
-    set net [odb::dbNet_create $spare_block "spare_tie_$group"]
+    set net [odb::dbNet_create $spare_block "spare_low_$group"]
     $net setSigType SIGNAL
     set count 0
     foreach kind $spare_kinds {
