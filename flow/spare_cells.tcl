@@ -12,8 +12,8 @@
 # left free, because a dont_touch flop stops the tree builder (ODB-0370);
 # nothing else touches a flop whose output is open and whose clock is tied.
 # the specification's section Spare cells derives the mix and the pitch
-global spare_block
-set spare_block [ord::get_db_block]
+global spare_block spare_kinds spare_pitch_um
+set ::spare_block [ord::get_db_block]
 
 proc spare_fail {message} {
     puts "spare_cells: FAIL $message"
@@ -21,7 +21,7 @@ proc spare_fail {message} {
 }
 
 # the group's cells, in the order they are laid along the row
-set spare_kinds {
+set ::spare_kinds {
     {TIELOx1_ASAP7_75t_L tie 1}
     {INVx1_ASAP7_75t_L inv 2}
     {BUFx2_ASAP7_75t_L buf2 1}
@@ -33,7 +33,7 @@ set spare_kinds {
     {XOR2x1_ASAP7_75t_L xor2 1}
     {SDFHx1_ASAP7_75t_L flop 1}
 }
-set spare_pitch_um [expr {[info exists ::env(ERAT_SPARE_PITCH)] ? $::env(ERAT_SPARE_PITCH) : 30.0}]
+set ::spare_pitch_um [expr {[info exists ::env(ERAT_SPARE_PITCH)] ? $::env(ERAT_SPARE_PITCH) : 30.0}]
 
 proc spare_main {} {
     global spare_block spare_kinds spare_pitch_um
