@@ -85,7 +85,7 @@ endef
 .PHONY: eco1 eco1-picture signoff-eco1 check-eco1 eco1-liberty-check eco1-views eco1-src eco1-synth eco1-bench-base eco1-bench check-fourstate-eco1
 .PHONY: FORCE platform synth floorplan place cts grt route final clock eco views signoff \
 	check-fourstate check-slvt check-clock check-clock-cts check-clock-grt check-layers check-scan \
-	ci-flow ci-grid ci-grid-VDD ci-grid-VSS check-floorplan check-floorplan-test timing power-sources model bench \
+	ci-flow ci-grid ci-grid-VDD ci-grid-VSS check-floorplan check-floorplan-test check-spares-test timing power-sources model bench \
 	check-abstract check-abstract-test check-gds check-gds-test check-derive liberty-check
 FORCE:
 
@@ -778,6 +778,37 @@ check-floorplan-test: $(RESULTS)/2_floorplan.odb $(WORK)/settings.txt
 	@grep -q "FAIL .*shape on reserved M7 track 30" $(BUILD)/tests/check_floorplan_bad.log
 	@grep -q "FAIL die aspect 1.18" $(BUILD)/tests/check_floorplan_bad.log
 	@echo "check-floorplan-test: the bad floorplan is rejected"
+
+# the place stage's spare check must reject a placement without its spare
+# cells and one whose reserve tests/cases/spares_bad.tcl has damaged.
+# SPARES_ODB names another placed database with spare cells
+SPARES_ODB ?= $(RESULTS)/3_place.odb
+SPARES_TEST := $(BUILD)/tests/$(LEVEL)_spares
+
+check-spares-test: $(SPARES_ODB) $(WORK)/settings.txt
+	@mkdir -p $(BUILD)/tests
+	@for case in none damaged; do \
+		ERAT_ODB=$(SPARES_ODB) ERAT_CASE=$$case ERAT_BAD_ODB=$(SPARES_TEST)_$$case.odb \
+			$(CHECK_OPENROAD) tests/cases/spares_bad.tcl > $(SPARES_TEST)_$$case.log 2>&1 \
+			|| { tail -5 $(SPARES_TEST)_$$case.log; exit 1; }; \
+		grep "^spares_bad:" $(SPARES_TEST)_$$case.log; \
+		ERAT_ODB=$(SPARES_TEST)_$$case.odb ERAT_STAGE=place ERAT_SETTINGS=$(WORK)/settings.txt \
+			$(CHECK_OPENROAD) scripts/check_floorplan.tcl > $(SPARES_TEST)_$${case}_check.log 2>&1 \
+			&& { echo "check-spares-test: the check passed on the $$case case"; exit 1; }; \
+		grep "FAIL" $(SPARES_TEST)_$${case}_check.log; \
+	done
+	@grep -q "FAIL 0 spare groups, the rows call for" $(SPARES_TEST)_none_check.log
+	@grep -q "FAIL 0 spare SDFHx1_ASAP7_75t_L" $(SPARES_TEST)_none_check.log
+	@grep -q "FAIL no whole spare group, so no reach" $(SPARES_TEST)_none_check.log
+	@grep -q "FAIL missing spare groups (1)" $(SPARES_TEST)_damaged_check.log
+	@grep -q "FAIL spare groups not abutted in one row: 0$$" $(SPARES_TEST)_damaged_check.log
+	@grep -q "FAIL 1 spare cells not FIRM: spare_0_nand2_1 (PLACED)" $(SPARES_TEST)_damaged_check.log
+	@grep -q "FAIL .* spare inputs off their group's tie net: spare_1_nor2_0/B" $(SPARES_TEST)_damaged_check.log
+	@grep -q "FAIL .* spare outputs not open: spare_1_inv_0/Y on spares_bad_load" $(SPARES_TEST)_damaged_check.log
+	@grep -q "FAIL chain 3 holds spare flop spare_2_flop_0" $(SPARES_TEST)_damaged_check.log
+	@grep -q "FAIL spare flop spare_2_flop_0 is clocked from core_clk" $(SPARES_TEST)_damaged_check.log
+	@grep -q "FAIL a row point lies .* from the nearest spare group" $(SPARES_TEST)_damaged_check.log
+	@echo "check-spares-test: both bad reserves are rejected"
 
 # ci_checks.tcl and report_place.tcl run inside the flow (its "run"
 # target), which loads the libraries of each corner. that target pipes

@@ -101,7 +101,12 @@ the derivative ``erat8`` as well, as described under `Levels`_.
      - the Murphi models (outside CI)
    * - ``make check-floorplan``
      - floorplan, pin, macro, reservation and scan targets on the floorplan
-       and placed databases
+       and placed databases, and the spare cells on the placed one
+   * - ``make check-floorplan-test``, ``check-spares-test``
+     - the floorplan check on a bad floorplan, and the placed check on a
+       placement without spare cells and on one with a damaged reserve
+       (from ``SPARES_ODB``, by default the placed database), which they
+       must reject
 
 Levels
 ------
@@ -216,8 +221,9 @@ passes when the command exits with status 0 and its last line is a
      - ``make ci-flow NUM_CORES=8`` (``flow/ci_checks.tcl``)
      - 8
      - after placement
-   * - floorplan and scan targets
-     - ``make check-floorplan check-floorplan-test NUM_CORES=8``
+   * - floorplan, scan and spare-cell targets
+     - ``make check-floorplan check-floorplan-test check-spares-test
+       NUM_CORES=8``
      - 2
      - after the placed checks
    * - early sign-off on the placed design

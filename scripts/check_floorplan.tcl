@@ -24,6 +24,21 @@ set channel_min 20.0
 set row_min 14.0
 set slvt_max 35.0
 
+# spare cells: kind, master and count of one group, in the order of the row
+set spare_pitch [expr {[info exists ::env(ERAT_SPARE_PITCH)] ? $::env(ERAT_SPARE_PITCH) : 30.0}]
+set spare_mix {
+    tie TIELOx1_ASAP7_75t_L 1
+    inv INVx1_ASAP7_75t_L 2
+    buf2 BUFx2_ASAP7_75t_L 1
+    buf4 BUFx4_ASAP7_75t_L 1
+    nand2 NAND2x1_ASAP7_75t_L 3
+    nor2 NOR2x1_ASAP7_75t_L 3
+    aoi21 AOI21x1_ASAP7_75t_L 2
+    oai21 OAI21x1_ASAP7_75t_L 2
+    xor2 XOR2x1_ASAP7_75t_L 1
+    flop SDFHx1_ASAP7_75t_L 1
+}
+
 # flow settings
 set settings [dict create]
 set channel [open $::env(ERAT_SETTINGS) r]
@@ -411,8 +426,13 @@ foreach name {VDD VSS} {
 }
 
 # scan
+# spare flops have SE tied low and belong to no chain, so they are counted
+# apart and checked with the spare cells
+proc spare_flop {inst} { return [string match spare_*_flop_* [$inst getName]] }
+
 set plain 0
 set scan 0
+set spare_flops 0
 set enable_net [[$block findBTerm scan_enable] getNet]
 set open_enable 0
 set open_input 0
@@ -420,11 +440,12 @@ foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[string match DFF* $master]} { incr plain }
     if {![string match SDFH* $master]} continue
+    if {[spare_flop $inst]} { incr spare_flops; continue }
     incr scan
     if {[[$inst findITerm SE] getNet] ne $enable_net} { incr open_enable }
     if {[[$inst findITerm SI] getNet] eq "NULL"} { incr open_input }
 }
-note "$scan scan flops, $plain flops without scan"
+note "$scan scan flops, $plain flops without scan, $spare_flops spare flops"
 if {$plain} { fail "$plain flops were not replaced by scan flops" }
 if {$open_enable} { fail "$open_enable scan flops without scan_enable on SE" }
 # the clock port behind a net, through clock gates and buffers
@@ -487,13 +508,19 @@ if {$stage eq "place"} {
             fail "chain $chain ends on synchronizer first stage [$flop getName]"
         }
         set length 0
+        set steps 0
         set wrong 0
         while 1 {
-            incr length
+            incr steps
+            if {[spare_flop $flop]} {
+                fail "chain $chain holds spare flop [$flop getName]"
+            } else {
+                incr length
+            }
             if {[clock_root [[$flop findITerm CLK] getNet]] ne $domain} { incr wrong }
             lassign [trace_back [[$flop findITerm SI] getNet]] kind source
             if {$kind eq "port" && $source eq "scan_in\[$chain\]"} break
-            if {$kind ne "flop" || $length > $scan} { fail "chain $chain does not reach scan_in\[$chain\]"; break }
+            if {$kind ne "flop" || $steps > $scan + $spare_flops} { fail "chain $chain does not reach scan_in\[$chain\]"; break }
             set flop $source
         }
         if {$wrong} { fail "chain $chain holds $wrong flops outside $domain" }
@@ -502,6 +529,267 @@ if {$stage eq "place"} {
     }
     note "chain lengths $lengths"
     if {$chained != $scan} { fail "[expr {$scan - $chained}] scan flops are on no chain" }
+}
+
+# spare cells
+# at the place stage every group of the reserve must be whole, fixed, tied
+# low at its inputs and open at its outputs. the groups expected are counted
+# from the rows as the flow lays them out: rows with one x extent that adjoin
+# form a rectangle, and a rectangle at least a group wide holds
+# ceil(width / pitch) by ceil(height / pitch) groups
+proc spare_rectangles {} {
+    global block row_height
+    set by_extent {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        dict lappend by_extent "[$box xMin] [$box xMax]" [$box yMin]
+    }
+    set rectangles {}
+    dict for {extent ys} $by_extent {
+        lassign $extent x1 x2
+        set start ""
+        foreach y [lsort -integer $ys] {
+            if {$start ne "" && $y != $end} {
+                lappend rectangles [list $x1 $start $x2 $end]
+                set start ""
+            }
+            if {$start eq ""} { set start $y }
+            set end [expr {$y + $row_height}]
+        }
+        lappend rectangles [list $x1 $start $x2 $end]
+    }
+    return $rectangles
+}
+
+# the largest Manhattan distance from a point of the row x1 to x2 at height
+# y to the nearest group span {a b height}. between two span ends each
+# distance is flat or has slope 1 or -1, so the nearest of them peaks where
+# the nearest rising and falling ones cross
+proc spare_farthest {x1 x2 y spans} {
+    set far 1e15
+    set points [list $x1 $x2]
+    foreach span $spans {
+        lassign $span a b height
+        foreach x [list $a $b] {
+            if {$x > $x1 && $x < $x2} { lappend points $x }
+        }
+    }
+    set points [lsort -integer -unique $points]
+    set worst -1
+    set where $x1
+    foreach p [lrange $points 0 end-1] q [lrange $points 1 end] {
+        set rising $far
+        set falling $far
+        set flat $far
+        foreach span $spans {
+            lassign $span a b height
+            set dy [expr {abs($y - $height)}]
+            if {$b <= $p} {
+                set rising [expr {min($rising, $dy + $p - $b)}]
+            } elseif {$a >= $q} {
+                set falling [expr {min($falling, $dy + $a - $p)}]
+            } else {
+                set flat [expr {min($flat, $dy)}]
+            }
+        }
+        set t [expr {max(0.0, min(double($q - $p), ($falling - $rising) / 2.0))}]
+        set value [expr {min($rising + $t, $falling - $t, $flat)}]
+        if {$value > $worst} {
+            set worst $value
+            set where [expr {$p + $t}]
+        }
+    }
+    return [list $worst $where]
+}
+
+proc some {items} {
+    set shown [join [lrange [lsort -dictionary $items] 0 2] {, }]
+    if {[llength $items] > 3} { append shown ", ..." }
+    return $shown
+}
+
+if {$stage eq "place"} {
+    set spare_kinds [dict create]
+    set spare_width 0
+    set per_group 0
+    foreach {kind master_name count} $spare_mix {
+        set master [[ord::get_db] findMaster $master_name]
+        if {$master eq "NULL"} { fail "no master $master_name for the spare $kind"; continue }
+        dict set spare_kinds $kind [list $master_name $count]
+        incr spare_width [expr {$count * [$master getWidth]}]
+        if {$kind ne "tie"} { incr per_group $count }
+    }
+
+    # groups the rows call for
+    set pitch [expr {round($spare_pitch * $unit)}]
+    set expected 0
+    set rectangles 0
+    foreach rectangle [spare_rectangles] {
+        lassign $rectangle x1 y1 x2 y2
+        if {$x2 - $x1 < $spare_width} continue
+        incr rectangles
+        incr expected [expr {max(1, int(ceil(double($x2 - $x1) / $pitch))) * max(1, int(ceil(double($y2 - $y1) / $pitch)))}]
+    }
+
+    # cells
+    set members [dict create]
+    set by_master [dict create]
+    set unfixed {}
+    set untied {}
+    set driving {}
+    set loose 0
+    set spare_area 0.0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![string match spare_* $name]} continue
+        if {[regexp {^spare_tie_(\d+)$} $name -> group]} {
+            set kind tie
+            set index 0
+        } elseif {![regexp {^spare_(\d+)_([a-z0-9]+)_(\d+)$} $name -> group kind index]} {
+            fail "$name is not named as a spare cell"
+            continue
+        }
+        set group [scan $group %d]
+        if {![dict exists $spare_kinds $kind]} { fail "$name is of no spare kind"; continue }
+        lassign [dict get $spare_kinds $kind] master_name count
+        set master [$inst getMaster]
+        if {[$master getName] ne $master_name} { fail "$name is a [$master getName], not $master_name" }
+        if {$index >= $count} { fail "$name is beyond the $count $kind cells of a group" }
+        dict lappend members $group [list $kind $inst]
+        dict incr by_master [$master getName]
+        set spare_area [expr {$spare_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+        if {[$inst getPlacementStatus] ne "FIRM"} { lappend unfixed "$name ([$inst getPlacementStatus])" }
+        if {$kind ne "flop" && ![$inst isDoNotTouch]} { incr loose }
+
+        # the tie drives its group's net, which every other input takes
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] in {POWER GROUND}} continue
+            set net [$iterm getNet]
+            set pin "$name/[[$iterm getMTerm] getName]"
+            if {$kind eq "tie" || [[$iterm getMTerm] getIoType] ne "OUTPUT"} {
+                if {$net eq "NULL" || [$net getName] ne "spare_tie_$group"} { lappend untied $pin }
+            } elseif {$net ne "NULL"} {
+                lappend driving "$pin on [$net getName]"
+            }
+        }
+        if {$kind eq "flop"} {
+            set root [clock_root [[$inst findITerm CLK] getNet]]
+            if {$root ne ""} { fail "spare flop $name is clocked from $root" }
+        }
+    }
+
+    # groups
+    set spans {}
+    set missing {}
+    set incomplete {}
+    set scattered {}
+    set last $expected
+    foreach group [dict keys $members] { set last [expr {max($last, $group + 1)}] }
+    for {set group 0} {$group < $last} {incr group} {
+        if {![dict exists $members $group]} {
+            lappend missing $group
+            continue
+        }
+        set found [dict create]
+        set lefts {}
+        set rights {}
+        set ys {}
+        set cells_width 0
+        foreach member [dict get $members $group] {
+            lassign $member kind inst
+            dict incr found $kind
+            set box [$inst getBBox]
+            lappend lefts [$box xMin]
+            lappend rights [$box xMax]
+            lappend ys [$box yMin]
+            incr cells_width [$box getDX]
+        }
+        set x1 [tcl::mathfunc::min {*}$lefts]
+        set x2 [tcl::mathfunc::max {*}$rights]
+        foreach {kind master_name count} $spare_mix {
+            set have [expr {[dict exists $found $kind] ? [dict get $found $kind] : 0}]
+            if {$have != $count} { lappend incomplete "group $group has $have of $count $kind" }
+        }
+
+        set net [$block findNet spare_tie_$group]
+        if {$net eq "NULL"} {
+            fail "spare group $group has no tie net"
+        } else {
+            if {![$net isDoNotTouch]} { incr loose }
+            foreach iterm [$net getITerms] {
+                set name [[$iterm getInst] getName]
+                if {$name ne "spare_tie_$group" && ![string match spare_${group}_* $name]} {
+                    fail "tie net spare_tie_$group reaches $name"
+                }
+            }
+            if {[llength [$net getBTerms]]} { fail "tie net spare_tie_$group reaches a port" }
+        }
+
+        if {[llength [lsort -unique $ys]] != 1 || $x2 - $x1 != $cells_width} {
+            lappend scattered $group
+        } else {
+            lappend spans [list $x1 $x2 [expr {[lindex $ys 0] + $row_height / 2}]]
+        }
+    }
+
+    set types {}
+    set counts {}
+    foreach {kind master_name count} $spare_mix {
+        set have [expr {[dict exists $by_master $master_name] ? [dict get $by_master $master_name] : 0}]
+        lappend types "[regsub {_ASAP7_75t_.*} $master_name {}] $have"
+        lappend counts $master_name $have [expr {$expected * $count}]
+    }
+    note [format "spare reserve: %d groups of %d cells and a tie, %d expected from %d rectangles at %.1f um pitch" \
+        [dict size $members] $per_group $expected $rectangles $spare_pitch]
+    note "spare cells by type: [join $types {, }]"
+    note [format "spare area %.1f um2, %.2f%% of the cell area, %.2f points of utilization" \
+        $spare_area [expr {$cell_area > 0 ? 100.0 * $spare_area / $cell_area : 0.0}] \
+        [expr {100.0 * $spare_area / ($width * $height)}]]
+    foreach {master_name have want} $counts {
+        if {$have != $want} { fail "$have spare $master_name, $expected groups call for $want" }
+    }
+    if {[dict size $members] != $expected} { fail "[dict size $members] spare groups, the rows call for $expected" }
+    if {[llength $missing]} { fail "missing spare groups ([llength $missing]): [some $missing]" }
+    foreach line [lrange $incomplete 0 4] { fail "spare $line" }
+    if {[llength $incomplete] > 5} { fail "[expr {[llength $incomplete] - 5}] more spare kinds short or over" }
+    if {[llength $scattered]} { fail "spare groups not abutted in one row: [some $scattered]" }
+    if {[llength $unfixed]} { fail "[llength $unfixed] spare cells not FIRM: [some $unfixed]" }
+    if {[llength $untied]} { fail "[llength $untied] spare inputs off their group's tie net: [some $untied]" }
+    if {[llength $driving]} { fail "[llength $driving] spare outputs not open: [some $driving]" }
+    if {$loose} { fail "$loose spare gates or tie nets without dont_touch" }
+
+    # reach
+    # each group covers the centre of its share of a rectangle, at most a
+    # pitch square, so no point of it is more than half a pitch away in x
+    # and in y
+    set reach_bound [expr {$spare_pitch * $unit}]
+    if {![llength $spans]} {
+        fail "no whole spare group, so no reach"
+    } else {
+        set reach -1
+        foreach row [$block getRows] {
+            set box [$row getBBox]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            set near {}
+            foreach span $spans {
+                if {abs([lindex $span 2] - $y) <= $reach_bound} { lappend near $span }
+            }
+            # a group beyond the bound in y matters only where the row fails
+            lassign [spare_farthest [$box xMin] [$box xMax] $y $near] distance x
+            if {$distance > $reach_bound} {
+                lassign [spare_farthest [$box xMin] [$box xMax] $y $spans] distance x
+            }
+            if {$distance > $reach} {
+                set reach $distance
+                set reach_at [list $x $y]
+            }
+        }
+        set reach_text [format "%.3f um at (%.3f, %.3f) um" [um $reach] [um [lindex $reach_at 0]] [um [lindex $reach_at 1]]]
+        note [format "farthest row point from a spare group: %s, bound %.1f um" $reach_text $spare_pitch]
+        if {$reach > $reach_bound} {
+            fail [format "a row point lies %s from the nearest spare group, over the %.1f um bound" $reach_text $spare_pitch]
+        }
+    }
 }
 
 if {$failures} {

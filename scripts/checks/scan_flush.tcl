@@ -41,14 +41,23 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 
 # scan flops
 # Every flop must be a scan flop. ASAP7's only positive-edge scan flop is
-# the SDFH, whose QN output inverts the bit it shifts.
+# the SDFH, whose QN output inverts the bit it shifts. Spare flops
+# (spare_<group>_flop_<k>) have SE tied low and must lie on no chain, so
+# they are counted apart.
+proc spare_flop {name} { return [string match spare_*_flop_* $name] }
+
 set flops 0
+set spares 0
 set plain {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master findMTerm SI] ne "NULL"} {
         if {![string match SDFH* [$master getName]]} { fail "[$inst getName] is a [$master getName], not an SDFH" }
-        incr flops
+        if {[spare_flop [$inst getName]]} {
+            incr spares
+        } else {
+            incr flops
+        }
     } elseif {[regexp {^(DFF|DHL|DLL|SDF)} [$master getName]]} {
         lappend plain [$inst getName]
     }
@@ -132,6 +141,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
             break
         }
         set name [$object getName]
+        if {[spare_flop $name]} { fail "chain $chain holds spare flop $name after $last" }
         if {[dict exists $seen $name]} { fail "chain $chain reaches $name a second time" }
         dict set seen $name $chain
         set clock [clock_port [[$object findITerm CLK] getNet]]
@@ -147,6 +157,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 }
 close $channel
 if {[dict size $seen] != $flops} { fail "[expr {$flops - [dict size $seen]}] of $flops scan flops lie on no chain" }
+puts "scan_flush: $spares spare flops, on no chain"
 
 # cell models
 # The kit's models are its RVT set, and the LVT and SLVT cells take copies

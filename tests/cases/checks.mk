@@ -21,10 +21,10 @@ define expect_fail
 endef
 
 .PHONY: all fourstate-unknown slvt-heavy clock-late-sink layers-reserved-shape \
-	scan-broken-link scan-tied-enable scan-unstitched
+	scan-broken-link scan-tied-enable scan-spare-flop scan-unstitched
 
 all: fourstate-unknown slvt-heavy clock-late-sink layers-reserved-shape \
-	scan-broken-link scan-tied-enable scan-unstitched
+	scan-broken-link scan-tied-enable scan-spare-flop scan-unstitched
 
 # scan_out driven unknown
 fourstate-unknown:
@@ -67,6 +67,15 @@ scan-tied-enable:
 	ERAT_NETLIST=$(SCAN_NETLIST) ERAT_CASE=enable ERAT_CASE_OUT=$(CASES)/scan_enable.v $(OPENROAD) tests/cases/scan_flush/break_chain.tcl | grep break_chain
 	$(call expect_fail,ERAT_NETLIST=$(CASES)/scan_enable.v ERAT_WORK=$(CASES)/scan_enable \
 		$(OPENROAD) scripts/checks/scan_flush.tcl,scan_flush:)
+
+# a spare flop put into chain 3 after its first flop. it shifts like any
+# other, so the trace must name it
+scan-spare-flop:
+	@mkdir -p $(CASES)
+	ERAT_NETLIST=$(SCAN_NETLIST) ERAT_CASE=spare ERAT_CASE_OUT=$(CASES)/scan_spare.v $(OPENROAD) tests/cases/scan_flush/break_chain.tcl | grep break_chain
+	$(call expect_fail,ERAT_NETLIST=$(CASES)/scan_spare.v ERAT_WORK=$(CASES)/scan_spare \
+		$(OPENROAD) scripts/checks/scan_flush.tcl,scan_flush:)
+	@grep -q "FAIL chain 3 holds spare flop" $(CASES)/$@.log
 
 # the synthesized netlist, which has no chains
 scan-unstitched:

@@ -1,8 +1,9 @@
-# usage: ERAT_NETLIST=stitched.v ERAT_CASE=link|enable ERAT_CASE_OUT=out.v
+# usage: ERAT_NETLIST=stitched.v ERAT_CASE=link|enable|spare ERAT_CASE_OUT=out.v
 #        openroad -exit -no_init break_chain.tcl
 # Damages the second flop of chain 3. A broken link leaves its SI on a net
 # without a driver, which the trace must report. A tied enable holds its SE
-# low, which only the shift simulation can see.
+# low, which only the shift simulation can see. A spare flop put in the
+# chain ahead of it shifts correctly, so only the trace can reject it.
 
 set root [file normalize [file join [file dirname [info script]] ../../..]]
 set platform [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "$root/build/platform/asap7_7m"}]
@@ -49,7 +50,25 @@ switch $::env(ERAT_CASE) {
         [$tie findITerm L] connect $net
         $pin connect $net
     }
-    default { error "break_chain: ERAT_CASE is link or enable" }
+    spare {
+        set spare ""
+        foreach inst [$block getInsts] {
+            if {[string match spare_*_flop_* [$inst getName]]} { set spare $inst; break }
+        }
+        if {$spare eq ""} { error "break_chain: the netlist has no spare flop" }
+        set link [[$first findITerm QN] getNet]
+        set pin [$second findITerm SI]
+        $pin disconnect
+        foreach {name net} [list SI $link SE [[$block findBTerm scan_enable] getNet] CLK [[$second findITerm CLK] getNet]] {
+            [$spare findITerm $name] disconnect
+            [$spare findITerm $name] connect $net
+        }
+        set net [odb::dbNet_create $block spare_scan_link]
+        [$spare findITerm QN] connect $net
+        $pin connect $net
+        set second $spare
+    }
+    default { error "break_chain: ERAT_CASE is link, enable or spare" }
 }
 
 write_verilog $::env(ERAT_CASE_OUT)

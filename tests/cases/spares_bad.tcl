@@ -1,0 +1,107 @@
+# usage: openroad -exit -no_init tests/cases/spares_bad.tcl
+# environment: ERAT_ODB (a placed database with its spare cells),
+# ERAT_CASE (none or damaged), ERAT_BAD_ODB (written here)
+# none takes every spare cell and tie net away. damaged removes the last
+# group whole, moves spare_0_nand2_1 12 um east and leaves it unfixed, cuts
+# spare_1_nor2_0/B from its tie net, puts spare_1_inv_0/Y on a net of its
+# own, and puts spare_2_flop_0 at the head of scan chain 3 on core_clk
+read_db $::env(ERAT_ODB)
+set block [ord::get_db_block]
+set unit [$block getDbUnitsPerMicron]
+
+proc find {name} {
+    global block
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { error "spares_bad: no instance $name" }
+    return $inst
+}
+
+# the flop whose SI a net reaches, through buffers
+proc next_flop {net} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "SI"} { return $inst }
+        if {[regexp {^(BUF|HB\d)} [[$inst getMaster] getName]]} {
+            set found [next_flop [[$inst findITerm Y] getNet]]
+            if {$found ne ""} { return $found }
+        }
+    }
+    return ""
+}
+
+# dont_touch is lifted for the edit and set again, so that the check sees
+# only the damage
+proc untouched {objects body} {
+    foreach object $objects { $object setDoNotTouch 0 }
+    uplevel 1 $body
+    foreach object $objects { $object setDoNotTouch 1 }
+}
+
+proc remove_group {group} {
+    global block
+    set net [$block findNet spare_tie_$group]
+    if {$net ne "NULL"} { $net setDoNotTouch 0 }
+    set removed 0
+    foreach inst [$block getInsts] {
+        if {[string match spare_${group}_* [$inst getName]] || [$inst getName] eq "spare_tie_$group"} {
+            $inst setDoNotTouch 0
+            odb::dbInst_destroy $inst
+            incr removed
+        }
+    }
+    if {$net ne "NULL"} { odb::dbNet_destroy $net }
+    return $removed
+}
+
+switch $::env(ERAT_CASE) {
+    none {
+        set groups {}
+        foreach inst [$block getInsts] {
+            if {[regexp {^spare_tie_(\d+)$} [$inst getName] -> group]} { lappend groups $group }
+        }
+        if {![llength $groups]} { error "spares_bad: the database has no spare groups" }
+        set removed 0
+        foreach group $groups { incr removed [remove_group $group] }
+        puts "spares_bad: removed [llength $groups] groups, $removed cells"
+    }
+    damaged {
+        set last -1
+        foreach inst [$block getInsts] {
+            if {[regexp {^spare_tie_(\d+)$} [$inst getName] -> group]} { set last [expr {max($last, $group)}] }
+        }
+        if {$last < 2} { error "spares_bad: the database has too few spare groups" }
+        puts "spares_bad: removed group $last, [remove_group $last] cells"
+
+        set moved [find spare_0_nand2_1]
+        lassign [$moved getLocation] x y
+        $moved setPlacementStatus PLACED
+        $moved setLocation [expr {$x + 12 * $unit}] $y
+        puts "spares_bad: moved [$moved getName] 12 um east, PLACED"
+
+        untouched [list [find spare_1_nor2_0] [find spare_1_inv_0] [$block findNet spare_tie_1]] {
+            [[find spare_1_nor2_0] findITerm B] disconnect
+            [[find spare_1_inv_0] findITerm Y] connect [odb::dbNet_create $block spares_bad_load]
+        }
+        puts "spares_bad: cut spare_1_nor2_0/B from its tie net, spare_1_inv_0/Y on spares_bad_load"
+
+        set flop [find spare_2_flop_0]
+        set head [next_flop [[$block findBTerm "scan_in\[3\]"] getNet]]
+        if {$head eq ""} { error "spares_bad: chain 3 is not stitched" }
+        set link [[$head findITerm SI] getNet]
+        [$head findITerm SI] disconnect
+        untouched [list [$block findNet spare_tie_2]] {
+            foreach {name net} [list SI $link SE [[$block findBTerm scan_enable] getNet] CLK [[$head findITerm CLK] getNet]] {
+                [$flop findITerm $name] disconnect
+                [$flop findITerm $name] connect $net
+            }
+        }
+        set net [odb::dbNet_create $block spares_bad_chain]
+        [$flop findITerm QN] connect $net
+        [$head findITerm SI] connect $net
+        puts "spares_bad: spare_2_flop_0 ahead of [$head getName] on chain 3"
+    }
+    default { error "spares_bad: ERAT_CASE is none or damaged" }
+}
+
+write_db $::env(ERAT_BAD_ODB)
