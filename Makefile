@@ -85,7 +85,7 @@ endef
 .PHONY: eco1 eco1-picture signoff-eco1 check-eco1 eco1-liberty-check eco1-views eco1-src eco1-synth eco1-bench-base eco1-bench check-fourstate-eco1
 .PHONY: FORCE platform synth floorplan place cts grt route final clock eco views signoff \
 	check-fourstate check-slvt check-clock check-clock-cts check-clock-grt check-layers check-scan \
-	ci-flow ci-grid ci-grid-VDD ci-grid-VSS check-floorplan check-floorplan-test check-spares-test timing power-sources model bench \
+	ci-flow ci-grid ci-grid-VDD ci-grid-VSS check-floorplan check-floorplan-test check-spares-test spare-fit timing power-sources model bench \
 	check-abstract check-abstract-test check-gds check-gds-test check-derive liberty-check
 FORCE:
 
@@ -809,6 +809,16 @@ check-spares-test: $(SPARES_ODB) $(WORK)/settings.txt
 	@grep -q "FAIL spare flop spare_2_flop_0 is clocked from core_clk" $(SPARES_TEST)_damaged_check.log
 	@grep -q "FAIL a row point lies .* from the nearest spare group" $(SPARES_TEST)_damaged_check.log
 	@echo "check-spares-test: both bad reserves are rejected"
+
+# ECO 1's patched cones mapped by yosys and ABC onto the spare gates alone,
+# proved equal to the cones, and held against the spare groups near the
+# cells that ECO 1 added
+ECO1_PLAN ?= $(ECO1_RESULTS)/eco1_plan.tcl
+ECO1_CHANGES ?= $(ECO1_RESULTS)/eco1_changes.txt
+
+spare-fit: $(SPARES_ODB)
+	$(PYTHON_EXE) scripts/spare_fit.py --plan $(ECO1_PLAN) --changes $(ECO1_CHANGES) \
+		--odb $(SPARES_ODB) --work $(BUILD)/spare_fit
 
 # ci_checks.tcl and report_place.tcl run inside the flow (its "run"
 # target), which loads the libraries of each corner. that target pipes

@@ -107,6 +107,10 @@ the derivative ``erat8`` as well, as described under `Levels`_.
        placement without spare cells and on one with a damaged reserve
        (from ``SPARES_ODB``, by default the placed database), which they
        must reject
+   * - ``make spare-fit``
+     - ECO 1's patched cones (``ECO1_PLAN``) mapped onto the spare gates and
+       proved equal, and the spare groups of ``SPARES_ODB`` within 30 um of
+       the cells that ECO 1 added (``ECO1_CHANGES``)
 
 Levels
 ------

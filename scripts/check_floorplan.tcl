@@ -623,13 +623,16 @@ if {$stage eq "place"} {
     # groups the rows call for
     set pitch [expr {round($spare_pitch * $unit)}]
     set expected 0
-    set rectangles 0
+    set shares {}
     foreach rectangle [spare_rectangles] {
         lassign $rectangle x1 y1 x2 y2
         if {$x2 - $x1 < $spare_width} continue
-        incr rectangles
-        incr expected [expr {max(1, int(ceil(double($x2 - $x1) / $pitch))) * max(1, int(ceil(double($y2 - $y1) / $pitch)))}]
+        set columns [expr {max(1, int(ceil(double($x2 - $x1) / $pitch)))}]
+        set rows [expr {max(1, int(ceil(double($y2 - $y1) / $pitch)))}]
+        lappend shares [list $x1 $y1 $x2 $y2 $columns $rows]
+        incr expected [expr {$columns * $rows}]
     }
+    set rectangles [llength $shares]
 
     # cells
     set members [dict create]
@@ -757,6 +760,29 @@ if {$stage eq "place"} {
     if {[llength $untied]} { fail "[llength $untied] spare inputs off their group's tie net: [some $untied]" }
     if {[llength $driving]} { fail "[llength $driving] spare outputs not open: [some $driving]" }
     if {$loose} { fail "$loose spare gates or tie nets without dont_touch" }
+
+    # offset of each group from the centre of the share that holds it
+    set offset_x 0.0
+    set offset_y 0.0
+    foreach span $spans {
+        lassign $span a b middle
+        set centre [expr {($a + $b) / 2.0}]
+        foreach share $shares {
+            lassign $share x1 y1 x2 y2 columns rows
+            if {$centre < $x1 || $centre > $x2 || $middle < $y1 || $middle > $y2} continue
+            set share_width [expr {double($x2 - $x1) / $columns}]
+            set share_height [expr {double($y2 - $y1) / $rows}]
+            set i [expr {min($columns - 1, int(($centre - $x1) / $share_width))}]
+            set j [expr {min($rows - 1, int(($middle - $y1) / $share_height))}]
+            set offset_x [expr {max($offset_x, abs($centre - $x1 - ($i + 0.5) * $share_width))}]
+            set offset_y [expr {max($offset_y, abs($middle - $y1 - ($j + 0.5) * $share_height))}]
+            break
+        }
+    }
+    if {[llength $spans]} {
+        note [format "largest offset of a group from the centre of its share: %.3f um in x, %.3f um in y" \
+            [um $offset_x] [um $offset_y]]
+    }
 
     # reach
     # each group covers the centre of its share of a rectangle, at most a
