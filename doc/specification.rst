@@ -806,6 +806,256 @@ tracks, the reservation another third, and about a quarter of M5, and the
 layer-use report measures these shares on the routed database. The sign-off IR
 check takes the cells' current from the workload's activity.
 
+Spare cells
+-----------
+
+The placed block carries a reserve of spare cells, so that a late logic
+change can be made in the metal layers alone. The reserve is laid out in
+groups after global placement and fixed before detailed placement, so the
+logic is legalized around it. A group is one row of 16 cells and a tie cell,
+abutted, 6.804 um long (126 sites) and 1.837 um2 in area by the kit's LEF
+sizes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - per group
+     - use
+   * - ``INVx1``
+     - 2
+     - polarity, and a high level made from the tie
+   * - ``NAND2x1``, ``NOR2x1``
+     - 3 each
+     - the bulk of any logic remapped onto spares
+   * - ``AOI21x1``, ``OAI21x1``
+     - 2 each
+     - an and-or or or-and term, or a term of a 2:1 select, in one cell
+   * - ``XOR2x1``
+     - 1
+     - parity, compare and increment terms, which take four NAND2 otherwise
+   * - ``BUFx2``, ``BUFx4``
+     - 1 each
+     - a new load or a long new wire, and delay for hold
+   * - ``SDFHx1``
+     - 1
+     - a state bit, in the kit's only positive-edge scan flop
+   * - ``TIELOx1``
+     - 1
+     - the group's tie
+
+NAND2 and NOR2 alone can build any function, and with inverters and the two
+complex gates a remapped cone needs few cells. Each gate is the x1 size, the
+smallest of its function that the flow uses. A gate can stand in for another: a NAND2
+or NOR2 serves as an inverter with its inputs joined, an AOI21 as a NAND2 (B
+low) or a NOR2 (A1 and A2 joined), and an OAI21 as a NAND2 (one OR input
+low). The ratio follows ECO 1's cones mapped onto these gates (Sizing from
+ECO 1 below), in which inverters, NAND2 and NOR2 make three quarters of the
+cells and the complex gates the rest. An increment, parity or compare term
+takes one XOR2 where it takes four NAND2, so each group keeps one. The
+buffers drive the loads and wires that a change adds, and the flop holds a
+bit of state, for which no gate stands in.
+
+Every input of a group, the flop's included, is on the group's own tie net
+(``spare_tie_<group>``, driven by its ``TIELOx1``), and every output is open.
+The flop's CLK is thus on no clock net, and its SE, SI and D are low, so it
+is in no scan chain and holds its value. The gates, ties and tie nets are
+dont_touch, so no repair sizes, buffers or removes them. The flops are not,
+because a dont_touch flop stops the clock-tree builder (ODB-0370), and no
+step changes a flop whose clock is tied and whose output is open. A change
+that uses a spare flop clocks it from a leaf net of its domain's tree and
+renames it when it joins a chain, because the scan checks reject a chain
+through a flop named as a spare.
+
+The rows are taken as rectangles, each formed by adjoining rows with the same
+x extent. A rectangle of width w and height h is divided into ceil(w / 30
+um) by ceil(h / 30 um) equal shares, and a group stands at the centre of
+each share, on the row whose middle is nearest. A group that meets a fixed
+cell there moves along the row.
+The log lines of the placement give these rectangles (die coordinates).
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - x, um
+     - y, um
+     - groups
+     - share, um
+   * - west band with channel 0, south
+     - 1.080 to 106.812
+     - 2.160 to 81.540
+     - 4 by 3
+     - 26.43 by 26.46
+   * - west band beside the back-tag macro
+     - 1.080 to 70.038
+     - 81.540 to 124.740
+     - 3 by 2
+     - 22.99 by 21.60
+   * - channel 0 beside the back-tag macro, two strips
+     - 88.938 to 106.812
+     - 81.540 to 86.940, 120.420 to 124.740
+     - 1 and 1
+     - 17.87 by 5.40 and 4.32
+   * - middle band to the east end
+     - 88.938 to 247.752
+     - 86.940 to 120.420
+     - 6 by 2
+     - 26.47 by 16.74
+   * - channels 1 and 2 of bank 0
+     - 142.236 to 160.110, 195.534 to 213.408
+     - 2.160 to 86.940
+     - 1 by 3 each
+     - 17.87 by 28.26
+   * - channels 1 and 2 of bank 1
+     - 142.236 to 160.110, 195.534 to 213.408
+     - 120.420 to 205.200
+     - 1 by 3 each
+     - 17.87 by 28.26
+   * - west band with channel 0, north
+     - 1.080 to 106.812
+     - 124.740 to 205.200
+     - 4 by 3
+     - 26.43 by 26.82
+
+The block holds 56 groups. Channel 0 of each bank joins the west band's rows,
+since nothing stands between them, and each other channel takes one column
+of three groups. The middle band's six columns run to the east edge, so the
+last two groups (centred at x = 234.5 um) stand beside the crossing.
+
+Reach is measured as the Manhattan distance from a point on a row's middle
+line to the nearest group's span. A share is at most 30 by 30 um. Its group
+is centred within an offset d in x and within half a row (0.135 um) in y, so
+a point of the share is at most 15 - 3.402 + d um from the group's span in x
+and 15 + 0.135 um in y. The sum stays within the 30 um pitch while d is at
+most 3.267 um, which is half the group's length less half a row. The placed
+check (``make check-floorplan``) measures every row against the 30 um bound,
+and it prints each group's offset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - groups, expected from the rows and placed
+     - 56 and 56
+   * - spare cells
+     - 896 and 56 ties
+   * - largest offset of a group from its share's centre
+     - 0.027 um in x, 0.135 um in y
+   * - farthest row point from a group
+     - 23.328 um, at the west edge at y = 178.335 um
+   * - bound
+     - 30 um
+   * - reserve area
+     - 102.9 um2
+   * - share of the cell area
+     - 1.73%
+   * - share of the core (utilization)
+     - 0.21 points
+
+The figures come from the placed check on release 1.3's global placement,
+before the placement's repair step, with the reserve added and legalized.
+The utilization at the floorplan is unchanged, since the reserve is added at
+placement.
+
+Sizing from ECO 1
+~~~~~~~~~~~~~~~~~
+
+ECO 1 (*ECO 1: parity counters cleared by a read*) rewrote the fan-in cones
+of ``u_config.parity_count0`` and ``u_config.parity_count1`` and changed no
+register. It added 135 cells, which its change log lists with master and
+place.
+
+.. list-table::
+   :header-rows: 1
+
+   * - function
+     - cells added
+   * - AND2, AND3, AND4, AND5
+     - 32 (9, 21, 1, 1)
+   * - OR2, OR3, OR4, OR5
+     - 32 (6, 15, 5, 6)
+   * - NAND2 and NOR2
+     - 19 (14, 5)
+   * - AOI21, AOI22, OAI21, OA21, OA211
+     - 18 (3, 1, 11, 1, 2)
+   * - XOR2 and XNOR2
+     - 7 (6, 1)
+   * - INV
+     - 7
+   * - BUFx2
+     - 20
+   * - in all
+     - 135
+
+The cells' origins lie within x = 142.344 to 155.250 um and y = 140.940 to
+197.640 um, in channel 1 of bank 1, whose rows span x = 142.236 to 160.110
+um. ``make spare-fit`` writes the 135 cells of ECO 1's plan as a module of
+their own (45 register outputs in, the 32 D pins out), reads it with the
+kit's LVT cell functions at TT, synthesizes it flat with yosys and maps it
+with ABC onto a library of the eight spare gates alone. ABC's default script
+maps for delay, and its area mapping (``map -a``) gives the fewest cells.
+Each result is proved equal to the cones by a SAT miter. The synthesis's
+20 buffers carry no function and drop out. The same target counts the spare
+cells of the placed reserve within 30 um (Manhattan) of the box of ECO 1's
+cell origins, which are groups 33, 38, 39 and 40, the channel's three and the
+middle band's group below it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - cones mapped for area
+     - cones mapped for delay
+     - spares within 30 um
+   * - ``INVx1``
+     - 43
+     - 43
+     - 8
+   * - ``NAND2x1``
+     - 45
+     - 42
+     - 12
+   * - ``NOR2x1``
+     - 53
+     - 61
+     - 12
+   * - ``AOI21x1``
+     - 26
+     - 19
+     - 8
+   * - ``OAI21x1``
+     - 20
+     - 26
+     - 8
+   * - ``XOR2x1``
+     - 0
+     - 1
+     - 4
+   * - ``BUFx2``, ``BUFx4``
+     - 0
+     - 0
+     - 4 and 4
+   * - ``SDFHx1``
+     - 0
+     - 0
+     - 4
+   * - in all
+     - 187
+     - 192
+     - 64
+
+The spares within reach carry 48 of the 187 gates (26%). Every kind is
+short, so no stand-in helps. The whole change would take the nearest 16
+groups with stand-ins (22 by kind alone), the farthest 65.7 um from ECO 1's
+cells, which is 29% of the reserve and over twice the pitch. ECO 1 would
+therefore still have been an all-layer change. The reserve suits a change of
+up to about 50 gates at one place, and a larger one only where it spreads
+over the block. The counts leave out buffers for the loads and wires of a
+real change, and the 103 gates that ECO 1 removed from the old cones, which
+a metal-only change could also reuse.
+
 Timing budget
 -------------
 
@@ -1172,6 +1422,31 @@ in the west band, the channels and the middle band, with most flops in the
 middle band. With the logic placed by area the estimate reads 21.1 mV
 (3.0%), so it leaves no margin, and sign-off's drop analysis on the routed
 design decides it.
+
+Spare cells
+~~~~~~~~~~~
+
+The derivative's rows form 12 rectangles, which take 76 groups at the base's
+30 um pitch: 3 by 3 in each half of the west band with channel 0, 1 by 3 in
+each of the six other channels, 10 by 1 in each of the two strips that cross
+the whole width above bank 0 and below bank 1 (y = 86.940 to 96.660 and
+139.860 to 150.660 um), 2 by 2 west of the back-tag macro and 8 by 2 in the
+middle band east of it. The placed check on release 1.3's global placement
+of ``erat8``, with the reserve added and legalized, gives these figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - groups, expected from the rows and placed
+     - 76 and 76
+   * - largest offset of a group from its share's centre
+     - 2.673 um in x (eight groups moved west past a tap cell), 0.135 um in y
+   * - farthest row point from a group
+     - 27.918 um, at the east end of the south half of the west band
+   * - reserve area, share of the cell area, share of the core
+     - 139.6 um2, 1.84%, 0.21 points
 
 Timing budget at eight ways
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
