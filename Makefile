@@ -806,6 +806,8 @@ check-spares-test: $(SPARES_ODB) $(WORK)/settings.txt
 	@grep -q "FAIL .* spare inputs off their group's tie net: spare_1_nor2_0/B" $(SPARES_TEST)_damaged_check.log
 	@grep -q "FAIL .* spare outputs not open: spare_1_inv_0/Y on spares_bad_load" $(SPARES_TEST)_damaged_check.log
 	@grep -q "FAIL chain 3 holds spare flop spare_2_flop_0" $(SPARES_TEST)_damaged_check.log
+	@grep -q "FAIL tie net .* of spare group 4 reaches spare_3_inv_0" $(SPARES_TEST)_damaged_check.log
+	@grep -q "FAIL 1 spare gates or tie nets without dont_touch" $(SPARES_TEST)_damaged_check.log
 	@grep -q "FAIL spare flop spare_2_flop_0 is clocked from core_clk" $(SPARES_TEST)_damaged_check.log
 	@grep -q "FAIL a row point lies .* from the nearest spare group" $(SPARES_TEST)_damaged_check.log
 	@echo "check-spares-test: both bad reserves are rejected"

@@ -664,17 +664,6 @@ if {$stage eq "place"} {
         if {[$inst getPlacementStatus] ne "FIRM"} { lappend unfixed "$name ([$inst getPlacementStatus])" }
         if {$kind ne "flop" && ![$inst isDoNotTouch]} { incr loose }
 
-        # the tie drives its group's net, which every other input takes
-        foreach iterm [$inst getITerms] {
-            if {[$iterm getSigType] in {POWER GROUND}} continue
-            set net [$iterm getNet]
-            set pin "$name/[[$iterm getMTerm] getName]"
-            if {$kind eq "tie" || [[$iterm getMTerm] getIoType] ne "OUTPUT"} {
-                if {$net eq "NULL" || [$net getName] ne "spare_tie_$group"} { lappend untied $pin }
-            } elseif {$net ne "NULL"} {
-                lappend driving "$pin on [$net getName]"
-            }
-        }
         if {$kind eq "flop"} {
             set root [clock_root [[$inst findITerm CLK] getNet]]
             if {$root ne ""} { fail "spare flop $name is clocked from $root" }
@@ -714,7 +703,14 @@ if {$stage eq "place"} {
             if {$have != $count} { lappend incomplete "group $group has $have of $count $kind" }
         }
 
-        set net [$block findNet spare_tie_$group]
+        # the tie drives the group's net, which every other input takes
+        set net "NULL"
+        set tie [$block findInst spare_tie_$group]
+        if {$tie ne "NULL"} {
+            foreach iterm [$tie getITerms] {
+                if {[$iterm isOutputSignal]} { set net [$iterm getNet] }
+            }
+        }
         if {$net eq "NULL"} {
             fail "spare group $group has no tie net"
         } else {
@@ -722,10 +718,23 @@ if {$stage eq "place"} {
             foreach iterm [$net getITerms] {
                 set name [[$iterm getInst] getName]
                 if {$name ne "spare_tie_$group" && ![string match spare_${group}_* $name]} {
-                    fail "tie net spare_tie_$group reaches $name"
+                    fail "tie net [$net getName] of spare group $group reaches $name"
                 }
             }
-            if {[llength [$net getBTerms]]} { fail "tie net spare_tie_$group reaches a port" }
+            if {[llength [$net getBTerms]]} { fail "tie net [$net getName] of spare group $group reaches a port" }
+        }
+        foreach member [dict get $members $group] {
+            lassign $member kind inst
+            if {$kind eq "tie"} continue
+            foreach iterm [$inst getITerms] {
+                if {[$iterm getSigType] in {POWER GROUND}} continue
+                set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+                if {[[$iterm getMTerm] getIoType] ne "OUTPUT"} {
+                    if {$net eq "NULL" || [$iterm getNet] ne $net} { lappend untied $pin }
+                } elseif {[$iterm getNet] ne "NULL"} {
+                    lappend driving "$pin on [[$iterm getNet] getName]"
+                }
+            }
         }
 
         if {[llength [lsort -unique $ys]] != 1 || $x2 - $x1 != $cells_width} {

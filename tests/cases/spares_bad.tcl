@@ -4,7 +4,8 @@
 # none takes every spare cell and tie net away. damaged removes the last
 # group whole, moves spare_0_nand2_1 12 um east and leaves it unfixed, cuts
 # spare_1_nor2_0/B from its tie net, puts spare_1_inv_0/Y on a net of its
-# own, and puts spare_2_flop_0 at the head of scan chain 3 on core_clk
+# own, puts spare_3_inv_0/A on group 4's tie net, lifts dont_touch from group
+# 5's tie net, and puts spare_2_flop_0 at the head of scan chain 3 on core_clk
 read_db $::env(ERAT_ODB)
 set block [ord::get_db_block]
 set unit [$block getDbUnitsPerMicron]
@@ -38,9 +39,13 @@ proc untouched {objects body} {
     foreach object $objects { $object setDoNotTouch 1 }
 }
 
+proc tie_net {group} {
+    return [[[find spare_tie_$group] findITerm L] getNet]
+}
+
 proc remove_group {group} {
     global block
-    set net [$block findNet spare_tie_$group]
+    set net [tie_net $group]
     if {$net ne "NULL"} { $net setDoNotTouch 0 }
     set removed 0
     foreach inst [$block getInsts] {
@@ -79,18 +84,25 @@ switch $::env(ERAT_CASE) {
         $moved setLocation [expr {$x + 12 * $unit}] $y
         puts "spares_bad: moved [$moved getName] 12 um east, PLACED"
 
-        untouched [list [find spare_1_nor2_0] [find spare_1_inv_0] [$block findNet spare_tie_1]] {
+        untouched [list [find spare_1_nor2_0] [find spare_1_inv_0] [tie_net 1]] {
             [[find spare_1_nor2_0] findITerm B] disconnect
             [[find spare_1_inv_0] findITerm Y] connect [odb::dbNet_create $block spares_bad_load]
         }
         puts "spares_bad: cut spare_1_nor2_0/B from its tie net, spare_1_inv_0/Y on spares_bad_load"
+
+        untouched [list [find spare_3_inv_0] [tie_net 3] [tie_net 4]] {
+            [[find spare_3_inv_0] findITerm A] disconnect
+            [[find spare_3_inv_0] findITerm A] connect [tie_net 4]
+        }
+        [tie_net 5] setDoNotTouch 0
+        puts "spares_bad: spare_3_inv_0/A on group 4's tie net, group 5's tie net without dont_touch"
 
         set flop [find spare_2_flop_0]
         set head [next_flop [[$block findBTerm "scan_in\[3\]"] getNet]]
         if {$head eq ""} { error "spares_bad: chain 3 is not stitched" }
         set link [[$head findITerm SI] getNet]
         [$head findITerm SI] disconnect
-        untouched [list [$block findNet spare_tie_2]] {
+        untouched [list [tie_net 2]] {
             foreach {name net} [list SI $link SE [[$block findBTerm scan_enable] getNet] CLK [[$head findITerm CLK] getNet]] {
                 [$flop findITerm $name] disconnect
                 [$flop findITerm $name] connect $net
