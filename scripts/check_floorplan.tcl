@@ -663,7 +663,6 @@ if {$stage eq "place"} {
         set spare_area [expr {$spare_area + [um [$master getWidth]] * [um [$master getHeight]]}]
         if {[$inst getPlacementStatus] ne "FIRM"} { lappend unfixed "$name ([$inst getPlacementStatus])" }
         if {$kind ne "flop" && ![$inst isDoNotTouch]} { incr loose }
-
         if {$kind eq "flop"} {
             set root [clock_root [[$inst findITerm CLK] getNet]]
             if {$root ne ""} { fail "spare flop $name is clocked from $root" }
