@@ -4,8 +4,9 @@ Interface
 This is what is seen at the ports of ``erat`` and at its configuration
 registers, cycle by cycle. It is written to verify from: the testbench and the
 reference model are built from this document and the specification alone. The
-text gives release 1.2. Release 1.1 (commit eb3927c) differs only in how the
-parity-error counters are cleared, as given under Configuration registers.
+text gives release 1.4. Earlier releases differ only in how the parity-error
+counters are cleared and in what replacement mode 3 does, as given under
+Configuration registers.
 
 Edges are counted on ``core_clk``. A transfer happens on a channel at the
 rising edge at which both valid and ready are high, and that edge is said to
@@ -431,9 +432,15 @@ leader. The other sets use bimodal insertion while the selector is 512 or
 more, and LRU insertion otherwise. In the LRU-only and bimodal-only modes
 every set uses that policy and the selector does not count.
 
+Mode 3 is the dueling mode with the selector held. The leader sets keep their
+policies and the other sets follow the selector as in mode 0, but no fill
+changes the selector. A write of mode 0 resumes counting from the held
+value.
+
 At one edge, updates to one set are applied in this order: port 0's hit,
-port 1's hit, then the fill. The policy, leader select and selector that a
-fill uses are those held in the cycle before its write edge.
+port 1's hit, then the fill. The mode, leader select and selector that a
+fill uses, and with them whether it counts, are those held in the cycle
+before its write edge.
 
 Segment invalidation
 --------------------
@@ -496,7 +503,7 @@ that only its own reply is sent.
 number  name                bits  reset   function
 ======  ==================  ====  ======  ============================================
 0       replacement mode    2     0       0 dueling, 1 LRU only, 2 bimodal only,
-                                          3 as 0
+                                          3 dueling with the selector held
 1       leader select       4     0       ``K`` of the leader sets
 2       parity errors 0     16    0       port 0 lookups with a parity error,
                                           saturating at 65,535 (0xFFFF),
@@ -518,14 +525,25 @@ clear it. A write after a read discards the errors counted from the read's
 clearing edge to the edge before the write's. A read of any other register
 clears nothing.
 
-The two releases clear a counter as follows:
+The releases differ in how a counter is cleared and in mode 3:
 
-=======  ==================  ==========================================
-release  counter cleared by  error counted at the clearing edge
-=======  ==================  ==========================================
-1.1      a write             lost, the counter holds 0
-1.2      a read or a write   kept, the counter holds 1
-=======  ==================  ==========================================
+=======  =========  =================  ========================  =============
+release  block      counter cleared    error counted at the      mode 3
+                                       clearing edge
+=======  =========  =================  ========================  =============
+1.1      ``erat``   by a write         lost, the counter holds   as mode 0
+                                       0
+1.2      ``erat``   by a read or a     kept, the counter holds   as mode 0
+                    write              1
+1.3      ``erat8``  by a read or a     kept, the counter holds   as mode 0
+                    write              1
+1.4      ``erat``   by a read or a     kept, the counter holds   selector held
+                    write              1
+=======  =========  =================  ========================  =============
+
+Release 1.2 is release 1.1 with ECO 1, and release 1.4 is release 1.2 with
+ECO 2. Release 1.3 adds ``erat8``, the eight-way derivative, which has the
+function of release 1.2.
 
 Where requests meet
 -------------------
