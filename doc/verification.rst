@@ -1248,3 +1248,192 @@ Not run
 - A review of the other directed runs for eight ways. They pass unchanged,
   and their cases reach ways 6 and 7 only where their page counts follow
   the way count.
+
+ECO 2 testbench
+---------------
+
+In ECO 2 replacement mode 3 becomes the dueling mode with the selector held.
+The leader sets keep their policies, the other sets follow the selector as
+in mode 0, and no fill changes the selector. A write of mode 0 resumes
+counting from the held value. Modes 0, 1 and 2 are unchanged.
+
+The testbench for ECO 2 is the patch ``eco/erat_eco2_tb.patch``, applied
+after ``eco/erat_eco1_tb.patch``. ``make eco2-src`` applies it to the copies
+in ``build/eco2/src``, with the RTL of both ECOs, and ``build/eco2/bench_only``,
+with ECO 1's RTL. The model and the cases follow :doc:`interface`, sections
+Replacement and Configuration registers.
+
+Model
+~~~~~
+
+The model already took mode 3 through the dueling branch, so leader and
+other sets kept their policies. A fill in a leader set now moves the selector
+only when the mode that it took from the cycle before its write edge is 0.
+Nothing else changes. The random runs write mode 3 among their random
+configuration packets, and every reply of register 4 is compared with the
+model as before.
+
+Testbench
+~~~~~~~~~
+
+The twelve runs are the most that sign-off allows, so the new cases run in
+the config run, after the mode change at a fill's write edge. The leader
+select is 0 unless stated, so the LRU leaders are the sets with ``s[3:0] ==
+0`` and the bimodal leaders those with ``s[3:0] == 8``. Every fill is a page
+that misses once and is not looked up again before the next fill, so its
+insertion is not made most recently used by a hit. Each expected selector
+value is held by the testbench and compared exactly, and the model checks
+every reply and lookup result as well.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - case
+     - stimulus
+     - expected
+   * - held in mode 3
+     - after a core reset, 3 LRU-leader fills in mode 0, then mode 3 and 2
+       LRU-leader and 4 bimodal-leader fills
+     - 514, mode reads 3, then 514
+   * - policies in mode 3
+     - with the selector at 514, ``WAYS + 2`` fills into an LRU leader (set
+       48), a bimodal leader (set 88) and another set (set 101), each set
+       then looked up for all its pages
+     - results from the model, set 101 with bimodal insertion, 514
+   * - counting resumed
+     - mode 0, 5 bimodal-leader and 1 LRU-leader fills, then mode written
+       as 7, ``WAYS + 2`` fills into set 157 and 3 bimodal-leader fills
+     - 510, mode reads 3, set 157 with LRU insertion, 510
+   * - modes 1 and 2
+     - in each, 2 LRU-leader and 1 bimodal-leader fills
+     - 510
+   * - a mode write and a leader-set fill
+     - a write of mode 3 in mode 0 around an LRU-leader fill, and of mode 0
+       in mode 3 around a bimodal-leader fill, each accepted at ``a-3``,
+       ``a+3`` and ``a+4`` for the fill accepted at ``a``
+     - the fill counts under the old mode at ``a+3`` and ``a+4`` and
+       under the new one at ``a-3``
+   * - core reset in mode 3
+     - leader select 6, 4 LRU-leader fills in mode 0 from 511, then mode 3
+       and 2 bimodal-leader fills, a core reset, then 1 LRU-leader fill
+     - 515, then mode 0, leader select 0 and 511 after the reset, then 512
+
+A write of the mode accepted at ``a+3`` takes effect at ``a+4``, the fill's
+write edge, so the fill counts under the old mode. Configuration packets
+share ``walk_fill`` with fills, and ``walk_fill_ready`` is low in the two
+cycles after every accepted packet. No write can therefore be accepted at
+``a+1`` or ``a+2``, and no write can take effect at ``a+2`` or ``a+3``. The
+nearest write ahead of the fill is accepted at ``a-3``. The testbench fails
+the run when the two packets are not accepted the intended number of edges
+apart. The config run now takes 17,210 core edges, against 15,523 with ECO 1's
+testbench.
+
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - command
+     - result
+   * - ``signoff run signoff/erat_eco2.toml -D copy=bench_only --only
+       design,bench -j 4 --out build/signoff/erat_eco2_bench_base``, the
+       testbench on ECO 1's RTL
+     - ``FAIL bench 11 of 16 items passed``, ``SIGNOFF FAIL erat_eco2 (not
+       signed off): 1 passed; failed: bench``. The config run fails with
+       ``BENCH FAIL: edge 15532: configuration reply
+       40100000000000000200, expected 40100000000000000202``, the read of
+       register 4 after the leader-set fills in mode 3 (512 where 514 is
+       held). The three random runs and the back-pressure run fail on
+       replies of register 4 as well, the earliest at ``edge 1097:
+       configuration reply 401000000000000001fd, expected
+       401000000000000001fc`` in the back-pressure run
+   * - ``signoff run signoff/erat_eco2.toml --only
+       lock,design,bench,mutants,coverage -j 4 --out
+       build/signoff/erat_eco2_bench``, the testbench on the RTL of both
+       ECOs
+     - ``PASS bench 16 of 16 items passed``, ``PASS coverage 3 of 3 items
+       passed``, ``PASS mutants 2 of 2 items passed``, ``SIGNOFF PARTIAL
+       erat_eco2 (not signed off): 5 passed``, partial because only five
+       checks were asked for
+   * - ``signoff run signoff/erat_eco2.toml --only lock,design,mutants
+       --seed 2 -j 4 --out build/signoff/erat_eco2_mut2``
+     - ``PASS mutants 2 of 2 items passed``, ``SIGNOFF PARTIAL erat_eco2
+       (not signed off): 3 passed``
+
+The first command is that of ``make eco2-bench-base`` and the second that of
+``make eco2-bench``, each with ``-j 4`` in place of ``-j 8``. In the second,
+the twelve runs took 19.3 s together (``rtl_simulation_s``), lines and
+branches were covered 431 of 431 and 144 of 144, and the bench, coverage and
+mutation checks took 66, 72 and 236 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - mutant draw
+     - caught
+     - survivors
+   * - seed 1, all modules
+     - 30 of 30
+     - none, 2 proved equivalent
+   * - seed 1, control logic
+     - 19 of 20
+     - 109, ``write_acknowledged`` stuck at 1, 2 proved equivalent
+   * - seed 2, all modules
+     - 29 of 30
+     - 12, the echo synchronizer's second stage inverted
+   * - seed 2, control logic
+     - 18 of 20
+     - 95, the next value of ``read_acknowledged`` inverted, and 109,
+       ``read_acknowledged`` stuck at 1
+
+The survivors are those of ECO 1's draws, in the reset handshake of the fabric
+crossing, which ECO 2 does not touch. They are described under Mutation and
+under ECO 1 testbench, Second mutant draw, where the last one is numbered 108.
+Two mutants of seed 2 lie in the selector's count, and both are caught: 4
+moves the upper saturation bound, and 102 holds the new count enable at 1 for
+bimodal leaders. Six changes of the count enable made by hand in a scratch
+copy of the RTL, not kept, each fail the config run when it runs alone: the
+enable held at 1 or at 0, held at 1 for LRU leaders only or for bimodal
+leaders only, and taken from one bit of the mode alone, so that it counts in
+mode 1 or in mode 2.
+
+Each new check was seen to fail once, in a copy of the testbench or model
+changed on purpose and run alone, on the RTL of both ECOs unless stated. None
+of the copies is kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - change
+     - first failure
+   * - ECO 1's RTL, the model's verdict printed only
+     - the model at edge 15,532, then the testbench's own check, ``register
+       4 reads 512, expected 514``
+   * - a mode write accepted at ``a+3`` expected to decide the fill
+       (testbench)
+     - ``register 4 reads 510, expected 509`` at edge 16,711
+   * - the selector expected to survive the core reset (testbench)
+     - ``register 4 reads 511, expected 515`` at edge 16,964
+   * - the mode write of the ``a+4`` case queued one edge early
+       (testbench)
+     - ``mode write accepted at 16766, fill at 16763, expected 4 edges
+       apart``
+   * - other sets with LRU insertion in mode 3 (model)
+     - edge 16,070: a hit in set 101 where the model expects a miss
+   * - bimodal leaders with LRU insertion in mode 3 (model)
+     - edge 15,885: a hit in set 88 where the model expects a miss
+
+Not checked
+~~~~~~~~~~~
+
+- A mode write that takes effect one edge before a fill's write edge, which
+  the fill channel cannot carry.
+- The selector held at 0 or 1023 in mode 3 and counting resumed from a
+  saturated value.
+- The testbench at eight ways. ECO 2 is not applied to the derivative,
+  whose copy ``make erat8-src`` builds without it.
