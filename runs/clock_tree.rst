@@ -458,3 +458,119 @@ Balance on routed delays (attempt 8, commit 72d3eb2)
     leaves 7 ps for the reroute and the ECO round, which moved the figure
     by 0.7 ps here; a tree whose plan cannot reach the aim goes on with
     what it reached, and sign-off's clock check judges it.
+
+Plan judged at SS and FF
+------------------------
+
+The clock stage's plan judged its changes at SS alone. On release 1.3's
+``erat8`` layout its four changes were first read at FF after they had been
+routed, with the insertion at 200 ps against 210 ps (erat8: the eight-way
+derivative, The second tree in the release build). The plan now starts a
+second session of its own script at FF, which loads the same database and
+SPEF and answers over a pipe, so every candidate size is timed at both
+corners while each session holds only its own corner's libraries. A size is
+taken only if the worst of the four margins (skew at SS and at FF against
+59 ps, insertion against 300 ps at SS and 210 ps at FF) does not fall and
+the worst clock-pin slew rises at neither corner. Of the sizes taken, the
+one with the highest sorted margins wins, and the lowest margin that moves
+must rise by 0.5 ps or more. The aim is 7 ps inside every one of the four
+targets, which the plan reads from the clock check, and the limit is still
+eight changes. The plan file keeps its format.
+
+The figures below are the plan's predictions on release 1.3's ``erat8``
+layout before its clock stage (its routed database and final-report SPEF),
+not a routed result. No change was routed, and no stage of the flow was
+run. The new plan printed::
+
+    clock_balance: core_clk at SS before: 5918 sinks, skew 71.2 ps, insertion 228.8 to 300.0 ps, earliest u_sweep.segment_inval_done$_SDFF_PN0_/CLK, latest u_bank0.gen_pair[3].u_compare.candidate[6]$_DFF_P_/CLK, worst clock-pin slew 83.4 ps
+    clock_balance: core_clk at FF before: 5918 sinks, skew 63.2 ps, insertion 160.0 to 223.1 ps, earliest u_state.gen_set[222].valid[5]$_DFF_P_/CLK, latest u_bank0.gen_pair[3].u_compare.candidate[6]$_DFF_P_/CLK, worst clock-pin slew 45.2 ps
+    clock_balance: worst margin -13.1 ps (insertion at FF), aim 7.0 ps inside skew 59 ps and insertion 300 / 210 ps at SS / FF
+    clock_balance: core_clk at SS planned: skew 48.9 ps (from 71.2), insertion 229.3 to 278.1 ps, earliest u_config.parity_count1[14]$_SDFFE_PP0P_/CLK, latest u_fill.new_entry[75]$_DFF_P_/CLK
+    clock_balance: core_clk at FF planned: skew 47.3 ps (from 63.2), insertion 160.0 to 207.3 ps, earliest u_state.gen_set[222].valid[5]$_DFF_P_/CLK, latest u_bank0.gen_pair[3].u_compare.candidate[6]$_DFF_P_/CLK
+    clock_balance: worst margin 2.7 ps (insertion at FF), 8 buffers changed
+
+The SS-only plan of release 1.3 was repeated exactly by the previous script
+on the same inputs. Its FF figures were read in an analysis session outside
+the flow, which applied its plan file at FF with the clock check's session
+set-up.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reading
+     - core_clk skew SS / FF
+     - core_clk insertion SS / FF
+     - worst margin
+   * - layout before the stage
+     - 71.2 / 63.2 ps
+     - 300.0 / 223.1 ps
+     - -13.1 ps (insertion at FF)
+   * - SS-only plan, predicted
+     - 49.7 / 53.2 ps
+     - 282.5 / 213.1 ps
+     - -3.1 ps (insertion at FF)
+   * - SS-only plan, routed in release 1.3
+     - 52.1 / 40.1 ps
+     - 282.2 / 200.3 ps
+     - 6.9 ps (skew at SS)
+   * - plan at both corners, predicted
+     - 48.9 / 47.3 ps
+     - 278.1 / 207.3 ps
+     - 2.7 ps (insertion at FF)
+
+.. list-table::
+   :header-rows: 1
+
+   * - buffer
+     - cell before / after
+     - chosen on
+     - worst margin after
+   * - ``clkbuf_leaf_54_core_clk_regs``
+     - BUFx12 / BUFx12f, to be legalized
+     - latest sink at SS
+     - -6.8 ps
+   * - ``clkbuf_3_4_0_core_clk_regs``
+     - BUFx12 / BUFx16f, to be legalized
+     - latest sink at SS
+     - -3.1 ps
+   * - ``clkbuf_1_1_0_core_clk_regs``
+     - BUFx16f / BUFx12f, in place
+     - latest sink at FF
+     - -2.5 ps
+   * - ``clkbuf_3_7__f_core_clk``
+     - BUFx12 / BUFx16f, to be legalized
+     - latest sink at SS
+     - -1.0 ps
+   * - ``clkbuf_2_2_0_core_clk_regs``
+     - BUFx16f / BUFx12f, in place
+     - latest sink at FF
+     - 0.8 ps
+   * - ``clkbuf_0_core_clk_regs``
+     - BUFx16f / BUFx12f, in place
+     - earliest sink at SS
+     - 2.7 ps
+   * - ``clkbuf_leaf_20_core_clk``
+     - BUFx12 / BUFx12f, to be legalized
+     - latest sink at SS
+     - 2.7 ps
+   * - ``clkbuf_3_2_0_core_clk_regs``
+     - BUFx16f / BUFx12, in place
+     - earliest sink at SS
+     - 2.7 ps
+
+The new plan holds the four changes of the SS-only plan. It adds three
+buffers of the register tree's trunk made weaker (BUFx16f to BUFx12f),
+each of which took 1.8 to 2.1 ps off the predicted FF insertion, and a
+stronger leaf buffer.
+Judged on the same SPEF, the SS-only plan would have left the FF insertion
+3.1 ps over its target. Its routed FF insertion came in 12.8 ps below that
+prediction because the round's move and reroute gave
+``clkbuf_leaf_54_core_clk_regs`` an input 26.6 ps earlier at FF than the old wires did (164.0 ps routed against
+190.6 ps predicted). The plan cannot foresee such a reroute, so its figures
+for a moved buffer's branch can be off by more than the aim of 7 ps. The new
+plan did not reach its aim and stopped at eight changes, three of them on
+the register tree's trunk, whose output nets the round routes again. The
+plan took 6 min 53 s against 2 min 15 s, in two sessions of at most 2.4 GB
+with two threads each. Given a SPEF that does not exist, it exited 1 with::
+
+    clock_balance: FAIL read_spef: cannot read file /var/cache/keep13/e8layout/missing.spef.
