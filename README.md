@@ -51,7 +51,10 @@ Open items and known weaknesses:
   (doc/verification.rst).
 - The ECO round's acceptance has failed only in its test session, and
   neither Liberty nor the SDC sets a fanout limit, so that part of it
-  judges nothing. The clock stage's plan judges SS alone.
+  judges nothing. The clock stage's plan judges SS and FF on the SPEF from
+  before its changes are routed, and the reroute of a moved buffer can shift
+  its branch by more than the plan's aim of 7 ps (Clock tree to the
+  specification's targets, Plan judged at SS and FF).
 - The cause of the DRT-1231 stops on scan-enable pins in the ECO round and
   the clock stage is not known. Both now retry, first with the named pins'
   nets' wires removed, then with every signal wire but the clock nets'
