@@ -4,6 +4,8 @@ NUM_CORES := 8
 
 ROOT := $(CURDIR)
 BUILD := $(ROOT)/build
+# a detailed route or a sign-off run waits for one of two heavy slots
+HEAVY := $(ROOT)/scripts/heavy_slot.sh $(BUILD)/locks
 KIT_DIR := $(FLOW_HOME)/platforms/asap7
 PLATFORM_OUT := $(BUILD)/platform/asap7_7m
 
@@ -214,7 +216,7 @@ $(LAYOUT)/5_1_grt.odb: $(STAMPS)/grt.sum
 grt: $(LAYOUT)/5_1_grt.odb
 
 $(LAYOUT)/5_route.odb: $(LAYOUT)/5_1_grt.odb
-	$(ORFS_LAYOUT) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
+	$(HEAVY) $(ORFS_LAYOUT) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
 		> $(WORK)/route.log 2>&1 || { tail -40 $(WORK)/route.log; exit 1; }
 
 route: $(LAYOUT)/5_route.odb
@@ -274,7 +276,7 @@ $(CLOCK)/6_final.odb: $(STAMPS)/clock.sum
 		for attempt in 1 2 3; do \
 			echo "clock: attempt $$attempt"; \
 			rm -f $(CLOCK)/clock_failed_nets.txt; \
-			if $(ORFS) FLOW_VARIANT=clock DONT_USE_CELLS="$(DONT_USE)" run RUN_SCRIPT=$(ROOT)/flow/clock_eco.tcl \
+			if $(HEAVY) $(ORFS) FLOW_VARIANT=clock DONT_USE_CELLS="$(DONT_USE)" run RUN_SCRIPT=$(ROOT)/flow/clock_eco.tcl \
 				RUN_LOG_NAME_STEM=clock_eco_attempt$$attempt ERAT_CLOCK_ODB=$(LAYOUT)/6_final.odb \
 				ERAT_CLOCK_PLAN=$(CLOCK)/plan.txt ERAT_CLOCK_CLEAR=$(CLOCK)/clock_clear.txt > /dev/null 2>&1; then \
 				cp $(CLOCK_LOGS)/clock_eco_attempt$$attempt.log $(CLOCK_LOGS)/clock_eco.log; break; \
@@ -314,7 +316,7 @@ $(ECO)/6_final.gds: $(STAMPS)/eco.sum
 	@for attempt in 1 2 3; do \
 		echo "eco: attempt $$attempt"; \
 		rm -f $(ECO)/eco_failed_nets.txt; \
-		if $(ORFS_ECO) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=eco_attempt$$attempt \
+		if $(HEAVY) $(ORFS_ECO) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=eco_attempt$$attempt \
 			ERAT_ECO_ODB=$(CLOCK)/6_final.odb ERAT_PARASITICS=$(ERAT_PARASITICS) \
 			ERAT_ECO_CLEAR=$(ECO)/eco_clear.txt > /dev/null 2>&1; then \
 			cp $(ECO_LOGS)/eco_attempt$$attempt.log $(ECO_LOGS)/eco.log; break; \
@@ -416,7 +418,7 @@ $(ECO1_RESULTS)/6_final.gds: $(STAMPS)/eco1.sum
 	$(PYTHON_EXE) flow/eco1_cone.py --base $(RESULTS)/1_2_yosys.v --patched $(ECO1_RESULTS)/1_2_yosys.v \
 		--lef $(ECO1_LEFS) --registers '$(ECO1_REGISTERS)' --plan $(ECO1_RESULTS)/eco1_plan.tcl \
 		> $(ECO1_LOGS)/eco1_cone.log; status=$$?; cat $(ECO1_LOGS)/eco1_cone.log; test $$status -eq 0
-	$(ORFS_ECO1) DONT_USE_CELLS="$(DONT_USE)" run RUN_SCRIPT=$(ROOT)/flow/eco1.tcl RUN_LOG_NAME_STEM=eco1 \
+	$(HEAVY) $(ORFS_ECO1) DONT_USE_CELLS="$(DONT_USE)" run RUN_SCRIPT=$(ROOT)/flow/eco1.tcl RUN_LOG_NAME_STEM=eco1 \
 		ERAT_ECO_ODB=$(ECO)/6_final.odb ERAT_ECO_SPEF=$(ECO)/6_final.spef ERAT_ECO1_PLAN=$(ECO1_RESULTS)/eco1_plan.tcl \
 		ERAT_ECO1_CHANGES=$(ECO1_RESULTS)/eco1_changes.txt > /dev/null 2>&1; \
 		status=$$?; grep "^eco1:\|^Error\|ERROR\|DRT-0199\|Total number of violations" $(ECO1_LOGS)/eco1.log; test $$status -eq 0
@@ -430,7 +432,7 @@ eco1: $(ECO1_RESULTS)/6_final.gds
 # database, each run whatever the others gave
 signoff-eco1: eco1 $(POWER_SOURCES)
 	status=0; \
-	signoff run signoff/erat_eco1.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/erat_eco1 || status=1; \
+	$(HEAVY) signoff run signoff/erat_eco1.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/erat_eco1 || status=1; \
 	$(MAKE) --no-print-directory check-eco1 || status=1; \
 	exit $$status
 
@@ -505,6 +507,10 @@ eco1-bench-base: $(ECO1)/bench_only/design.json
 eco1-bench: $(ECO1)/src/design.json
 	signoff run signoff/erat_eco1.toml --only lock,design,bench,mutants,coverage -j 8 --out $(BUILD)/signoff/erat_eco1_bench
 
+check-fourstate-eco2: $(ECO2)/src/design.json
+	python3 scripts/checks/fourstate.py --work $(BUILD)/checks/fourstate_eco2 \
+		--rtl $$($(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("$(ECO2)/src/design.json"))["files"]))')
+
 check-fourstate-eco1: $(ECO1)/src/design.json
 	python3 scripts/checks/fourstate.py --work $(BUILD)/checks/fourstate_eco1 \
 		--rtl $$($(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("$(ECO1)/src/design.json"))["files"]))')
@@ -551,6 +557,123 @@ eco2-bench-base: $(ECO2)/bench_only/design.json
 
 eco2-bench: $(ECO2)/src/design.json
 	signoff run signoff/erat_eco2.toml --only lock,design,bench,mutants,coverage -j 8 --out $(BUILD)/signoff/erat_eco2_bench
+
+# synthesis of the twice-patched copy, with the base's settings, as the flow
+# variant "eco2"
+ECO2_RESULTS := $(WORK)/results/asap7/erat/eco2
+ECO2_LOGS := $(WORK)/logs/asap7/erat/eco2
+ORFS_ECO2 = $(ORFS) FLOW_VARIANT=eco2
+ECO2_RTL = $$($(PYTHON_EXE) -c 'import json; print(" ".join("$(ROOT)/" + f for f in json.load(open("$(ECO2)/src/design.json"))["files"]))')
+
+$(STAMPS)/eco2_synth.sum: FORCE $(ECO2)/src/design.json $(PLATFORM_OUT)/derived
+	$(call stamp,eco2_synth,$(ECO2)/src/design.json $(ECO2)/src/rtl/*.sv flow/config.mk flow/synth.mk constraints/erat_func.sdc $(STAMPS)/platform.sum,$(SYNTH_DONT_USE))
+
+$(ECO2_RESULTS)/1_synth.odb: $(STAMPS)/eco2_synth.sum
+	@mkdir -p $(WORK)
+	$(ORFS_ECO2) DONT_USE_CELLS="$(SYNTH_DONT_USE)" ERAT_RTL_FILES="$(ECO2_RTL)" \
+		do-yosys-canonicalize do-yosys do-1_synth > $(WORK)/eco2_synth.log 2>&1 || { tail -40 $(WORK)/eco2_synth.log; exit 1; }
+	@grep -m1 -E "^ +[0-9]+ .* cells$$" $(WORK)/reports/asap7/erat/eco2/synth_stat.txt
+
+.PHONY: eco2-synth eco2 signoff-eco2 check-eco2 eco2-views eco2-liberty-check eco2-picture check-fourstate-eco2
+eco2-synth: $(ECO2_RESULTS)/1_synth.odb
+
+# the metal-only stage
+# the plan finds the points that the patched synthesis changes and the
+# smallest rewiring of ECO 1's layout that gives them, built from spare
+# gates. the edit takes free spares for it, the route runs on a scratch copy
+# in which every other net is fixed, and its wires are spliced into the
+# edited database. M7 and V6 are held, so the route stops at M6
+ECO2_LIBERTY := $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(PLATFORM_OUT)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_TT_nldm_*.lib*))) \
+	$(KIT_DIR)/lib/NLDM/fakeram7_256x256.lib $(KIT_DIR)/lib/NLDM/fakeram_256x64.lib
+ECO2_TOP_LAYER := M6
+ECO2_SCRIPTS := flow/eco2_plan.py flow/eco2_edit.py
+
+$(STAMPS)/eco2.sum: FORCE $(ECO1_RESULTS)/6_final.gds $(ECO2_RESULTS)/1_synth.odb
+	$(call stamp,eco2,$(ECO1_RESULTS)/6_final.odb $(ECO1_RESULTS)/6_final.v $(ECO1_RESULTS)/1_2_yosys.v $(ECO2_RESULTS)/1_2_yosys.v \
+		$(ECO2_SCRIPTS) flow/config.mk flow/final.mk,$(DONT_USE) $(ECO2_TOP_LAYER))
+
+$(ECO2_RESULTS)/6_final.gds: $(STAMPS)/eco2.sum
+	@mkdir -p $(ECO2_LOGS)
+	rm -f $(ECO2_RESULTS)/6_1_fill.odb $(ECO2_RESULTS)/6_final.odb $(ECO2_RESULTS)/6_final.gds
+	$(PYTHON_EXE) flow/eco2_plan.py --base $(ECO1_RESULTS)/1_2_yosys.v --patched $(ECO2_RESULTS)/1_2_yosys.v \
+		--layout $(ECO1_RESULTS)/6_final.v --liberty $(ECO2_LIBERTY) --spares '^spare_' \
+		--plan $(ECO2_RESULTS)/eco2_plan.json > $(ECO2_LOGS)/eco2_plan.log; \
+		status=$$?; cat $(ECO2_LOGS)/eco2_plan.log; test $$status -eq 0
+	ERAT_ECO2_PHASE=edit ERAT_ECO_ODB=$(ECO1_RESULTS)/6_final.odb ERAT_ECO2_PLAN=$(ECO2_RESULTS)/eco2_plan.json \
+		ERAT_ECO2_EDITED=$(ECO2_RESULTS)/eco2_edited.odb ERAT_ECO2_CHANGES=$(ECO2_RESULTS)/eco2_changes.txt \
+		openroad -python -exit -no_init -threads $(NUM_CORES) flow/eco2_edit.py > $(ECO2_LOGS)/eco2_edit.log 2>&1; \
+		status=$$?; grep "^eco2_edit:" $(ECO2_LOGS)/eco2_edit.log; test $$status -eq 0
+	ERAT_ECO2_PHASE=route ERAT_ECO2_EDITED=$(ECO2_RESULTS)/eco2_edited.odb ERAT_ECO2_CHANGES=$(ECO2_RESULTS)/eco2_changes.txt \
+		ERAT_ECO2_SCRATCH=$(ECO2_RESULTS)/eco2_scratch.odb ERAT_ECO2_TOP_LAYER=$(ECO2_TOP_LAYER) \
+		openroad -python -exit -no_init -threads $(NUM_CORES) flow/eco2_edit.py > $(ECO2_LOGS)/eco2_route.log 2>&1; \
+		status=$$?; grep "^eco2_edit:\|ERROR\|Total number of violations\|DRT-0199" $(ECO2_LOGS)/eco2_route.log; test $$status -eq 0
+	ERAT_ECO2_PHASE=splice ERAT_ECO2_EDITED=$(ECO2_RESULTS)/eco2_edited.odb ERAT_ECO2_CHANGES=$(ECO2_RESULTS)/eco2_changes.txt \
+		ERAT_ECO2_SCRATCH=$(ECO2_RESULTS)/eco2_scratch.odb ERAT_ECO2_OUT=$(ECO2_RESULTS)/6_1_fill.odb \
+		openroad -python -exit -no_init -threads $(NUM_CORES) flow/eco2_edit.py > $(ECO2_LOGS)/eco2_splice.log 2>&1; \
+		status=$$?; grep "^eco2_edit:" $(ECO2_LOGS)/eco2_splice.log; test $$status -eq 0
+	cp $(ECO1_RESULTS)/6_1_fill.sdc $(ECO2_RESULTS)/6_1_fill.sdc
+	$(ORFS_ECO2) DONT_USE_CELLS="$(DONT_USE)" do-6_report do-gds > $(WORK)/eco2_final.log 2>&1 || { tail -40 $(WORK)/eco2_final.log; exit 1; }
+	@grep "^final_corners:" $(ECO2_LOGS)/6_report.log
+
+eco2: $(ECO2_RESULTS)/6_final.gds
+
+# sign-off of ECO 2 and the project's checks on its database, the spare
+# reserve among them, each run whatever the others gave
+signoff-eco2: eco2 $(POWER_SOURCES)
+	status=0; \
+	$(HEAVY) signoff run signoff/erat_eco2.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/erat_eco2 || status=1; \
+	$(MAKE) --no-print-directory check-eco2 || status=1; \
+	exit $$status
+
+check-eco2: $(ECO2)/src/design.json
+	status=0; \
+	ERAT_DESIGN=$(ECO2_RESULTS)/6_final.odb $(CHECK_OPENROAD) scripts/checks/slvt_share.tcl || status=1; \
+	ERAT_ODB=$(ECO2_RESULTS)/6_final.odb ERAT_SDC=constraints/erat_func.sdc $(CHECK_OPENROAD) scripts/checks/clock_tree.tcl || status=1; \
+	ERAT_ODB=$(ECO2_RESULTS)/6_final.odb $(CHECK_OPENROAD) scripts/checks/layer_use.tcl || status=1; \
+	ERAT_NETLIST=$(ECO2_RESULTS)/6_final.v $(CHECK_OPENROAD) scripts/checks/scan_flush.tcl || status=1; \
+	$(MAKE) --no-print-directory check-fourstate-eco2 || status=1; \
+	exit $$status
+
+# hand-off views of ECO 2, written and checked as the base's
+ECO2_VIEWS := $(BUILD)/views_eco2
+
+eco2-views: eco2
+	@mkdir -p $(ECO2_VIEWS)
+	$(ORFS_ECO2) DONT_USE_CELLS="$(DONT_USE)" run RUN_SCRIPT=$(ROOT)/flow/views.tcl RUN_LOG_NAME_STEM=views_abstract \
+		ERAT_VIEW=abstract ERAT_VIEW_ODB=$(ECO2_RESULTS)/6_final.odb ERAT_VIEWS=$(ECO2_VIEWS) > /dev/null 2>&1 \
+		|| { grep "^views:" $(ECO2_LOGS)/views_abstract.log; exit 1; }
+	@grep "^views:" $(ECO2_LOGS)/views_abstract.log
+	test -s $(ECO2_VIEWS)/erat.lef -a -s $(ECO2_VIEWS)/erat.v -a -s $(ECO2_VIEWS)/erat_slow.spef -a -s $(ECO2_VIEWS)/erat_fast.spef
+	grep -v "^set_driving_cell" constraints/erat_func.sdc > $(ECO2_VIEWS)/erat_func_model.sdc
+	for corner in slow fast; do \
+		$(ORFS_ECO2) DONT_USE_CELLS="$(DONT_USE)" run RUN_SCRIPT=$(ROOT)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner \
+			ERAT_VIEW=liberty ERAT_VIEW_ODB=$(ECO2_RESULTS)/6_final.odb ERAT_VIEWS=$(ECO2_VIEWS) \
+			ERAT_SDC=$(ECO2_VIEWS)/erat_func_model.sdc > /dev/null 2>&1 \
+			|| { grep "^views:" $(ECO2_LOGS)/views_$$corner.log; exit 1; }; \
+		grep "^views:" $(ECO2_LOGS)/views_$$corner.log; \
+		test -s $(ECO2_VIEWS)/erat_$$corner.lib || exit 1; \
+	done
+	cp $(ECO2_RESULTS)/6_final.gds $(ECO2_VIEWS)/erat.gds
+	cp constraints/erat_func.sdc $(ECO2_VIEWS)/erat_func.sdc
+	cp constraints/erat_shift.sdc $(ECO2_VIEWS)/erat_shift.sdc
+	cp scripts/platform/derive.tcl $(ECO2_VIEWS)/derive_platform.tcl
+	ERAT_ODB=$(ECO2_RESULTS)/6_final.odb ERAT_LAYER_REPORT=$(ECO2_VIEWS)/layer_use.csv \
+		$(CHECK_OPENROAD) scripts/checks/layer_use.tcl > $(ECO2_VIEWS)/layer_use.log 2>&1; \
+		grep "^layer_use:" $(ECO2_VIEWS)/layer_use.log
+	@grep -q "^layer_use: PASS" $(ECO2_VIEWS)/layer_use.log
+	$(MAKE) --no-print-directory check-gds check-derive check-abstract VIEWS=$(ECO2_VIEWS)
+
+# ECO 2's Liberty views against its own timing
+eco2-liberty-check:
+	ERAT_VIEWS=$(ECO2_VIEWS) ERAT_RECORD=$(ROOT)/runs/liberty_check_eco2_tables.txt ERAT_BUILD="$(LIBERTY_BUILD), ECO 2" \
+		$(CHECK_OPENROAD) scripts/checks/liberty_ports.tcl > $(ECO2_VIEWS)/liberty_ports.log 2>&1; \
+		status=$$?; grep "^liberty_ports:" $(ECO2_VIEWS)/liberty_ports.log; test $$status -eq 0
+
+# picture of the ECO window with the used spares, for runs/eco2.rst
+eco2-picture: eco2
+	QT_QPA_PLATFORM=offscreen ERAT_ODB=$(ECO2_RESULTS)/6_final.odb ERAT_ECO2_CHANGES=$(ECO2_RESULTS)/eco2_changes.txt ERAT_PNG=$(ROOT)/runs/eco2.png \
+		openroad -no_init -exit scripts/picture_eco2.tcl > $(ECO2_LOGS)/picture.log 2>&1 || { tail -5 $(ECO2_LOGS)/picture.log; exit 1; }
+	@grep "^picture_eco2:" $(ECO2_LOGS)/picture.log
 
 # views
 # each Liberty file is written in a session with its corner alone, from a
@@ -667,24 +790,25 @@ liberty-check:
 # target
 SIGNOFF_ARGS ?= -j $(NUM_CORES)
 
-# make signoff builds and signs off every level: erat, then erat_eco1 on
-# erat's database, and beside them erat8 (with make -j 2, each level's flow
-# at its pinned thread count). signoff-level is one level's run
-.PHONY: signoff-level signoff-erat signoff-erat8 erat8-src
+# make signoff builds and signs off every level from one make: erat, then
+# erat_eco1 and erat_eco2 on erat's databases, and beside them erat8. its
+# own make runs four jobs and goes on past a failure, so every level is
+# judged. detailed routes and sign-off runs wait for one of the two heavy
+# slots (scripts/heavy_slot.sh), which keeps them within the machine's
+# memory. signoff-level is one level's run
+.PHONY: signoff-level signoff-erat signoff-erat8 erat8-src signoff-all
 ifeq ($(LEVEL),erat)
-signoff: signoff-erat signoff-erat8
+signoff: $(PLATFORM_OUT)/derived
+	$(MAKE) --no-print-directory -k -j 4 signoff-all
 
-# the platform is derived once, before the levels' makes start side by side
-signoff-erat: $(PLATFORM_OUT)/derived
-	status=0; \
-	$(MAKE) --no-print-directory signoff-level || status=1; \
-	$(MAKE) --no-print-directory signoff-eco1 || status=1; \
-	exit $$status
+signoff-all: signoff-level signoff-eco1 signoff-eco2 signoff-erat8
+
+signoff-erat: signoff-level signoff-eco1 signoff-eco2
 endif
 
 signoff-level: eco $(POWER_SOURCES)
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || status=1; \
+	$(HEAVY) signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory -k check-fourstate check-slvt check-clock check-layers check-scan || status=1; \
 	exit $$status
 
