@@ -586,6 +586,7 @@ eco2-synth: $(ECO2_RESULTS)/1_synth.odb
 ECO2_LIBERTY := $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(PLATFORM_OUT)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_TT_nldm_*.lib*))) \
 	$(KIT_DIR)/lib/NLDM/fakeram7_256x256.lib $(KIT_DIR)/lib/NLDM/fakeram_256x64.lib
 ECO2_TOP_LAYER := M6
+ECO2_LEFS = $(TECH_LEF) $(ECO1_LEFS)
 ECO2_SCRIPTS := flow/eco2_plan.py flow/eco2_edit.py
 
 $(STAMPS)/eco2.sum: FORCE $(ECO1_RESULTS)/6_final.gds $(ECO2_RESULTS)/1_synth.odb
@@ -603,10 +604,14 @@ $(ECO2_RESULTS)/6_final.gds: $(STAMPS)/eco2.sum
 		ERAT_ECO2_EDITED=$(ECO2_RESULTS)/eco2_edited.odb ERAT_ECO2_CHANGES=$(ECO2_RESULTS)/eco2_changes.txt \
 		openroad -python -exit -no_init -threads $(NUM_CORES) flow/eco2_edit.py > $(ECO2_LOGS)/eco2_edit.log 2>&1; \
 		status=$$?; grep "^eco2_edit:" $(ECO2_LOGS)/eco2_edit.log; test $$status -eq 0
-	ERAT_ECO2_PHASE=route ERAT_ECO2_EDITED=$(ECO2_RESULTS)/eco2_edited.odb ERAT_ECO2_CHANGES=$(ECO2_RESULTS)/eco2_changes.txt \
-		ERAT_ECO2_SCRATCH=$(ECO2_RESULTS)/eco2_scratch.odb ERAT_ECO2_TOP_LAYER=$(ECO2_TOP_LAYER) \
+	ERAT_ECO2_PHASE=crop ERAT_ECO2_EDITED=$(ECO2_RESULTS)/eco2_edited.odb ERAT_ECO2_CHANGES=$(ECO2_RESULTS)/eco2_changes.txt \
+		ERAT_ECO2_SCRATCH=$(ECO2_RESULTS)/eco2_scratch.odb \
+		openroad -python -exit -no_init -threads $(NUM_CORES) flow/eco2_edit.py > $(ECO2_LOGS)/eco2_crop.log 2>&1; \
+		status=$$?; grep "^eco2_edit:" $(ECO2_LOGS)/eco2_crop.log; test $$status -eq 0
+	ERAT_ECO2_PHASE=route ERAT_ECO2_CHANGES=$(ECO2_RESULTS)/eco2_changes.txt ERAT_ECO2_SCRATCH=$(ECO2_RESULTS)/eco2_scratch.odb \
+		ERAT_ECO2_TOP_LAYER=$(ECO2_TOP_LAYER) ERAT_ECO2_LEFS="$(ECO2_LEFS)" \
 		openroad -python -exit -no_init -threads $(NUM_CORES) flow/eco2_edit.py > $(ECO2_LOGS)/eco2_route.log 2>&1; \
-		status=$$?; grep "^eco2_edit:\|ERROR\|Total number of violations\|DRT-0199" $(ECO2_LOGS)/eco2_route.log; test $$status -eq 0
+		status=$$?; grep "^eco2_edit:\|ERROR\|DRT-0199" $(ECO2_LOGS)/eco2_route.log; test $$status -eq 0
 	ERAT_ECO2_PHASE=splice ERAT_ECO2_EDITED=$(ECO2_RESULTS)/eco2_edited.odb ERAT_ECO2_CHANGES=$(ECO2_RESULTS)/eco2_changes.txt \
 		ERAT_ECO2_SCRATCH=$(ECO2_RESULTS)/eco2_scratch.odb ERAT_ECO2_OUT=$(ECO2_RESULTS)/6_1_fill.odb \
 		openroad -python -exit -no_init -threads $(NUM_CORES) flow/eco2_edit.py > $(ECO2_LOGS)/eco2_splice.log 2>&1; \
