@@ -1056,6 +1056,63 @@ over the block. The counts leave out buffers for the loads and wires of a
 real change, and the 103 gates that ECO 1 removed from the old cones, which
 a metal-only change could also reuse.
 
+ECO 2: selector held in mode 3
+------------------------------
+
+ECO 2 changes replacement mode 3 from a copy of mode 0 into dueling with the
+selector held (:doc:`interface`, Replacement). In the RTL the selector's
+count enable follows mode 0 alone instead of ``dueling``. The change is made
+on ECO 1's routed database in the metal layers alone, from the spare cells.
+
+The stage (``make eco2``) plans the change on netlists. It synthesizes the
+twice-patched RTL with the base's settings and finds the points whose
+function changes by simulating both synthesized netlists on 65,536 random
+vectors. The vectors come in blocks with biased values, since a change that
+shows only after a carry through nine selector bits is rare in even vectors.
+The ten selector bits are the only points that change. In ECO 1's layout
+netlist the stage then looks for one net of the selector's cone that can be
+replaced, at the pins of gates that feed only the selector, by a function of
+at most three register outputs, and that function is mapped onto the spare
+gates. Each candidate is checked on two fresh sets of vectors, and the chosen
+rewiring on a third set at every register, macro input and output port. The
+formal proof is sign-off's equivalence check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - plan on release 1.3's ECO 1 netlist
+   * - changed points
+     - ``selector[0]`` to ``selector[9]``
+   * - replaced net
+     - ``mode[0]``'s inverted output, at one pin in the selector's cone
+   * - new function
+     - ``mode[0] | ~mode[1]`` (truth table 0xB over ``mode[0]``, ``mode[1]``)
+   * - spare gates
+     - one ``INVx1`` and one ``NAND2x1``
+   * - nets whose pins change
+     - 5
+
+The five nets are the two mode registers' outputs, which gain a spare's
+input (``mode[0]``'s also loses the replaced pin), the two nets between and
+after the spares, and the tie net of the spares' group. The stage takes both
+spares from the group nearest the replaced pin, which holds two inverters and
+three NAND2 gates. The sign-off goal on nets routed again is therefore 5, and
+the goals on cells added, removed, moved and resized are 0.
+
+Masks
+~~~~~
+
+ECO 2 changes M1 to M6 and the vias V1 to V5. M1 changes only where a new
+wire drops to a cell pin. The base layers, from the wells to the contacts and
+local interconnect of the cells, stay as they are, and so do M7, the V6 vias
+under it and every pin. The route is held to these masks in two ways. It runs
+on a scratch copy of the database in which every other net is a special net
+whose wires are fixed shapes, so the router can move no other wire, and its
+layers are M2 to M6 with pin access on M1. The new wires of the five nets are
+then copied into the edited database. Sign-off's frozen check holds the base
+layers, pins, pin order, outline and clock tree, and M7 and V6.
+
 Timing budget
 -------------
 

@@ -182,3 +182,26 @@ reason = "the write and read pointers of the invalidation FIFO are 3-bit Gray co
 scheme = "qualified"
 from = ["u_cdc.storage"]
 reason = "a FIFO word is written at the fabric edge that advances the write pointer, and the core side loads the word at its read pointer only while head_valid, which follows from that pointer through its two-flop synchronizer, so the word has been stable for over a core cycle"
+
+# the ECO's own bounds, from the planned change (specification, ECO 2): no
+# cell is added, removed, moved or resized, and the five nets whose pins
+# change are the only ones routed again
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 5
