@@ -574,6 +574,25 @@ $(ECO2_RESULTS)/1_synth.odb: $(STAMPS)/eco2_synth.sum
 		do-yosys-canonicalize do-yosys do-1_synth > $(WORK)/eco2_synth.log 2>&1 || { tail -40 $(WORK)/eco2_synth.log; exit 1; }
 	@grep -m1 -E "^ +[0-9]+ .* cells$$" $(WORK)/reports/asap7/erat/eco2/synth_stat.txt
 
+# the plan on synthesized netlists alone, as CI runs it: ECO 1's synthesis
+# stands in for the layout. it must find the rewiring, and it must stop on
+# a stand-in netlist with one gate changed
+.PHONY: check-eco2-plan
+check-eco2-plan: $(ECO1_RESULTS)/1_synth.odb $(ECO2_RESULTS)/1_synth.odb
+	@mkdir -p $(BUILD)/tests
+	$(PYTHON_EXE) flow/eco2_plan.py --base $(ECO1_RESULTS)/1_2_yosys.v --patched $(ECO2_RESULTS)/1_2_yosys.v \
+		--layout $(ECO1_RESULTS)/1_2_yosys.v --liberty $(ECO2_LIBERTY) --spares '^spare_' \
+		--plan $(BUILD)/tests/eco2_plan_synth.json > $(BUILD)/tests/eco2_plan_synth.log 2>&1; \
+		status=$$?; tail -n 3 $(BUILD)/tests/eco2_plan_synth.log; test $$status -eq 0
+	@grep -q "^eco2_plan: checked on .* fresh vectors: the patched layout equals the patched synthesis" $(BUILD)/tests/eco2_plan_synth.log
+	$(PYTHON_EXE) tests/cases/eco2_plan_bad.py $(ECO1_RESULTS)/1_2_yosys.v $(BUILD)/tests/eco2_plan_bad.v
+	$(PYTHON_EXE) flow/eco2_plan.py --base $(ECO1_RESULTS)/1_2_yosys.v --patched $(ECO2_RESULTS)/1_2_yosys.v \
+		--layout $(BUILD)/tests/eco2_plan_bad.v --liberty $(ECO2_LIBERTY) --spares '^spare_' \
+		--plan $(BUILD)/tests/eco2_plan_bad.json > $(BUILD)/tests/eco2_plan_bad.log 2>&1; \
+		status=$$?; tail -n 2 $(BUILD)/tests/eco2_plan_bad.log; test $$status -ne 0
+	@grep -q "^eco2_plan: FAIL" $(BUILD)/tests/eco2_plan_bad.log
+	@echo "check-eco2-plan: the plan holds on the synthesized netlists and stops on the bad one"
+
 .PHONY: eco2-synth eco2 signoff-eco2 check-eco2 eco2-views eco2-liberty-check eco2-picture check-fourstate-eco2
 eco2-synth: $(ECO2_RESULTS)/1_synth.odb
 
