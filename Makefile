@@ -638,6 +638,9 @@ $(ECO2_RESULTS)/6_final.gds: $(STAMPS)/eco2.sum
 	cp $(ECO1_RESULTS)/6_1_fill.sdc $(ECO2_RESULTS)/6_1_fill.sdc
 	$(ORFS_ECO2) DONT_USE_CELLS="$(DONT_USE)" do-6_report do-gds > $(WORK)/eco2_final.log 2>&1 || { tail -40 $(WORK)/eco2_final.log; exit 1; }
 	@grep "^final_corners:" $(ECO2_LOGS)/6_report.log
+	@grep -q "^final_corners: fast hold worst" $(ECO2_LOGS)/6_report.log
+	@if grep -q "^final_corners: .* worst -" $(ECO2_LOGS)/6_report.log; then \
+		echo "eco2: the change misses timing on its own extraction"; exit 1; fi
 
 eco2: $(ECO2_RESULTS)/6_final.gds
 

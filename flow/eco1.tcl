@@ -402,10 +402,12 @@ proc remove_changed_wires {} {
 # start instances untouched by repair
 # the resizer takes dont_touch as a bar to sizing, moving and buffering a
 # cell, so the repairs below change only the new cells and their nets
+# spare cells keep the dont_touch that they carry in the base
 proc hold_start_cells {state} {
     global start_insts
     set block [ord::get_db_block]
     dict for {name entry} $start_insts {
+        if {[string match spare_* $name]} continue
         set inst [$block findInst $name]
         if {$inst ne "NULL"} { $inst setDoNotTouch $state }
     }

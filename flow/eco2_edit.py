@@ -6,9 +6,9 @@
 #
 # a metal-only change. edit builds the plan's gates from free spare cells and
 # rewires them, and no cell is added, removed, moved or resized. crop and
-# route work on a scratch copy, where every other net is made special with its wires as
-# fixed shapes and everything outside the change's window is deleted, so the
-# router can touch nothing else and stays below the held layers. splice
+# route work on a scratch copy, where every other net is made special with
+# its wires as fixed shapes, everything outside the change's window is
+# deleted and blocked, and the router stops below the held layers. splice
 # copies the new wires into the edited database
 import json
 import os
@@ -85,6 +85,26 @@ def free_spare(instance):
     return True
 
 
+# wire shapes
+# the path iterator gives each segment, patch and via of a routed wire as
+# the DEF writer sees it
+def wire_shapes(wire):
+    shapes = []
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    while paths.getNextPath(path):
+        item = odb.dbWirePathShape()
+        while paths.getNextShape(item):
+            shape = item.shape
+            if shape.isVia():
+                via = shape.getTechVia() or shape.getVia()
+                shapes.append(("via", via, item.point.x(), item.point.y()))
+            else:
+                shapes.append(("box", shape.getTechLayer(), shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()))
+    return shapes
+
+
 # edit
 if phase == "edit":
     database = read(environment("ERAT_ECO_ODB"))
@@ -100,18 +120,37 @@ if phase == "edit":
     points = [centre(iterm) for iterm in loads]
     target = (sum(x for x, y in points) // len(points), sum(y for x, y in points) // len(points))
 
+    # the plan's gates all come from one group, the nearest that holds them,
+    # so the tie net of one group is the only one that changes. a group
+    # farther than two pitches from the pins would put long wires on the
+    # new path, and the stage stops instead
     spares = [instance for instance in block.getInsts() if free_spare(instance)]
     print(f"eco2_edit: {len(spares)} free spare cells", flush=True)
+    needed = {}
+    for gate in plan["gates"]:
+        needed[gate["master"]] = needed.get(gate["master"], 0) + 1
+    groups = {}
+    for instance in spares:
+        groups.setdefault(SPARE.match(instance.getName()).group(1), []).append(instance)
+    reach_limit = int(os.environ.get("ERAT_ECO2_REACH", "60000"))
+    choices = []
+    for group, members in groups.items():
+        if all(sum(1 for inst in members if inst.getMaster().getName() == master) >= count
+               for master, count in needed.items()):
+            x, y = centre(members[0].getITerms()[0])
+            choices.append((abs(x - target[0]) + abs(y - target[1]), int(group), members))
+    if not choices:
+        fail(f"no spare group holds {needed}")
+    distance, group, members = min(choices, key=lambda choice: choice[:2])
+    print(f"eco2_edit: spare group {group} at {distance / 1000:.1f} um (Manhattan) from the replaced pins", flush=True)
+    if distance > reach_limit:
+        fail(f"the nearest spare group that holds {needed} is {distance / 1000:.1f} um from the pins, over {reach_limit / 1000:.0f} um")
+    spares = sorted(members, key=lambda inst: inst.getName())
     changed = {old_net.getName()}
     used = []
     gate_nets = []
     for number, gate in enumerate(plan["gates"]):
-        choices = [instance for instance in spares if instance.getMaster().getName() == gate["master"]
-                   and instance not in used]
-        if not choices:
-            fail(f"no free spare {gate['master']}")
-        instance = min(choices, key=lambda inst: abs(centre(inst.getITerms()[0])[0] - target[0])
-                       + abs(centre(inst.getITerms()[0])[1] - target[1]))
+        instance = [inst for inst in spares if inst.getMaster().getName() == gate["master"] and inst not in used][0]
         used.append(instance)
         # dont_touch guards the reserve against repair, and is set again once
         # the spare is wired
@@ -155,7 +194,19 @@ if phase == "edit":
         print(f"eco2_edit: {iterm.getInst().getName()}/{iterm.getMTerm().getName()} moves from "
               f"{old_net.getName()} to {gate_nets[-1].getName()}", flush=True)
 
-    # every net whose pins changed is routed again in full
+    # every net whose pins changed is routed again in full, up to M6. a net
+    # with wires on a held layer cannot be, since its old shapes there would
+    # go
+    held_layers = set(os.environ.get("ERAT_ECO2_HELD_LAYERS", "M7 V6").split())
+    for name in sorted(changed):
+        net = block.findNet(name)
+        if net.getWire():
+            layers = {shape[1].getName() for shape in wire_shapes(net.getWire()) if shape[0] == "box"}
+            layers |= {layer.getName() for shape in wire_shapes(net.getWire()) if shape[0] == "via"
+                       for layer in (shape[1].getBottomLayer(), shape[1].getTopLayer())}
+            if layers & held_layers:
+                fail(f"net {name} has wires on the held layers {sorted(layers & held_layers)}")
+            print(f"eco2_edit: net {name} is routed again; its old wires were on {' '.join(sorted(layers))}", flush=True)
     for name in sorted(changed):
         net = block.findNet(name)
         if name.startswith("spare_low_"):
@@ -182,26 +233,6 @@ def changed_nets():
     if not names:
         fail("the change list names no net")
     return names
-
-
-# wire shapes
-# the path iterator gives each segment, patch and via of a routed wire as
-# the DEF writer sees it
-def wire_shapes(wire):
-    shapes = []
-    paths = odb.dbWirePathItr()
-    paths.begin(wire)
-    path = odb.dbWirePath()
-    while paths.getNextPath(path):
-        item = odb.dbWirePathShape()
-        while paths.getNextShape(item):
-            shape = item.shape
-            if shape.isVia():
-                via = shape.getTechVia() or shape.getVia()
-                shapes.append(("via", via, item.point.x(), item.point.y()))
-            else:
-                shapes.append(("box", shape.getTechLayer(), shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()))
-    return shapes
 
 
 # crop
@@ -270,6 +301,19 @@ if phase == "crop":
             odb.dbInst.destroy(instance)
             removed += 1
     print(f"eco2_edit: {held} nets held as fixed shapes, {removed} cells outside the window removed", flush=True)
+
+    # the router must stay inside the window, where the held shapes are
+    die = block.getDieArea()
+    outside = [(die.xMin(), die.yMin(), x1, die.yMax()), (x2, die.yMin(), die.xMax(), die.yMax()),
+               (x1, die.yMin(), x2, y1), (x1, y2, x2, die.yMax())]
+    for layer in block.getTech().getLayers():
+        if layer.getType() != "ROUTING":
+            continue
+        for box in outside:
+            if box[0] < box[2] and box[1] < box[3]:
+                odb.dbObstruction.create(block, layer, *box)
+    with open(environment("ERAT_ECO2_SCRATCH") + ".window", "w") as channel:
+        channel.write(f"{x1} {y1} {x2} {y2}\n")
     odb.write_def(block, environment("ERAT_ECO2_SCRATCH") + ".cropped.def")
     sys.exit(0)
 
@@ -396,6 +440,32 @@ if phase == "splice":
         if net_patches:
             fail(f"net {name} has fewer patches than its DEF")
         copied += 1
+    # the new wires lie inside the window and below the held layers
+    x1, y1, x2, y2 = (int(word) for word in open(environment("ERAT_ECO2_SCRATCH") + ".window").read().split())
+    held_layers = set(os.environ.get("ERAT_ECO2_HELD_LAYERS", "M7 V6").split())
+    used_layers = set()
+    length = 0
+    for name in changed_nets():
+        wire = block.findNet(name).getWire()
+        if not wire:
+            continue
+        length += wire.getLength()
+        for shape in wire_shapes(wire):
+            if shape[0] == "box":
+                layers = [shape[1].getName()]
+                xa, ya, xb, yb = shape[2:]
+            else:
+                layers = [shape[1].getBottomLayer().getName(), shape[1].getTopLayer().getName()]
+                xa, ya, xb, yb = shape[2], shape[3], shape[2], shape[3]
+            used_layers.update(layers)
+            if xa < x1 or ya < y1 or xb > x2 or yb > y2:
+                fail(f"a new wire of {name} leaves the window at {xa} {ya} {xb} {yb}")
+    vias = {shape[1].getName() for name in changed_nets() if block.findNet(name).getWire()
+            for shape in wire_shapes(block.findNet(name).getWire()) if shape[0] == "via"}
+    if used_layers & held_layers or any(via.startswith("VIA67") for via in vias):
+        fail(f"the new wires use a held layer: {sorted(used_layers & held_layers)} {sorted(vias)}")
+    print(f"eco2_edit: new wires {length / 1000:.1f} um on {' '.join(sorted(used_layers))}, vias {' '.join(sorted(vias))}",
+          flush=True)
     odb.write_db(edited, environment("ERAT_ECO2_OUT"))
     print(f"eco2_edit: {copied} nets' wires copied into {environment('ERAT_ECO2_OUT')}", flush=True)
     sys.exit(0)

@@ -25,6 +25,7 @@ parser.add_argument("--plan", required=True, help="JSON plan written for flow/ec
 parser.add_argument("--vectors", type=int, default=65536)
 parser.add_argument("--support", type=int, default=3, help="largest number of inputs of the new function")
 arguments = parser.parse_args()
+SPARES = re.compile(arguments.spares)
 WIDTH = arguments.vectors
 MASK = (1 << WIDTH) - 1
 
@@ -222,7 +223,7 @@ class Netlist:
         # points whose functions are compared
         self.targets = {}
         for name, (master, pins) in self.instances.items():
-            if master.startswith("spare") or name.startswith("spare_"):
+            if SPARES.match(name):
                 continue
             if SEQUENTIAL.match(master):
                 if master.startswith("ICG"):
@@ -235,6 +236,14 @@ class Netlist:
                         self.targets[("macro", name, pin)] = net
         for port in self.outputs:
             self.targets[("port", port, "")] = port
+        # scan pins are in no synthesized netlist, so they are not compared,
+        # but the logic that feeds them must keep its function too
+        self.protected = {}
+        for name, (master, pins) in self.instances.items():
+            if SEQUENTIAL.match(master):
+                for pin in ("SI", "SE"):
+                    if pins.get(pin):
+                        self.protected[(name, pin)] = pins[pin]
 
     def resolve(self, net):
         seen = 0
@@ -379,8 +388,6 @@ for target in changed:
 # gates that feed an unchanged point are shared and must keep their
 # function; the rest of the changed points' cones is theirs alone, and a net
 # may be replaced only at pins of those gates
-spare_pattern = re.compile(arguments.spares)
-
 
 def cone_gates(netlist, nets):
     gates = set()
@@ -403,7 +410,8 @@ def cone_gates(netlist, nets):
 
 changed_nets = [layout.targets[target] for target in changed]
 changed_cone = cone_gates(layout, changed_nets)
-shared = cone_gates(layout, [net for target, net in layout.targets.items() if target not in changed and net])
+shared = cone_gates(layout, [net for target, net in layout.targets.items() if target not in changed and net]
+                    + list(layout.protected.values()))
 own = changed_cone - shared
 print(f"eco2_plan: the changed points' cone holds {len(changed_cone)} gates of the layout, {len(own)} of them its own")
 
@@ -548,13 +556,8 @@ def mapping(support, truth):
     return best.get(truth)
 
 
-def distance_order(solution):
-    net, pins, support, truth = solution
-    return (len(support), -len(pins), net)
-
-
 mapped = []
-for solution in sorted(solutions, key=distance_order):
+for solution in solutions:
     net, pins, support, truth = solution
     result = mapping(support, truth)
     if result is None or result[1][0] != "gate":
@@ -621,6 +624,12 @@ def flatten(node):
 
 
 flatten(tree)
+driver, inverted = layout.source(net)
+if driver == "gate":
+    driver_text = "a gate's output"
+else:
+    driver_text = f"{'the inverted ' if inverted else ''}output of {driver[0]} {driver[1]}"
+print(f"eco2_plan: the replaced net {net} is {driver_text}")
 print(f"eco2_plan: chosen: net {net} at {len(pins)} pins ({', '.join(f'{name}/{pin}' for name, pin in pins)}), "
       f"a function of {', '.join(variable[1] for variable in support)} (truth table {truth:#x}), {len(gates)} spare gates")
 
@@ -642,6 +651,9 @@ patched_layout = Simulation(layout, boundary, {pin: replacement for pin in pins}
 reference = Simulation(patched, boundary)
 compared = [target for target, target_net in layout.targets.items()
             if target in patched.targets and target_net and target not in inserted]
+missing = sorted(target for target in patched.targets if target not in layout.targets and target[0] != "port")
+if missing:
+    fail(f"{len(missing)} registers, clock gates or macro inputs of the synthesis are not in the layout, such as {missing[:3]}")
 mismatches = [target for target in compared
               if patched_layout.value(layout.targets[target]) != reference.value(patched.targets[target])]
 if mismatches:

@@ -30,13 +30,30 @@ set block [ord::get_db_block]
 if {$block eq "NULL"} { fail "no block in $design" }
 
 # count by threshold voltage
-# Fill, taps and decap cells are physical only and are left out of the count.
+# Fill, taps and decap cells are physical only and are left out of the count,
+# and so are the unused spare cells and their ties. A spare that an ECO has
+# wired counts as logic.
+proc unused_spare {inst} {
+    set name [$inst getName]
+    if {[string match spare_tie_* $name]} { return 1 }
+    if {![string match spare_* $name]} { return 0 }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { return 0 }
+    }
+    return 1
+}
+
 set cells 0
 set slvt 0
 set physical 0
+set spares 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} continue
+    if {[unused_spare $inst]} {
+        incr spares
+        continue
+    }
     set name [$master getName]
     if {[regexp {^(TAPCELL|FILLER|DECAP)} $name]} {
         incr physical
@@ -52,6 +69,6 @@ if {$cells == 0} { fail "no standard cells in $design" }
 
 set share [expr {100.0 * $slvt / $cells}]
 set verdict [expr {$share <= $target ? "PASS" : "FAIL"}]
-puts [format "slvt_share: %s %.1f%% SLVT (%d of %d standard cells, %d fill, tap and decap cells not counted), target at most %.0f%%" \
-    $verdict $share $slvt $cells $physical $target]
+puts [format "slvt_share: %s %.1f%% SLVT (%d of %d standard cells, %d fill, tap and decap cells and %d unused spares and ties not counted), target at most %.0f%%" \
+    $verdict $share $slvt $cells $physical $spares $target]
 exit [expr {$verdict eq "PASS" ? 0 : 1}]
