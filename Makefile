@@ -248,7 +248,7 @@ endef
 # is left to sign-off's clock check, and a reading without figures stops make
 CLOCK := $(WORK)/results/asap7/erat/clock
 CLOCK_LOGS := $(WORK)/logs/asap7/erat/clock
-CLOCK_SCRIPTS := flow/clock_balance.tcl flow/clock_eco.tcl scripts/checks/clock_session.tcl scripts/checks/clock_tree.tcl
+CLOCK_SCRIPTS := flow/clock_balance.tcl flow/clock_eco.tcl flow/wire_joints.tcl scripts/checks/clock_session.tcl scripts/checks/clock_tree.tcl
 
 define clock_reading
 	ERAT_ODB=$(1) ERAT_SPEF=$(2) ERAT_SDC=constraints/erat_func.sdc ERAT_CLOCK_VERDICT=none \
@@ -306,7 +306,7 @@ ERAT_PARASITICS ?= $(SIGNOFF_OUT)/parasitics
 ORFS_ECO = $(ORFS) FLOW_VARIANT=eco DONT_USE_CELLS="$(DONT_USE)"
 
 $(STAMPS)/eco.sum: FORCE $(CLOCK)/6_final.odb
-	$(call stamp,eco,$(CLOCK)/6_final.odb flow/eco.tcl flow/eco_accept.tcl flow/config.mk constraints/erat_func.sdc,$(DONT_USE))
+	$(call stamp,eco,$(CLOCK)/6_final.odb flow/eco.tcl flow/eco_accept.tcl flow/wire_joints.tcl flow/config.mk constraints/erat_func.sdc,$(DONT_USE))
 
 $(ECO)/6_final.gds: $(STAMPS)/eco.sum
 	@mkdir -p $(ECO)
@@ -348,6 +348,18 @@ check-eco-accept-test: $(ECO)/6_1_fill.odb $(ECO)/eco_end.spef
 	@grep -q "^eco: FAIL slew _47541_/B" $(ECO_LOGS)/eco_accept_bad.log
 	@grep -q "^Error: .*failures on the round's own extraction" $(ECO_LOGS)/eco_accept_bad.log
 	@echo "check-eco-accept-test: the weakened drivers are rejected"
+
+# the joining of wires cut on their own pin shapes, on wires built over the
+# SE bar of SDFHx1: a cut with no extension is joined over the same metal,
+# one with a via on it is left and named
+.PHONY: check-wire-joints-test
+check-wire-joints-test: $(PLATFORM_OUT)/derived
+	@mkdir -p $(BUILD)/tests
+	ERAT_TECH_LEF=$(TECH_LEF) ERAT_CELL_LEF=$(PLATFORM_OUT)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+		$(CHECK_OPENROAD) tests/cases/wire_joints.tcl > $(BUILD)/tests/wire_joints.log 2>&1 \
+		|| { grep "wire_joints" $(BUILD)/tests/wire_joints.log; tail -5 $(BUILD)/tests/wire_joints.log; exit 1; }
+	@grep "^wire_joints" $(BUILD)/tests/wire_joints.log
+	@grep -q "^wire_joints_case: every case as expected" $(BUILD)/tests/wire_joints.log
 
 # eco 1
 # the parity counters cleared by read. the RTL and testbench patches in eco/
@@ -408,7 +420,7 @@ ECO1_LEFS := $(PLATFORM_OUT)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_OUT)
 
 $(STAMPS)/eco1.sum: FORCE $(ECO)/6_final.gds $(ECO1_RESULTS)/1_synth.odb
 	$(call stamp,eco1,$(ECO)/6_final.odb $(ECO)/6_final.spef $(RESULTS)/1_2_yosys.v $(ECO1_RESULTS)/1_2_yosys.v \
-		flow/eco1_cone.py flow/eco1.tcl flow/eco_accept.tcl flow/config.mk flow/final.mk constraints/erat_func.sdc,$(DONT_USE) $(ECO1_REGISTERS))
+		flow/eco1_cone.py flow/eco1.tcl flow/eco_accept.tcl flow/wire_joints.tcl flow/config.mk flow/final.mk constraints/erat_func.sdc,$(DONT_USE) $(ECO1_REGISTERS))
 
 $(ECO1_RESULTS)/6_final.gds: $(STAMPS)/eco1.sum
 	@mkdir -p $(ECO1_LOGS)

@@ -3,6 +3,7 @@
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source [file join [file dirname [file normalize [info script]]] wire_joints.tcl]
 read_db $::env(ERAT_CLOCK_ODB)
 set block [ord::get_db_block]
 set ::clock_tree_built 1
@@ -109,7 +110,9 @@ puts "clock_eco: [dict size $changed] buffers resized, [llength $rerouted] nets 
 # names pins without an access point, on nets that the round did not touch.
 # the next attempt, in a session of its own from the same database, also
 # removes the wires of those pins' nets, and the third every signal wire but
-# the clock nets', keeping the global-route guides
+# the clock nets', keeping the global-route guides. the wires are joined on
+# their own pin shapes before the route (see routing below), so this is
+# only the fallback for a stop of another cause
 if {[info exists ::env(ERAT_CLOCK_CLEAR)] && [file exists $::env(ERAT_CLOCK_CLEAR)]} {
     set channel [open $::env(ERAT_CLOCK_CLEAR)]
     set names [split [string trim [read $channel]] "\n"]
@@ -131,6 +134,11 @@ if {[info exists ::env(ERAT_CLOCK_CLEAR)] && [file exists $::env(ERAT_CLOCK_CLEA
 global_route -end_incremental
 
 # routing and fill
+# the layout's route left scan_enable_tree_0_30_net cut at x = 59.850 um on
+# the SE bar of u_state.gen_set[241].tree[2], whose access points all lie
+# left of that gcell line, and the first iteration stopped there with
+# DRT-1231. such cuts are joined first (wire_joints.tcl)
+join_split_wires
 set drc_report $::env(REPORTS_DIR)/clock_eco_drc.rpt
 file delete -force $drc_report
 # the route's messages are held and printed after it, because the error

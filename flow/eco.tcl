@@ -4,6 +4,7 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source [file join [file dirname [file normalize [info script]]] eco_accept.tcl]
+source [file join [file dirname [file normalize [info script]]] wire_joints.tcl]
 read_db $::env(ERAT_ECO_ODB)
 set block [ord::get_db_block]
 set ::clock_tree_built 1
@@ -406,7 +407,9 @@ puts "eco: $changed instances added or resized, $rerouted nets to route again, $
 # without an access point. the next attempt, in a session of its own from
 # the same routed database, also removes the wires of those pins' nets; the
 # third removes every signal wire but the clock nets' and keeps the
-# global-route guides, so that the detailed route builds all of them again
+# global-route guides, so that the detailed route builds all of them again.
+# this is the fallback for a stop that the joining of cut wires before the
+# route (see routing and fill) does not prevent
 if {[info exists ::env(ERAT_ECO_CLEAR)] && [file exists $::env(ERAT_ECO_CLEAR)]} {
     set channel [open $::env(ERAT_ECO_CLEAR)]
     set names [split [string trim [read $channel]] "\n"]
@@ -446,8 +449,16 @@ global_route -end_incremental
 # nets it had not been given. the round now fails, writes the database as
 # the failed route leaves it and the nets of the named pins, and make runs
 # the round again in a new session (see the wires cleared above)
+#
+# the stop comes from a wire cut by an earlier route on its own pin's M2
+# bar. scan_enable_tree_0_279_net was cut at x = 140.790 um on the SE bar
+# of u_bank0.gen_pair[1].u_compare.candidate[19], whose access points
+# start at 140.805 um, and the third iteration, whose workers have an edge
+# on that gcell line, stopped there. such cuts are joined before each route
+# (wire_joints.tcl), which leaves the metal as it was
 proc route_and_fill {} {
     set block [ord::get_db_block]
+    join_split_wires
     # the route's messages are held and printed after it, because the error
     # that ends it names its pins only in the message, not in the Tcl error
     utl::redirectStringBegin

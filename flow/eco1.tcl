@@ -4,6 +4,7 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source [file join [file dirname [file normalize [info script]]] eco_accept.tcl]
+source [file join [file dirname [file normalize [info script]]] wire_joints.tcl]
 source $::env(ERAT_ECO1_PLAN)
 read_db $::env(ERAT_ECO_ODB)
 set block [ord::get_db_block]
@@ -543,7 +544,9 @@ puts "eco1: $changed instances added or resized, $rerouted nets to route again, 
 global_route -end_incremental
 
 # routing and fill
+# wires cut on their own pin shapes are joined first (wire_joints.tcl)
 proc route_and_fill {} {
+    join_split_wires
     detailed_route -output_drc $::env(REPORTS_DIR)/eco1_drc.rpt -verbose 1
     filler_placement $::env(FILL_CELLS)
     check_placement
