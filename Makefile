@@ -56,7 +56,9 @@ RTL_ABS := $(abspath $(RTL_FILES))
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 SYNTH_DONT_USE := $(DONT_USE) *_ASAP7_75t_R *_ASAP7_75t_SL
 
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# the flow's own make runs one goal at a time: its stage goals have no order
+# between them, and under make signoff's jobs they would run side by side
+ORFS = $(MAKE) -j 1 --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(WORK) ERAT_WORK=$(WORK) \
 	NUM_CORES=$(NUM_CORES) ERAT_RTL_FILES="$(RTL_ABS)"
 
