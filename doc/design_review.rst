@@ -383,3 +383,224 @@ budgets and the hold room at the macro inputs.
 The review did not check the clock tree, since the section gave no figure
 for it. The first layout of the derivative found its insertion delay over
 the target (runs/erat8.rst).
+
+Release 1.4
+-----------
+
+Release 1.4 adds a reserve of spare cells to the placement and makes ECO 2 in
+the metal layers from those spares. Both plans (sections Spare cells and ECO
+2: selector held in mode 3 of :doc:`specification`) were reviewed with the
+scripts that place and check the reserve, the damaged reserve's case, the
+ECO 2 patch, its sign-off configuration, the stage's plan and the logs of its
+trial. The figures that the review recomputed and found right are the
+group's length and area from the kit's LEF, the reach bound, the shares of
+every rectangle, the reserve areas of both levels, the sizing from ECO 1 (48
+of 187 gates within reach, 16 groups with stand-ins and 22 by kind) and the
+stand-ins themselves. The new function changes the value at the replaced pin
+in mode 3 alone, as the patch asks. The masks paragraph is right that no base
+layer changes, since the contacts and local interconnect are drawn inside the
+cell masters and the router places no V0. A finding marked open has no fix
+yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 34
+     - The layout of release 1.2 holds no spare cells, which is why ECO 1 was
+       an all-layer change, and the reserve enters at global placement. ECO 2
+       is metal-only only against a base, ECO round and ECO 1 rebuilt with
+       the reserve, whose every layer differs from release 1.2's. The section
+       and :doc:`interface` (release 1.4 is release 1.2 with ECO 2) read as if
+       release 1.2's masks were kept. No build has yet taken the reserve
+       through routing and sign-off.
+     - serious
+     - Open. The section should name the database whose masks ECO 2 keeps and
+       state that the reserve costs a full rebuild. The rebuilt base and
+       ECO 1 should be signed off before ECO 2 starts from them, which also
+       shows how sign-off's structure, equivalence and slack checks take 56
+       flops with a tied clock and 896 open outputs.
+     - sign-off of ``erat`` and ``erat_eco1`` on databases with the reserve
+   * - 35
+     - When a slack is negative, ECO 1's stage sets dont_touch on every start
+       cell for its timing repair and then clears it on all of them
+       (``hold_start_cells 0`` in flow/eco1.tcl). On a base with the reserve
+       this lifts dont_touch from every spare gate and tie in the database
+       that ECO 2 starts from.
+     - serious
+     - Open. Each cell should get back its own earlier state.
+     - the reserve check on ECO 1's final database (finding 36)
+   * - 36
+     - The reserve is checked only on the placed database. Nothing checks it
+       after the clock tree, routing, the ECO round, ECO 1 or ECO 2, and
+       ``make check-eco2`` holds no reserve check, although the comment above
+       ``signoff-eco2`` says that it does. The check also rejects every wired
+       spare, so it could not run after an ECO as it stands.
+     - serious
+     - Open. The reserve check should run on every final database and accept
+       as wired only the spares that an ECO's change list names.
+     - ``make check-floorplan``, at the place stage only
+   * - 37
+     - scripts/checks/slvt_share.tcl counts the 896 spares and 56 ties, all
+       LVT, as logic. Over about 45,000 cells a share of 35.0% reads 34.3%.
+     - minor
+     - Open. Spare cells should be left out of the count, as fill and taps
+       are.
+     - ``make check-eco1`` and ``check-eco2``
+   * - 38
+     - The section names the tie nets ``spare_tie_<group>``. They are
+       ``spare_low_<group>``, and ``spare_tie_<group>`` is the tie cell.
+     - minor
+     - Open. The section should be corrected.
+     - the text alone
+   * - 39
+     - The placed check takes its pitch, and with it the reach bound, from
+       ``ERAT_SPARE_PITCH``, the placer's own setting. A reserve placed at a
+       wider pitch therefore passes at that pitch.
+     - minor
+     - Open. The check should hold the specified 30 um.
+     - ``make check-spares-test``
+   * - 40
+     - The damaged case has no resized spare and no spare gate without
+       dont_touch, the two changes that a repair step would make. The check
+       tests both, but neither test is seen to fail.
+     - minor
+     - Open. Both should be added to tests/cases/spares_bad.tcl and to the
+       expected failures.
+     - ``make check-spares-test``
+   * - 41
+     - A change that uses a spare flop joins it to a leaf net of the clock
+       tree, which changes the tree's sinks. ECO 2's frozen set keeps the
+       clock tree, so no ECO made under the same set can use a spare flop, and
+       the section does not say so.
+     - minor
+     - Open. The section should say that a change using a spare flop leaves
+       the clock tree out of the frozen set, with a reason.
+     - sign-off ``frozen``
+   * - 42
+     - The plan's inverter reads the replaced net ``_00070_`` and its NAND2
+       reads ``_01699_``. For truth table 0xB over the registers' inverted
+       outputs that is a NAND2 of ``~mode[0]`` and ``mode[1]``, so the
+       replaced net is the inverted output of ``mode[1]``, not of
+       ``mode[0]``, and it is ``mode[1]``'s net that loses the pin. Only then
+       does the pin change in mode 3 alone.
+     - minor
+     - Open. The table and the paragraph below it should be corrected.
+     - the plan's log
+   * - 43
+     - The edit destroys the whole wire of every changed net, the outputs of
+       both mode registers included, and routes them again below M7. Signal
+       routing reaches M7, where 1,308 tracks are left for signals. If the
+       base route put either net on M7 or V6, those shapes are lost and
+       sign-off's frozen check of M7 and V6 fails after the route. Every other
+       load of the mode registers also sees a new wire.
+     - serious
+     - Open. The edit should fail before any routing when a wire that it
+       destroys has a shape on M7 or V6, and the mode registers' other paths
+       should be timed (finding 45).
+     - sign-off ``frozen``
+   * - 44
+     - Each gate takes the nearest free spare of its own master anywhere in
+       the block, with no limit on distance and no stand-in, while the section
+       says that both come from the nearest group. If that group has no free
+       inverter, one comes from another group, a second tie net changes and
+       the goal of 5 nets fails. A spare 100 um away would be taken
+       without a warning. If no ``INVx1`` is free the stage stops, although a NAND2 or
+       NOR2 would stand in.
+     - serious
+     - Open. The gates should come from one group where one holds them, with
+       the stand-ins of the section Spare cells, within a printed distance
+       bound. The nets goal should follow from the plan's gates and groups.
+     - sign-off ``frozen`` (``nets_rerouted``)
+   * - 45
+     - Nothing times the change before sign-off. The plan picks the cheapest
+       rewiring without reading the slack at its pin. The edit puts an
+       ``INVx1``, a ``NAND2x1`` and their wire into the path from the mode
+       registers to the selector and adds a load to each mode net, and the
+       stage prints the final report's slack without judging it. ECO 1's
+       stage runs the round's acceptance on its own extraction.
+     - minor
+     - Open. The candidates should be ranked by the slack at their pins in
+       ECO 1's timing, the acceptance should run on the edited database at SS
+       and FF, and the section should give the added delay.
+     - sign-off ``slack``
+   * - 46
+     - The scratch copy holds only the cells and shapes that reach the
+       change's window, 20 um around the cells of the changed nets. A new wire outside the window,
+       or near its edge, meets no obstacle, and the splice checks neither
+       where the new shapes lie nor their layers.
+     - minor
+     - Open. The splice should fail on a new shape outside the window less a
+       margin, or on M7 or V6.
+     - sign-off ``routing``, ``drc`` and ``frozen``
+   * - 47
+     - The new function is fitted to random vectors and checked on three more
+       sets. A rewiring that is wrong only in a state that the vectors miss
+       passes the stage.
+     - minor
+     - Sign-off's equiv check proves the final netlist against the patched
+       synthesis (``[files] synth`` of signoff/erat_eco2.toml) and fails on
+       an undecided point, so a wrong rewiring cannot be signed off. It would
+       be found only after the route. A proof of the ten selector cones in the
+       stage, by a SAT miter as in ``make spare-fit``, is open.
+     - sign-off ``equiv`` and ``rtl``
+   * - 48
+     - Neither of the plan's checks, the patched layout against the patched
+       synthesis and the unpatched layout against the unpatched synthesis,
+       has been seen to reject a bad input.
+     - minor
+     - Open. A case in tests/cases (a wrong truth table, and a layout netlist
+       with a register renamed) should fail each check.
+     - none yet
+   * - 49
+     - The compared points are register D pins, clock-gate enables, macro
+       inputs and output ports. A gate that feeds the selector and also a
+       scan input, a scan enable or a clock gate's SE counts as the selector
+       cone's own. A rewiring there could change a scan path that neither the
+       plan's check nor sign-off sees, since both hold ``scan_enable`` at 0.
+     - minor
+     - Open. Every input pin of a sequential cell should be a compared point,
+       or the gates that reach such pins should count as shared.
+     - the chain flush of ``make check-eco2``
+   * - 50
+     - The plan's final check compares only the points that the layout and
+       the synthesis share, and does not fail when a point of the synthesis is
+       missing from the layout. ``--spares`` is required but unused, since
+       spares are found by the fixed prefix ``spare_``, and ``distance_order``
+       sorts by support and pin count, not by distance.
+     - minor
+     - Open. The check should fail on a missing point, the option should be
+       used or dropped, and the sort key renamed.
+     - the plan's log
+   * - 51
+     - The edit, crop, route and splice have been tried only on a test
+       database whose reserve held 608 free spares, not on ECO 1's routed
+       database with the specified 896. The section's five nets and nearest
+       group, and the nets goal of ``erat_eco2``, come from that trial.
+     - minor
+     - Open. ``make eco2`` should run on the rebuilt ECO 1 database, and the
+       section's table and the goals should be written from that run.
+     - ``make eco2``
+   * - 52
+     - The ``[frozen]`` table of signoff/erat_eco2.toml is headed by ECO 1's
+       comment, that the ECO starts from release 1.1's final database, above
+       its own, which contradicts it.
+     - minor
+     - Open. The first comment should go.
+     - the text alone
+   * - 53
+     - The masks paragraph says that M1 changes where a new wire drops to a
+       cell pin. A V1 cut on a cell's M1 pin draws no M1, which changes only by
+       the router's patches, and the old wires of the five nets take their V1
+       cuts and patches with them. The list of changed masks is asserted, not
+       measured.
+     - minor
+     - Open. The splice should report the layers of the shapes that it
+       removes and adds, and the paragraph should give the masks from that
+       report.
+     - none yet
