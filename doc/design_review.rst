@@ -510,8 +510,8 @@ yet.
        says that both come from the nearest group. If that group has no free
        inverter, one comes from another group, a second tie net changes and
        the goal of 5 nets fails. A spare 100 um away would be taken
-       without a warning. If no ``INVx1`` is free the stage stops, although a NAND2 or
-       NOR2 would stand in.
+       without a warning. If no ``INVx1`` is free the stage stops, although
+       a NAND2 or NOR2 would stand in.
      - serious
      - Open. The gates should come from one group where one holds them, with
        the stand-ins of the section Spare cells, within a printed distance
@@ -531,9 +531,9 @@ yet.
      - sign-off ``slack``
    * - 46
      - The scratch copy holds only the cells and shapes that reach the
-       change's window, 20 um around the cells of the changed nets. A new wire outside the window,
-       or near its edge, meets no obstacle, and the splice checks neither
-       where the new shapes lie nor their layers.
+       change's window, 20 um around the cells of the changed nets. A new
+       wire outside the window, or near its edge, meets no obstacle, and the
+       splice checks neither where the new shapes lie nor their layers.
      - minor
      - Open. The splice should fail on a new shape outside the window less a
        margin, or on M7 or V6.
