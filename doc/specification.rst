@@ -857,7 +857,7 @@ buffers drive the loads and wires that a change adds, and the flop holds a
 bit of state, for which no gate stands in.
 
 Every input of a group, the flop's included, is on the group's own tie net
-(``spare_tie_<group>``, driven by its ``TIELOx1``), and every output is open.
+(``spare_low_<group>``, driven by its ``TIELOx1``, ``spare_tie_<group>``), and every output is open.
 The flop's CLK is thus on no clock net, and its SE, SI and D are low, so it
 is in no scan chain and holds its value. The gates, ties and tie nets are
 dont_touch, so no repair sizes, buffers or removes them. The flops are not,

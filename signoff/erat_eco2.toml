@@ -6,8 +6,6 @@ design = "build/eco2/$copy/design.json"
 [vars]
 copy = "src"
 
-# the ECO starts from release 1.1's final database, which is the ECO
-# round's as make rebuilds it
 # the ECO starts from ECO 1's routed database and is made in metal alone:
 # every cell of the base keeps its place and size, the spare cells take the
 # new logic, and M7 with the V6 vias under it stays as it is
