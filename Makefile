@@ -456,6 +456,7 @@ check-eco1: $(ECO1)/src/design.json
 	ERAT_ODB=$(ECO1_RESULTS)/6_final.odb ERAT_SDC=constraints/erat_func.sdc $(CHECK_OPENROAD) scripts/checks/clock_tree.tcl || status=1; \
 	ERAT_ODB=$(ECO1_RESULTS)/6_final.odb $(CHECK_OPENROAD) scripts/checks/layer_use.tcl || status=1; \
 	ERAT_NETLIST=$(ECO1_RESULTS)/6_final.v $(CHECK_OPENROAD) scripts/checks/scan_flush.tcl || status=1; \
+	ERAT_ODB=$(ECO1_RESULTS)/6_final.odb ERAT_PLACED_ODB=$(RESULTS)/3_place.odb $(SPARE_CHECK) || status=1; \
 	$(MAKE) --no-print-directory check-fourstate-eco1 || status=1; \
 	exit $$status
 
@@ -672,6 +673,9 @@ check-eco2: $(ECO2)/src/design.json
 	ERAT_ODB=$(ECO2_RESULTS)/6_final.odb ERAT_SDC=constraints/erat_func.sdc $(CHECK_OPENROAD) scripts/checks/clock_tree.tcl || status=1; \
 	ERAT_ODB=$(ECO2_RESULTS)/6_final.odb $(CHECK_OPENROAD) scripts/checks/layer_use.tcl || status=1; \
 	ERAT_NETLIST=$(ECO2_RESULTS)/6_final.v $(CHECK_OPENROAD) scripts/checks/scan_flush.tcl || status=1; \
+	ERAT_ODB=$(ECO2_RESULTS)/6_final.odb ERAT_PLACED_ODB=$(RESULTS)/3_place.odb ERAT_SPARES_USED=$(ECO2_RESULTS)/eco2_changes.txt \
+		$(SPARE_CHECK) || status=1; \
+	$(MAKE) --no-print-directory check-spares-final-test || status=1; \
 	$(MAKE) --no-print-directory check-fourstate-eco2 || status=1; \
 	exit $$status
 
@@ -850,7 +854,7 @@ endif
 signoff-level: eco $(POWER_SOURCES)
 	status=0; \
 	$(HEAVY) signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || status=1; \
-	$(MAKE) --no-print-directory -k check-fourstate check-slvt check-clock check-layers check-scan || status=1; \
+	$(MAKE) --no-print-directory -k check-fourstate check-slvt check-clock check-layers check-scan check-spares-final || status=1; \
 	exit $$status
 
 check-fourstate:
@@ -867,6 +871,24 @@ check-clock:
 check-layers:
 	ERAT_ODB=$(RESULTS)/6_final.odb ERAT_LAYER_REPORT=$(CHECKS_WORK)/layer_use.csv \
 		$(CHECK_OPENROAD) scripts/checks/layer_use.tcl
+
+# the spare reserve of the final database against the placed one
+SPARE_CHECK := openroad -python -exit -no_init -threads 2 scripts/checks/spare_reserve.py
+
+.PHONY: check-spares-final check-spares-final-test
+check-spares-final:
+	@mkdir -p $(CHECKS_WORK)
+	ERAT_ODB=$(RESULTS)/6_final.odb ERAT_PLACED_ODB=$(RESULTS)/3_place.odb $(SPARE_CHECK) > $(CHECKS_WORK)/spare_reserve.log 2>&1; \
+		status=$$?; grep "^spare_reserve:" $(CHECKS_WORK)/spare_reserve.log; test $$status -eq 0
+
+# without ECO 2's list of used spares, its database must fail the check
+check-spares-final-test:
+	@mkdir -p $(BUILD)/tests
+	ERAT_ODB=$(ECO2_RESULTS)/6_final.odb ERAT_PLACED_ODB=$(RESULTS)/3_place.odb $(SPARE_CHECK) \
+		> $(BUILD)/tests/spare_reserve_bad.log 2>&1; test $$? -ne 0
+	@grep "^spare_reserve: FAIL" $(BUILD)/tests/spare_reserve_bad.log
+	@grep -q "^spare_reserve: FAIL .* unused spare outputs not open" $(BUILD)/tests/spare_reserve_bad.log
+	@echo "check-spares-final-test: ECO 2's used spares fail the check when they are not listed"
 
 check-scan:
 	ERAT_NETLIST=$(RESULTS)/6_final.v ERAT_WORK=$(CHECKS_WORK)/scan_flush \
