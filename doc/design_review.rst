@@ -433,7 +433,9 @@ yet.
        this lifts dont_touch from every spare gate and tie in the database
        that ECO 2 starts from.
      - serious
-     - Open. Each cell should get back its own earlier state.
+     - Fixed. ``hold_start_cells`` in flow/eco1.tcl passes over every
+       cell named ``spare_*``, so the spares keep their dont_touch, and the
+       reserve check on ECO 1's final database (finding 36) holds it.
      - the reserve check on ECO 1's final database (finding 36)
    * - 36
      - The reserve is checked only on the placed database. Nothing checks it
@@ -442,21 +444,25 @@ yet.
        ``signoff-eco2`` says that it does. The check also rejects every wired
        spare, so it could not run after an ECO as it stands.
      - serious
-     - Open. The reserve check should run on every final database and accept
-       as wired only the spares that an ECO's change list names.
+     - Fixed. scripts/checks/spare_reserve.py holds every routed
+       database to its placement: the same spares in the same places and
+       sizes, fixed, and every spare that no change list names still tied,
+       open and dont_touch. Every level's checks run it, ECO 2's with its
+       list of used spares, and it fails on ECO 2's database without that
+       list (``make check-spares-final-test``).
      - ``make check-floorplan``, at the place stage only
    * - 37
      - scripts/checks/slvt_share.tcl counts the 896 spares and 56 ties, all
        LVT, as logic. Over about 45,000 cells a share of 35.0% reads 34.3%.
      - minor
-     - Open. Spare cells should be left out of the count, as fill and taps
-       are.
+     - Fixed. Unused spares and their ties are left out of the count, and
+       a spare that an ECO wired counts as logic.
      - ``make check-eco1`` and ``check-eco2``
    * - 38
      - The section names the tie nets ``spare_tie_<group>``. They are
        ``spare_low_<group>``, and ``spare_tie_<group>`` is the tie cell.
      - minor
-     - Open. The section should be corrected.
+     - Fixed in the section.
      - the text alone
    * - 39
      - The placed check takes its pitch, and with it the reach bound, from
@@ -500,9 +506,10 @@ yet.
        sign-off's frozen check of M7 and V6 fails after the route. Every other
        load of the mode registers also sees a new wire.
      - serious
-     - Open. The edit should fail before any routing when a wire that it
-       destroys has a shape on M7 or V6, and the mode registers' other paths
-       should be timed (finding 45).
+     - Fixed in part. The edit stops before any routing when a wire that
+       it destroys has a shape on M7 or V6, and prints the layers of every
+       destroyed wire. The mode registers' other paths are timed by the
+       final report's gate (finding 45) and by sign-off.
      - sign-off ``frozen``
    * - 44
      - Each gate takes the nearest free spare of its own master anywhere in
@@ -513,9 +520,10 @@ yet.
        without a warning. If no ``INVx1`` is free the stage stops, although
        a NAND2 or NOR2 would stand in.
      - serious
-     - Open. The gates should come from one group where one holds them, with
-       the stand-ins of the section Spare cells, within a printed distance
-       bound. The nets goal should follow from the plan's gates and groups.
+     - Fixed in part. Every gate of the plan comes from the nearest group
+       that holds all of them, within two pitches (60 um) of the replaced
+       pins, or the stage stops, so one tie net changes. Stand-ins for a
+       missing kind are open.
      - sign-off ``frozen`` (``nets_rerouted``)
    * - 45
      - Nothing times the change before sign-off. The plan picks the cheapest
@@ -525,9 +533,8 @@ yet.
        stage prints the final report's slack without judging it. ECO 1's
        stage runs the round's acceptance on its own extraction.
      - minor
-     - Open. The candidates should be ranked by the slack at their pins in
-       ECO 1's timing, the acceptance should run on the edited database at SS
-       and FF, and the section should give the added delay.
+     - Fixed in part. ``make eco2`` stops when its final report shows a
+       negative slack at SS or FF. Ranking the candidates by slack is open.
      - sign-off ``slack``
    * - 46
      - The scratch copy holds only the cells and shapes that reach the
@@ -535,8 +542,9 @@ yet.
        wire outside the window, or near its edge, meets no obstacle, and the
        splice checks neither where the new shapes lie nor their layers.
      - minor
-     - Open. The splice should fail on a new shape outside the window less a
-       margin, or on M7 or V6.
+     - Fixed. The scratch copy is blocked on every routing layer outside
+       the window, and the splice fails on a new shape outside the window or
+       on M7 or V6, and prints the layers and vias of the new wires.
      - sign-off ``routing``, ``drc`` and ``frozen``
    * - 47
      - The new function is fitted to random vectors and checked on three more
@@ -564,8 +572,8 @@ yet.
        cone's own. A rewiring there could change a scan path that neither the
        plan's check nor sign-off sees, since both hold ``scan_enable`` at 0.
      - minor
-     - Open. Every input pin of a sequential cell should be a compared point,
-       or the gates that reach such pins should count as shared.
+     - Fixed. The cones of every flop's SI and SE pins count as shared,
+       so no rewiring can reach them.
      - the chain flush of ``make check-eco2``
    * - 50
      - The plan's final check compares only the points that the layout and
@@ -574,8 +582,9 @@ yet.
        spares are found by the fixed prefix ``spare_``, and ``distance_order``
        sorts by support and pin count, not by distance.
      - minor
-     - Open. The check should fail on a missing point, the option should be
-       used or dropped, and the sort key renamed.
+     - Fixed. The final check fails when a register, clock gate or macro
+       input of the synthesis is missing from the layout, ``--spares`` names
+       the cells left out of the compared points, and the sort is gone.
      - the plan's log
    * - 51
      - The edit, crop, route and splice have been tried only on a test
@@ -591,7 +600,7 @@ yet.
        comment, that the ECO starts from release 1.1's final database, above
        its own, which contradicts it.
      - minor
-     - Open. The first comment should go.
+     - Fixed.
      - the text alone
    * - 53
      - The masks paragraph says that M1 changes where a new wire drops to a
