@@ -339,3 +339,14 @@ the stage that measures them is reached.
      -
      -
      - :doc:`releases`
+   * - DRT-1231 on scan-enable pins, reproduced and fixed
+     - erat8 release build's databases, flow fc1ff52
+     - detailed route of the clock stage and the ECO round, reproduced alone
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`drt1231`
