@@ -53,10 +53,13 @@ the derivative ``erat8`` as well, as described under `Levels`_.
      - the ECO round's acceptance on its own database with four drivers
        weakened (``tests/cases``), which it must reject
    * - ``make signoff``
-     - every level built and signed off: ``signoff-erat`` (the base's
-       ``signoff-level``, then ``signoff-eco1``) and ``signoff-erat8``, side
-       by side under ``make -j 2``. The platform is derived before the two
-       start.
+     - every level built and signed off in one make of four jobs that goes
+       on past a failure: ``signoff-level`` (the base), ``signoff-eco1``,
+       ``signoff-eco2`` and ``signoff-erat8``. The platform is derived
+       before they start. A detailed route or a sign-off run first takes one
+       of two heavy slots (``scripts/heavy_slot.sh``, locks in
+       ``build/locks``), since each takes 15 to 18 GB. The flow's own make
+       runs one goal at a time.
    * - ``make signoff-level``
      - one level (``LEVEL``) built to the ECO round's GDS, then ``signoff run
        signoff/$(LEVEL).toml $(SIGNOFF_ARGS)`` into
@@ -97,6 +100,34 @@ the derivative ``erat8`` as well, as described under `Levels`_.
    * - ``make eco1-views``, ``eco1-liberty-check``
      - the hand-off views of the ECO'd block and their checks, as ``make
        views`` and ``make liberty-check``
+   * - ``make eco2-src``, ``eco2-bench-base``, ``eco2-bench``
+     - copies under ``build/eco2`` with ECO 1's and ECO 2's patches
+       (``src``) and with ECO 1's RTL and both testbench patches
+       (``bench_only``); the patched bench on ECO 1's RTL, which must fail;
+       the bench, mutants and coverage on the twice-patched copy
+   * - ``make eco2``
+     - ECO 2 in metal alone on ECO 1's routed database. ``flow/eco2_plan.py``
+       finds the points that the patched synthesis changes and the smallest
+       rewiring of the layout's netlist built from spare gates, checked on
+       fresh vectors. ``flow/eco2_edit.py`` takes its spares from the nearest
+       group that holds them, rewires them, routes the changed nets up to M6
+       in a cropped scratch copy where every other net is fixed, and splices
+       the wires in. The stage stops on a held layer in a destroyed or new
+       wire, a route with violations, or a negative slack in its final
+       report. The change is logged in ``eco2_changes.txt``.
+   * - ``make signoff-eco2``
+     - ``signoff run signoff/erat_eco2.toml $(SIGNOFF_ARGS)`` and ``make
+       check-eco2``, the project's checks on ECO 2's database
+   * - ``make eco2-views``, ``eco2-liberty-check``, ``eco2-picture``
+     - ECO 2's hand-off views and their checks, and the picture of its
+       window (runs/eco2.png)
+   * - ``make check-eco2-plan``
+     - the plan on both ECOs' synthesized netlists, which must hold, and on
+       a netlist with one gate changed (``tests/cases``), which must stop
+   * - ``make check-spares-final``, ``check-spares-final-test``
+     - the spare reserve of a level's final database against its placement
+       (``scripts/checks/spare_reserve.py``), and ECO 2's database without
+       its list of used spares, which must fail
    * - ``make model``
      - the Murphi models (outside CI)
    * - ``make check-floorplan``
@@ -208,6 +239,12 @@ passes when the command exits with status 0 and its last line is a
        lock,design,bench -j 1``
      - 1
      - beside the flows
+   * - ECO 2 patches, bench and plan
+     - ``make eco2-src``, ``signoff run signoff/erat_eco2.toml --only
+       lock,design,bench -j 1``, the same on ``-D copy=bench_only``, which
+       must fail, and ``make check-eco2-plan NUM_CORES=2``
+     - 1
+     - once the ECO 1 bench is collected
    * - flow through global placement
      - ``make place NUM_CORES=8``
      - 8
