@@ -967,19 +967,25 @@ check-floorplan-test: $(RESULTS)/2_floorplan.odb $(WORK)/settings.txt
 	@echo "check-floorplan-test: the bad floorplan is rejected"
 
 # the place stage's spare check must reject a placement without its spare
-# cells and one whose reserve tests/cases/spares_bad.tcl has damaged.
+# cells, one whose reserve tests/cases/spares_bad.tcl has damaged, and one
+# whose reserve it has laid out again by the placer's script at
+# SPARES_WIDE_PITCH um. every case runs with ERAT_SPARE_PITCH set to that
+# pitch, which the check must ignore for the specified 30 um.
 # SPARES_ODB names another placed database with spare cells
 SPARES_ODB ?= $(RESULTS)/3_place.odb
 SPARES_TEST := $(BUILD)/tests/$(LEVEL)_spares
+SPARES_WIDE_PITCH := 45
 
 check-spares-test: $(SPARES_ODB) $(WORK)/settings.txt
 	@mkdir -p $(BUILD)/tests
-	@for case in none damaged; do \
+	@for case in none damaged wide; do \
 		ERAT_ODB=$(SPARES_ODB) ERAT_CASE=$$case ERAT_BAD_ODB=$(SPARES_TEST)_$$case.odb \
+			ERAT_SPARE_PITCH=$(SPARES_WIDE_PITCH) \
 			$(CHECK_OPENROAD) tests/cases/spares_bad.tcl > $(SPARES_TEST)_$$case.log 2>&1 \
 			|| { tail -5 $(SPARES_TEST)_$$case.log; exit 1; }; \
 		grep "^spares_bad:" $(SPARES_TEST)_$$case.log; \
 		ERAT_ODB=$(SPARES_TEST)_$$case.odb ERAT_STAGE=place ERAT_SETTINGS=$(WORK)/settings.txt \
+			ERAT_SPARE_PITCH=$(SPARES_WIDE_PITCH) \
 			$(CHECK_OPENROAD) scripts/check_floorplan.tcl > $(SPARES_TEST)_$${case}_check.log 2>&1 \
 			&& { echo "check-spares-test: the check passed on the $$case case"; exit 1; }; \
 		grep "FAIL" $(SPARES_TEST)_$${case}_check.log; \
@@ -994,10 +1000,14 @@ check-spares-test: $(SPARES_ODB) $(WORK)/settings.txt
 	@grep -q "FAIL .* spare outputs not open: spare_1_inv_0/Y on spares_bad_load" $(SPARES_TEST)_damaged_check.log
 	@grep -q "FAIL chain 3 holds spare flop spare_2_flop_0" $(SPARES_TEST)_damaged_check.log
 	@grep -q "FAIL tie net .* of spare group 4 reaches spare_3_inv_0" $(SPARES_TEST)_damaged_check.log
-	@grep -q "FAIL 1 spare gates or tie nets without dont_touch" $(SPARES_TEST)_damaged_check.log
+	@grep -q "FAIL 1 spare tie nets without dont_touch: spare_low_5$$" $(SPARES_TEST)_damaged_check.log
+	@grep -q "FAIL 1 spare gates or ties without dont_touch: spare_7_nand2_0$$" $(SPARES_TEST)_damaged_check.log
+	@grep -q "FAIL spare_6_inv_0 is a INVx2_ASAP7_75t_L, not INVx1_ASAP7_75t_L" $(SPARES_TEST)_damaged_check.log
 	@grep -q "FAIL spare flop spare_2_flop_0 is clocked from core_clk" $(SPARES_TEST)_damaged_check.log
 	@grep -q "FAIL a row point lies .* from the nearest spare group" $(SPARES_TEST)_damaged_check.log
-	@echo "check-spares-test: both bad reserves are rejected"
+	@grep -q "FAIL .* spare groups, the rows call for" $(SPARES_TEST)_wide_check.log
+	@grep -q "FAIL a row point lies .* over the 30.0 um bound" $(SPARES_TEST)_wide_check.log
+	@echo "check-spares-test: the three bad reserves are rejected"
 
 # ECO 1's patched cones mapped by yosys and ABC onto the spare gates alone,
 # proved equal to the cones, and held against the spare groups near the

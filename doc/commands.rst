@@ -135,9 +135,10 @@ the derivative ``erat8`` as well, as described under `Levels`_.
        and placed databases, and the spare cells on the placed one
    * - ``make check-floorplan-test``, ``check-spares-test``
      - the floorplan check on a bad floorplan, and the placed check on a
-       placement without spare cells and on one with a damaged reserve
-       (from ``SPARES_ODB``, by default the placed database), which they
-       must reject
+       placement without spare cells, on one with a damaged reserve and on
+       one with the reserve laid out again at a 45 um pitch (from
+       ``SPARES_ODB``, by default the placed database), which they must
+       reject
    * - ``make spare-fit``
      - ECO 1's patched cones (``ECO1_PLAN``) mapped onto the spare gates and
        proved equal, and the spare groups of ``SPARES_ODB`` within 30 um of

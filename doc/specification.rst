@@ -929,8 +929,10 @@ is centred within an offset d in x and within half a row (0.135 um) in y, so
 a point of the share is at most 15 - 3.402 + d um from the group's span in x
 and 15 + 0.135 um in y. The sum stays within the 30 um pitch while d is at
 most 3.267 um, which is half the group's length less half a row. The placed
-check (``make check-floorplan``) measures every row against the 30 um bound,
-and it prints each group's offset.
+check (``make check-floorplan``) counts the groups that the rows call for at
+the 30 um pitch and measures every row against the 30 um bound, whatever
+pitch the placer is given (``ERAT_SPARE_PITCH``), and it prints each group's
+offset.
 
 .. list-table::
    :header-rows: 1

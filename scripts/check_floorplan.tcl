@@ -24,8 +24,12 @@ set channel_min 20.0
 set row_min 14.0
 set slvt_max 35.0
 
-# spare cells: kind, master and count of one group, in the order of the row
-set spare_pitch [expr {[info exists ::env(ERAT_SPARE_PITCH)] ? $::env(ERAT_SPARE_PITCH) : 30.0}]
+# spare cells: the pitch, which is also the reach bound, is the
+# specification's 30 um (section Spare cells). it is not read from
+# ERAT_SPARE_PITCH, the placer's own setting, so that a reserve placed at a
+# wider pitch fails here instead of passing at its own pitch
+set spare_pitch 30.0
+# kind, master and count of one group, in the order of the row
 set spare_mix {
     tie TIELOx1_ASAP7_75t_L 1
     inv INVx1_ASAP7_75t_L 2
@@ -640,7 +644,8 @@ if {$stage eq "place"} {
     set unfixed {}
     set untied {}
     set driving {}
-    set loose 0
+    set loose_gates {}
+    set loose_nets {}
     set spare_area 0.0
     foreach inst [$block getInsts] {
         set name [$inst getName]
@@ -662,7 +667,7 @@ if {$stage eq "place"} {
         dict incr by_master [$master getName]
         set spare_area [expr {$spare_area + [um [$master getWidth]] * [um [$master getHeight]]}]
         if {[$inst getPlacementStatus] ne "FIRM"} { lappend unfixed "$name ([$inst getPlacementStatus])" }
-        if {$kind ne "flop" && ![$inst isDoNotTouch]} { incr loose }
+        if {$kind ne "flop" && ![$inst isDoNotTouch]} { lappend loose_gates $name }
         if {$kind eq "flop"} {
             set root [clock_root [[$inst findITerm CLK] getNet]]
             if {$root ne ""} { fail "spare flop $name is clocked from $root" }
@@ -713,7 +718,7 @@ if {$stage eq "place"} {
         if {$net eq "NULL"} {
             fail "spare group $group has no tie net"
         } else {
-            if {![$net isDoNotTouch]} { incr loose }
+            if {![$net isDoNotTouch]} { lappend loose_nets [$net getName] }
             foreach iterm [$net getITerms] {
                 set name [[$iterm getInst] getName]
                 if {$name ne "spare_tie_$group" && ![string match spare_${group}_* $name]} {
@@ -752,6 +757,9 @@ if {$stage eq "place"} {
     }
     note [format "spare reserve: %d groups of %d cells and a tie, %d expected from %d rectangles at %.1f um pitch" \
         [dict size $members] $per_group $expected $rectangles $spare_pitch]
+    if {[info exists ::env(ERAT_SPARE_PITCH)] && $::env(ERAT_SPARE_PITCH) != $spare_pitch} {
+        note [format "ERAT_SPARE_PITCH is %s um; the check holds the specified %.1f um" $::env(ERAT_SPARE_PITCH) $spare_pitch]
+    }
     note "spare cells by type: [join $types {, }]"
     note [format "spare area %.1f um2, %.2f%% of the cell area, %.2f points of utilization" \
         $spare_area [expr {$cell_area > 0 ? 100.0 * $spare_area / $cell_area : 0.0}] \
@@ -767,7 +775,8 @@ if {$stage eq "place"} {
     if {[llength $unfixed]} { fail "[llength $unfixed] spare cells not FIRM: [some $unfixed]" }
     if {[llength $untied]} { fail "[llength $untied] spare inputs off their group's tie net: [some $untied]" }
     if {[llength $driving]} { fail "[llength $driving] spare outputs not open: [some $driving]" }
-    if {$loose} { fail "$loose spare gates or tie nets without dont_touch" }
+    if {[llength $loose_gates]} { fail "[llength $loose_gates] spare gates or ties without dont_touch: [some $loose_gates]" }
+    if {[llength $loose_nets]} { fail "[llength $loose_nets] spare tie nets without dont_touch: [some $loose_nets]" }
 
     # offset of each group from the centre of the share that holds it
     set offset_x 0.0
