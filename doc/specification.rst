@@ -865,7 +865,12 @@ because a dont_touch flop stops the clock-tree builder (ODB-0370), and no
 step changes a flop whose clock is tied and whose output is open. A change
 that uses a spare flop clocks it from a leaf net of its domain's tree and
 renames it when it joins a chain, because the scan checks reject a chain
-through a flop named as a spare.
+through a flop named as a spare. Such a change leaves ``clock_tree`` out of
+its sign-off frozen set, because joining the flop to a leaf net adds a sink
+to the tree: the flop's CLK moves from its tie to a leaf buffer, which
+sign-off's frozen check of the tree, comparing what drives every clock pin
+with the start, rejects. ECO 2's set keeps ``clock_tree``, so no change
+made under it can use a spare flop.
 
 The rows are taken as rectangles, each formed by adjoining rows with the same
 x extent. A rectangle of width w and height h is divided into ceil(w / 30
