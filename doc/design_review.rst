@@ -469,15 +469,21 @@ yet.
        ``ERAT_SPARE_PITCH``, the placer's own setting. A reserve placed at a
        wider pitch therefore passes at that pitch.
      - minor
-     - Open. The check should hold the specified 30 um.
+     - Fixed. The check holds the specified 30 um whatever
+       ``ERAT_SPARE_PITCH`` is. A third case lays the reserve out again by the
+       placer's script at 45 um (28 groups) and, with ``ERAT_SPARE_PITCH``
+       at 45, fails at the 56 groups that the rows call for and a reach of
+       35.3 um over the 30 um bound. The former check passed it.
      - ``make check-spares-test``
    * - 40
      - The damaged case has no resized spare and no spare gate without
        dont_touch, the two changes that a repair step would make. The check
        tests both, but neither test is seen to fail.
      - minor
-     - Open. Both should be added to tests/cases/spares_bad.tcl and to the
-       expected failures.
+     - Fixed. The damaged case sizes ``spare_6_inv_0`` up to INVx2, its
+       group kept abutted, and lifts dont_touch from ``spare_7_nand2_0``.
+       The check names gates and tie nets without dont_touch apart, and the
+       test requires each of the three failures.
      - ``make check-spares-test``
    * - 41
      - A change that uses a spare flop joins it to a leaf net of the clock
@@ -485,8 +491,9 @@ yet.
        clock tree, so no ECO made under the same set can use a spare flop, and
        the section does not say so.
      - minor
-     - Open. The section should say that a change using a spare flop leaves
-       the clock tree out of the frozen set, with a reason.
+     - Fixed in the section: a change that uses a spare flop leaves
+       ``clock_tree`` out of its frozen set, since the flop's CLK moves from
+       its tie to a leaf of the tree, and ECO 2's set uses no spare flop.
      - sign-off ``frozen``
    * - 42
      - The plan's inverter reads the replaced net ``_00070_`` and its NAND2
