@@ -590,23 +590,37 @@ $(ECO2_RESULTS)/1_synth.odb: $(STAMPS)/eco2_synth.sum
 	@grep -m1 -E "^ +[0-9]+ .* cells$$" $(WORK)/reports/asap7/erat/eco2/synth_stat.txt
 
 # the plan on synthesized netlists alone, as CI runs it: ECO 1's synthesis
-# stands in for the layout. it must find the rewiring, and it must stop on
-# a stand-in netlist with one gate changed
+# stands in for the layout. it must find and prove the rewiring, and each bad
+# input of tests/cases must stop it with its own check's FAIL line. a gate
+# changed and a register renamed fail the unpatched check, and the found
+# plan with its function inverted fails the patched check and the proof
+ECO2_PLAN = $(PYTHON_EXE) flow/eco2_plan.py --base $(ECO1_RESULTS)/1_2_yosys.v --patched $(ECO2_RESULTS)/1_2_yosys.v \
+	--liberty $(ECO2_LIBERTY) --spares '^spare_'
+ECO2_PLAN_TESTS := $(BUILD)/tests/eco2_plan
+
+# $(1) case, $(2) arguments of the plan, $(3) and $(4) lines that its log must hold
+define eco2_plan_case
+	$(ECO2_PLAN) $(2) --plan $(ECO2_PLAN_TESTS)/$(1).json --work $(ECO2_PLAN_TESTS)/$(1) \
+		> $(ECO2_PLAN_TESTS)/$(1).log 2>&1; status=$$?; grep "^eco2_plan: FAIL" $(ECO2_PLAN_TESTS)/$(1).log; \
+		if [ $$status -eq 0 ]; then echo "check-eco2-plan: the plan passed on the $(1) case"; exit 1; fi
+	@for line in $(3) $(4); do grep -q "^eco2_plan: FAIL $$line" $(ECO2_PLAN_TESTS)/$(1).log || \
+		{ echo "check-eco2-plan: the $(1) case did not fail with \"$$line\""; exit 1; }; done
+endef
+
 .PHONY: check-eco2-plan
 check-eco2-plan: $(ECO1_RESULTS)/1_synth.odb $(ECO2_RESULTS)/1_synth.odb
-	@mkdir -p $(BUILD)/tests
-	$(PYTHON_EXE) flow/eco2_plan.py --base $(ECO1_RESULTS)/1_2_yosys.v --patched $(ECO2_RESULTS)/1_2_yosys.v \
-		--layout $(ECO1_RESULTS)/1_2_yosys.v --liberty $(ECO2_LIBERTY) --spares '^spare_' \
-		--plan $(BUILD)/tests/eco2_plan_synth.json > $(BUILD)/tests/eco2_plan_synth.log 2>&1; \
-		status=$$?; tail -n 3 $(BUILD)/tests/eco2_plan_synth.log; test $$status -eq 0
-	@grep -q "^eco2_plan: checked on .* fresh vectors: the patched layout equals the patched synthesis" $(BUILD)/tests/eco2_plan_synth.log
-	$(PYTHON_EXE) tests/cases/eco2_plan_bad.py $(ECO1_RESULTS)/1_2_yosys.v $(BUILD)/tests/eco2_plan_bad.v
-	$(PYTHON_EXE) flow/eco2_plan.py --base $(ECO1_RESULTS)/1_2_yosys.v --patched $(ECO2_RESULTS)/1_2_yosys.v \
-		--layout $(BUILD)/tests/eco2_plan_bad.v --liberty $(ECO2_LIBERTY) --spares '^spare_' \
-		--plan $(BUILD)/tests/eco2_plan_bad.json > $(BUILD)/tests/eco2_plan_bad.log 2>&1; \
-		status=$$?; tail -n 2 $(BUILD)/tests/eco2_plan_bad.log; test $$status -ne 0
-	@grep -q "^eco2_plan: FAIL" $(BUILD)/tests/eco2_plan_bad.log
-	@echo "check-eco2-plan: the plan holds on the synthesized netlists and stops on the bad one"
+	@mkdir -p $(ECO2_PLAN_TESTS)
+	$(ECO2_PLAN) --layout $(ECO1_RESULTS)/1_2_yosys.v --plan $(ECO2_PLAN_TESTS)/synth.json --work $(ECO2_PLAN_TESTS)/synth \
+		> $(ECO2_PLAN_TESTS)/synth.log 2>&1; status=$$?; tail -n 4 $(ECO2_PLAN_TESTS)/synth.log; test $$status -eq 0
+	@grep -q "^eco2_plan: checked on .* fresh vectors: the patched layout equals the patched synthesis" $(ECO2_PLAN_TESTS)/synth.log
+	@grep -q "^eco2_plan: proved by a SAT miter: the patched layout equals the patched synthesis" $(ECO2_PLAN_TESTS)/synth.log
+	$(PYTHON_EXE) tests/cases/eco2_plan_bad.py nor $(ECO1_RESULTS)/1_2_yosys.v $(ECO2_PLAN_TESTS)/nor.v
+	$(call eco2_plan_case,nor,--layout $(ECO2_PLAN_TESTS)/nor.v,"the unpatched layout differs")
+	$(PYTHON_EXE) tests/cases/eco2_plan_bad.py rename $(ECO1_RESULTS)/1_2_yosys.v $(ECO2_PLAN_TESTS)/rename.v
+	$(call eco2_plan_case,rename,--layout $(ECO2_PLAN_TESTS)/rename.v,"the unpatched layout differs")
+	$(PYTHON_EXE) tests/cases/eco2_plan_bad.py invert $(ECO2_PLAN_TESTS)/synth.json $(ECO2_PLAN_TESTS)/invert_plan.json
+	$(call eco2_plan_case,invert,--layout $(ECO1_RESULTS)/1_2_yosys.v --replay $(ECO2_PLAN_TESTS)/invert_plan.json,"the patched layout differs","the proof finds")
+	@echo "check-eco2-plan: the plan holds and is proved on the synthesized netlists, and stops on each bad input"
 
 .PHONY: eco2-synth eco2 signoff-eco2 check-eco2 eco2-views eco2-liberty-check eco2-picture check-fourstate-eco2
 eco2-synth: $(ECO2_RESULTS)/1_synth.odb
@@ -632,7 +646,7 @@ $(ECO2_RESULTS)/6_final.gds: $(STAMPS)/eco2.sum
 	rm -f $(ECO2_RESULTS)/6_1_fill.odb $(ECO2_RESULTS)/6_final.odb $(ECO2_RESULTS)/6_final.gds
 	$(PYTHON_EXE) flow/eco2_plan.py --base $(ECO1_RESULTS)/1_2_yosys.v --patched $(ECO2_RESULTS)/1_2_yosys.v \
 		--layout $(ECO1_RESULTS)/6_final.v --liberty $(ECO2_LIBERTY) --spares '^spare_' \
-		--plan $(ECO2_RESULTS)/eco2_plan.json > $(ECO2_LOGS)/eco2_plan.log; \
+		--plan $(ECO2_RESULTS)/eco2_plan.json --work $(ECO2_RESULTS)/eco2_proof > $(ECO2_LOGS)/eco2_plan.log; \
 		status=$$?; cat $(ECO2_LOGS)/eco2_plan.log; test $$status -eq 0
 	ERAT_ECO2_PHASE=edit ERAT_ECO_ODB=$(ECO1_RESULTS)/6_final.odb ERAT_ECO2_PLAN=$(ECO2_RESULTS)/eco2_plan.json \
 		ERAT_ECO2_EDITED=$(ECO2_RESULTS)/eco2_edited.odb ERAT_ECO2_CHANGES=$(ECO2_RESULTS)/eco2_changes.txt \

@@ -109,10 +109,11 @@ the derivative ``erat8`` as well, as described under `Levels`_.
      - ECO 2 in metal alone on ECO 1's routed database. ``flow/eco2_plan.py``
        finds the points that the patched synthesis changes and the smallest
        rewiring of the layout's netlist built from spare gates, checked on
-       fresh vectors. ``flow/eco2_edit.py`` takes its spares from the nearest
-       group that holds them, rewires them, routes the changed nets up to M6
-       in a cropped scratch copy where every other net is fixed, and splices
-       the wires in. The stage stops on a held layer in a destroyed or new
+       fresh vectors and proved on the changed cones by a SAT miter.
+       ``flow/eco2_edit.py`` takes its spares from the nearest group that
+       holds them, rewires them, routes the changed nets up to M6 in a
+       cropped scratch copy where every other net is fixed, and splices the
+       wires in. The stage stops on a held layer in a destroyed or new
        wire, a route with violations, or a negative slack in its final
        report. The change is logged in ``eco2_changes.txt``.
    * - ``make signoff-eco2``
@@ -122,8 +123,9 @@ the derivative ``erat8`` as well, as described under `Levels`_.
      - ECO 2's hand-off views and their checks, and the picture of its
        window (runs/eco2.png)
    * - ``make check-eco2-plan``
-     - the plan on both ECOs' synthesized netlists, which must hold, and on
-       a netlist with one gate changed (``tests/cases``), which must stop
+     - the plan on both ECOs' synthesized netlists, which must hold and be
+       proved, and three bad inputs (``tests/cases``), each of which must
+       stop it at its own check
    * - ``make check-spares-final``, ``check-spares-final-test``
      - the spare reserve of a level's final database against its placement
        (``scripts/checks/spare_reserve.py``), and ECO 2's database without

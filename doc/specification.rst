@@ -1069,13 +1069,15 @@ twice-patched RTL with the base's settings and finds the points whose
 function changes by simulating both synthesized netlists on 65,536 random
 vectors. The vectors come in blocks with biased values, since a change that
 shows only after a carry through nine selector bits is rare in even vectors.
-The ten selector bits are the only points that change. In ECO 1's layout
-netlist the stage then looks for one net of the selector's cone that can be
-replaced, at the pins of gates that feed only the selector, by a function of
-at most three register outputs, and that function is mapped onto the spare
-gates. Each candidate is checked on two fresh sets of vectors, and the chosen
-rewiring on a third set at every register, macro input and output port. The
-formal proof is sign-off's equivalence check.
+The ten selector bits are the only points that change. ECO 1's layout
+netlist must first equal the unpatched synthesis on a fresh set of vectors at
+every register, macro input and output port, apart from the scan outputs,
+which synthesis ties low. The stage then looks for one net of the selector's
+cone that can be replaced, at the pins of gates that feed only the selector,
+by a function of at most three register outputs, and that function is mapped
+onto the spare gates. Each candidate is checked on two more fresh sets of
+vectors, and the chosen rewiring against the patched synthesis on the first
+set at every compared point.
 
 .. list-table::
    :header-rows: 1
@@ -1099,6 +1101,15 @@ after the spares, and the tie net of the spares' group. The stage takes both
 spares from the group nearest the replaced pin, which holds two inverters and
 three NAND2 gates. The sign-off goal on nets routed again is therefore 5, and
 the goals on cells added, removed, moved and resized are 0.
+
+The plan is written only once the chosen rewiring is proved. The cones of
+the changed points, and of any other point that the rewired pins reach, are
+taken from the rewired layout netlist and from the patched synthesis and
+compared by a SAT miter in yosys. The cones end at register outputs, macro
+outputs and input ports, which are matched by name, and ``scan_enable`` is
+held low. A counterexample, a proof undecided after 600 s or a proof that
+cannot run stops the stage. Sign-off's equivalence check proves the whole
+final netlist after the route.
 
 Masks
 ~~~~~

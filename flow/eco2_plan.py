@@ -4,8 +4,10 @@ import argparse
 import gzip
 import itertools
 import json
+import os
 import random
 import re
+import subprocess
 import sys
 from collections import Counter, defaultdict
 
@@ -22,9 +24,13 @@ parser.add_argument("--layout", required=True, help="netlist of the routed datab
 parser.add_argument("--liberty", nargs="+", required=True, help="Liberty files of every cell in the netlists")
 parser.add_argument("--spares", required=True, help="regular expression of the spare cells' names")
 parser.add_argument("--plan", required=True, help="JSON plan written for flow/eco2_edit.py")
+parser.add_argument("--work", required=True, help="folder for the proof's netlists and log")
+parser.add_argument("--replay", help="a plan to check in place of a fitted one")
+parser.add_argument("--proof-timeout", type=int, default=600, help="seconds")
 parser.add_argument("--vectors", type=int, default=65536)
 parser.add_argument("--support", type=int, default=3, help="largest number of inputs of the new function")
 arguments = parser.parse_args()
+arguments.work = os.path.abspath(arguments.work)
 SPARES = re.compile(arguments.spares)
 WIDTH = arguments.vectors
 MASK = (1 << WIDTH) - 1
@@ -60,6 +66,7 @@ def group_end(text, start):
 
 
 cells = {}
+library_of = {}
 for path in arguments.liberty:
     opener = gzip.open if path.endswith(".gz") else open
     try:
@@ -80,6 +87,7 @@ for path in arguments.liberty:
             pins[pin_match.group(1)] = (direction.group(1) if direction else "", function.group(1) if function else None)
         if name not in cells:
             cells[name] = pins
+            library_of[name] = path
 
 
 def is_macro(master):
@@ -380,6 +388,27 @@ if not changed:
     fail("the patched synthesis changes no register, macro input or output port")
 print(f"eco2_plan: {len(changed)} of {len(base.targets)} compared points change: "
       + ", ".join(f"{kind} {name}" for kind, name, pin in changed))
+del base_simulation, patched_simulation
+
+# the unpatched layout
+# it must equal the unpatched synthesis on fresh vectors at every point that
+# both hold, before anything is fitted to it. the scan outputs, which
+# synthesis ties low, may differ and are left out of the later checks too.
+# the layout's values are kept for the patched check
+boundary, table = random_boundary(5)
+plain = Simulation(layout, boundary)
+unpatched = Simulation(base, boundary)
+shared_points = [target for target, target_net in layout.targets.items() if target in base.targets and target_net]
+inserted = sorted(target for target in shared_points
+                  if plain.value(layout.targets[target]) != unpatched.value(base.targets[target]))
+if any(kind != "port" or not name.startswith("scan_out") for kind, name, pin in inserted):
+    fail(f"the unpatched layout differs from the unpatched synthesis at {len(inserted)} points, such as {inserted[:3]}")
+missing = sorted(target for target in patched.targets if target not in layout.targets and target[0] != "port")
+if missing:
+    fail(f"{len(missing)} registers, clock gates or macro inputs of the synthesis are not in the layout, such as {missing[:3]}")
+print(f"eco2_plan: checked on {WIDTH} fresh vectors: the unpatched layout equals the unpatched synthesis "
+      f"at {len(shared_points) - len(inserted)} points ({len(inserted)} scan outputs left out)")
+del unpatched
 for target in changed:
     if target not in layout.targets:
         fail(f"changed point {target} is not in the layout netlist")
@@ -415,80 +444,6 @@ shared = cone_gates(layout, [net for target, net in layout.targets.items() if ta
 own = changed_cone - shared
 print(f"eco2_plan: the changed points' cone holds {len(changed_cone)} gates of the layout, {len(own)} of them its own")
 
-# reference values of the changed points, on the layout's boundary
-boundary, table = random_boundary(2)
-layout_simulation = Simulation(layout, boundary)
-reference = Simulation(patched, boundary)
-wanted = [reference.value(patched.targets[target]) for target in changed]
-
-
-def changed_values(overrides):
-    simulation = Simulation(layout, boundary, overrides)
-    # every value outside the own gates is the unpatched one
-    for net, value in layout_simulation.values.items():
-        kind, inverted = layout.source(net)
-        if kind != "gate" or layout.drivers[layout.resolve(net)][0] not in own:
-            simulation.values[net] = value
-    return [simulation.value(net) for net in changed_nets]
-
-
-for net in changed_nets:
-    layout_simulation.value(net)
-
-# candidate cuts
-# a net read by own gates can be replaced at those pins by a new function
-# of a few boundary values. for each vector the replacement must be the
-# value that gives the patched result at every changed point
-candidates = defaultdict(list)
-for name in own:
-    master, pins = layout.instances[name]
-    for pin, net in pins.items():
-        if pin_direction(master, pin) == "input":
-            candidates[layout.resolve(net)].append((name, pin))
-
-variables = sorted(table)
-solutions = []
-for net, pins in sorted(candidates.items()):
-    zero = changed_values({pin: 0 for pin in pins})
-    one = changed_values({pin: MASK for pin in pins})
-    need_zero = 0
-    need_one = 0
-    for forced_zero, forced_one, target in zip(zero, one, wanted):
-        need_zero |= forced_zero ^ target
-        need_one |= forced_one ^ target
-    # a vector that fails with 0 needs 1, and one that fails with 1 needs 0
-    if need_zero & need_one:
-        continue
-    requires_one = need_zero
-    requires_zero = need_one
-    if not requires_one and not requires_zero:
-        continue
-    for size in range(1, arguments.support + 1):
-        found = []
-        for support in itertools.combinations(variables, size):
-            truth = 0
-            consistent = True
-            for assignment in range(1 << size):
-                mask = MASK
-                for position, variable in enumerate(support):
-                    value = table[variable]
-                    mask &= value if (assignment >> position) & 1 else ~value & MASK
-                if not mask:
-                    consistent = False
-                    break
-                if mask & requires_one and mask & requires_zero:
-                    consistent = False
-                    break
-                if mask & requires_one:
-                    truth |= 1 << assignment
-            if consistent:
-                found.append((support, truth))
-        if found:
-            solutions.extend((net, pins, support, truth) for support, truth in found)
-            break
-
-if not solutions:
-    fail(f"no net of the changed cone can be replaced by a function of at most {arguments.support} boundary values")
 
 # mapping onto the spare mix
 # literals of a register are its QN net, so a register's own value costs an
@@ -556,28 +511,6 @@ def mapping(support, truth):
     return best.get(truth)
 
 
-mapped = []
-for solution in solutions:
-    net, pins, support, truth = solution
-    result = mapping(support, truth)
-    if result is None or result[1][0] != "gate":
-        continue
-    mapped.append((result[0], len(pins), net, pins, support, truth, result[1]))
-if not mapped:
-    fail("no replacement maps onto at most four spare gates")
-mapped.sort(key=lambda entry: (entry[0], entry[1], entry[2]))
-
-# a replacement is judged on fresh vectors, since a net that matters only in
-# rare states can look like a function of too few values. the first one that
-# gives the patched synthesis at every changed point on two fresh sets wins
-checks = []
-for seed in (3, 4):
-    check_boundary, check_table = random_boundary(seed)
-    plain = Simulation(layout, check_boundary)
-    reference = Simulation(patched, check_boundary)
-    checks.append((plain, [reference.value(patched.targets[target]) for target in changed]))
-
-
 def node_value(node, simulation):
     if node[0] == "net":
         return 0 if node[1] == "constant0" else simulation.value(node[1])
@@ -585,45 +518,176 @@ def node_value(node, simulation):
     return GATES[gate][2](*[node_value(child, simulation) for child in children]) & MASK
 
 
-chosen = None
-for entry in mapped:
-    cost, count, net, pins, support, truth, tree = entry
-    good = True
-    for plain, expected in checks:
-        replacement = node_value(tree, plain)
-        simulation = Simulation(layout, plain.boundary, {pin: replacement for pin in pins})
-        for name, value in plain.values.items():
-            kind, inverted = layout.source(name)
-            if kind != "gate" or layout.drivers[layout.resolve(name)][0] not in own:
-                simulation.values[name] = value
-        if [simulation.value(target_net) for target_net in changed_nets] != expected:
-            good = False
-            break
-    print(f"eco2_plan: candidate net {net} at {count} pins, {cost} gates, a function of "
-          f"{', '.join(variable[1] for variable in support)} (truth table {truth:#x}): "
-          f"{'holds' if good else 'fails'} on fresh vectors")
-    if good:
-        chosen = entry
-        break
-if chosen is None:
-    fail("no replacement holds on fresh vectors")
-cost, count, net, pins, support, truth, tree = chosen
-
-# the gates of the tree, leaves first
-gates = []
-
-
-def flatten(node):
+def flatten(node, gates):
+    """the gates of a tree, leaves first, as the plan lists them"""
     if node[0] == "net":
         return {"net": node[1]}
     kind, gate, children = node
-    inputs = [flatten(child) for child in children]
+    inputs = [flatten(child, gates) for child in children]
     master, pin_names, function = GATES[gate]
     gates.append({"master": master, "inputs": dict(zip(pin_names, inputs))})
     return {"gate": len(gates) - 1}
 
 
-flatten(tree)
+def fit():
+    # reference values of the changed points, on the layout's boundary
+    boundary, table = random_boundary(2)
+    layout_simulation = Simulation(layout, boundary)
+    reference = Simulation(patched, boundary)
+    wanted = [reference.value(patched.targets[target]) for target in changed]
+
+    def changed_values(overrides):
+        simulation = Simulation(layout, boundary, overrides)
+        # every value outside the own gates is the unpatched one
+        for net, value in layout_simulation.values.items():
+            kind, inverted = layout.source(net)
+            if kind != "gate" or layout.drivers[layout.resolve(net)][0] not in own:
+                simulation.values[net] = value
+        return [simulation.value(net) for net in changed_nets]
+
+    for net in changed_nets:
+        layout_simulation.value(net)
+
+    # candidate cuts
+    # a net read by own gates can be replaced at those pins by a new function
+    # of a few boundary values. for each vector the replacement must be the
+    # value that gives the patched result at every changed point
+    candidates = defaultdict(list)
+    for name in own:
+        master, pins = layout.instances[name]
+        for pin, net in pins.items():
+            if pin_direction(master, pin) == "input":
+                candidates[layout.resolve(net)].append((name, pin))
+
+    variables = sorted(table)
+    solutions = []
+    for net, pins in sorted(candidates.items()):
+        zero = changed_values({pin: 0 for pin in pins})
+        one = changed_values({pin: MASK for pin in pins})
+        need_zero = 0
+        need_one = 0
+        for forced_zero, forced_one, target in zip(zero, one, wanted):
+            need_zero |= forced_zero ^ target
+            need_one |= forced_one ^ target
+        # a vector that fails with 0 needs 1, and one that fails with 1 needs 0
+        if need_zero & need_one:
+            continue
+        requires_one = need_zero
+        requires_zero = need_one
+        if not requires_one and not requires_zero:
+            continue
+        for size in range(1, arguments.support + 1):
+            found = []
+            for support in itertools.combinations(variables, size):
+                truth = 0
+                consistent = True
+                for assignment in range(1 << size):
+                    mask = MASK
+                    for position, variable in enumerate(support):
+                        value = table[variable]
+                        mask &= value if (assignment >> position) & 1 else ~value & MASK
+                    if not mask:
+                        consistent = False
+                        break
+                    if mask & requires_one and mask & requires_zero:
+                        consistent = False
+                        break
+                    if mask & requires_one:
+                        truth |= 1 << assignment
+                if consistent:
+                    found.append((support, truth))
+            if found:
+                solutions.extend((net, pins, support, truth) for support, truth in found)
+                break
+
+    if not solutions:
+        fail(f"no net of the changed cone can be replaced by a function of at most {arguments.support} boundary values")
+
+    mapped = []
+    for solution in solutions:
+        net, pins, support, truth = solution
+        result = mapping(support, truth)
+        if result is None or result[1][0] != "gate":
+            continue
+        mapped.append((result[0], len(pins), net, pins, support, truth, result[1]))
+    if not mapped:
+        fail("no replacement maps onto at most four spare gates")
+    mapped.sort(key=lambda entry: (entry[0], entry[1], entry[2]))
+
+    # a replacement is judged on fresh vectors, since a net that matters only
+    # in rare states can look like a function of too few values. the first
+    # one that gives the patched synthesis at every changed point on two
+    # fresh sets wins
+    checks = []
+    for seed in (3, 4):
+        check_boundary, check_table = random_boundary(seed)
+        plain = Simulation(layout, check_boundary)
+        reference = Simulation(patched, check_boundary)
+        checks.append((plain, [reference.value(patched.targets[target]) for target in changed]))
+
+    chosen = None
+    for entry in mapped:
+        cost, count, net, pins, support, truth, tree = entry
+        good = True
+        for plain, expected in checks:
+            replacement = node_value(tree, plain)
+            simulation = Simulation(layout, plain.boundary, {pin: replacement for pin in pins})
+            for name, value in plain.values.items():
+                kind, inverted = layout.source(name)
+                if kind != "gate" or layout.drivers[layout.resolve(name)][0] not in own:
+                    simulation.values[name] = value
+            if [simulation.value(target_net) for target_net in changed_nets] != expected:
+                good = False
+                break
+        print(f"eco2_plan: candidate net {net} at {count} pins, {cost} gates, a function of "
+              f"{', '.join(variable[1] for variable in support)} (truth table {truth:#x}): "
+              f"{'holds' if good else 'fails'} on fresh vectors")
+        if good:
+            chosen = entry
+            break
+    if chosen is None:
+        fail("no replacement holds on fresh vectors")
+    print(f"eco2_plan: {len(solutions)} replacements found")
+    return chosen
+
+
+def replayed(path):
+    """the rewiring of a written plan, as fit() gives it"""
+    try:
+        plan = json.load(open(path))
+        kinds = {master: gate for gate, (master, pin_names, function) in GATES.items()}
+        nodes = []
+        for number, gate in enumerate(plan["gates"]):
+            if gate["master"] not in kinds:
+                fail(f"gate {number} of {path} is a {gate['master']}, which is no spare gate of the plan")
+            kind = kinds[gate["master"]]
+            children = []
+            for pin in GATES[kind][1]:
+                source = gate["inputs"][pin]
+                children.append(nodes[source["gate"]] if "gate" in source else ("net", source["net"]))
+            nodes.append(("gate", kind, children))
+        pins = [tuple(pin) for pin in plan["pins"]]
+        entry = (len(nodes), len(pins), plan["net"], pins, [tuple(variable) for variable in plan["support"]],
+                 plan["truth"], nodes[-1])
+        listed = [tuple(target) for target in plan["changed"]]
+    except (OSError, ValueError, KeyError, IndexError, TypeError) as error:
+        fail(f"cannot read the plan {path}: {error!r}")
+    if listed != changed:
+        fail(f"the changed points of {path} are not those of the synthesized netlists")
+    for name, pin in pins:
+        if name not in layout.instances or layout.resolve(layout.instances[name][1].get(pin, "")) != layout.resolve(plan["net"]):
+            fail(f"pin {name}/{pin} of {path} is not on net {plan['net']} in the layout")
+    return entry, plan["gates"]
+
+
+if arguments.replay:
+    chosen, gates = replayed(arguments.replay)
+    print(f"eco2_plan: the rewiring is read from {arguments.replay}")
+else:
+    chosen = fit()
+    gates = []
+    flatten(chosen[6], gates)
+cost, count, net, pins, support, truth, tree = chosen
 driver, inverted = layout.source(net)
 if driver == "gate":
     driver_text = "a gate's output"
@@ -633,36 +697,195 @@ print(f"eco2_plan: the replaced net {net} is {driver_text}")
 print(f"eco2_plan: chosen: net {net} at {len(pins)} pins ({', '.join(f'{name}/{pin}' for name, pin in pins)}), "
       f"a function of {', '.join(variable[1] for variable in support)} (truth table {truth:#x}), {len(gates)} spare gates")
 
-# check
-# the patched layout is simulated on fresh vectors against the patched
-# synthesis at every compared point. points where the unpatched layout
-# already differs from the unpatched synthesis are the scan outputs, which
-# synthesis ties low, and are left out
-boundary, table = random_boundary(5)
-plain = Simulation(layout, boundary)
-unpatched = Simulation(base, boundary)
-inserted = sorted(target for target, target_net in layout.targets.items()
-                  if target in base.targets and target_net
-                  and plain.value(target_net) != unpatched.value(base.targets[target]))
-if any(kind != "port" or not name.startswith("scan_out") for kind, name, pin in inserted):
-    fail(f"the unpatched layout differs from the unpatched synthesis at {inserted[:3]}")
+# both final checks run whatever the other gives
+failures = []
+
+
+def report(message):
+    print(f"eco2_plan: FAIL {message}", flush=True)
+    failures.append(message)
+
+
+# the patched layout against the patched synthesis
+# every compared point, on the vectors of the unpatched check
 replacement = node_value(tree, plain)
 patched_layout = Simulation(layout, boundary, {pin: replacement for pin in pins})
 reference = Simulation(patched, boundary)
 compared = [target for target, target_net in layout.targets.items()
             if target in patched.targets and target_net and target not in inserted]
-missing = sorted(target for target in patched.targets if target not in layout.targets and target[0] != "port")
-if missing:
-    fail(f"{len(missing)} registers, clock gates or macro inputs of the synthesis are not in the layout, such as {missing[:3]}")
 mismatches = [target for target in compared
               if patched_layout.value(layout.targets[target]) != reference.value(patched.targets[target])]
 if mismatches:
-    fail(f"the patched layout differs from the patched synthesis at {len(mismatches)} points, such as {mismatches[:3]}")
-print(f"eco2_plan: checked on {WIDTH} fresh vectors: the patched layout equals the patched synthesis "
-      f"at all {len(compared)} compared points ({len(inserted)} scan outputs left out)")
+    report(f"the patched layout differs from the patched synthesis at {len(mismatches)} points, such as {mismatches[:3]}")
+else:
+    print(f"eco2_plan: checked on {WIDTH} fresh vectors: the patched layout equals the patched synthesis "
+          f"at all {len(compared)} compared points ({len(inserted)} scan outputs left out)")
+del patched_layout, reference
+
+# proof
+# the changed points and every point that the rewired pins reach are proved
+# equal to the patched synthesis by a SAT miter of their cones. the cones end
+# at registers, macro outputs and input ports, matched by name as in the
+# simulation, so the proof holds for every state of those
+rewired = {name for name, pin in pins}
+targets_of_net = defaultdict(list)
+for target, target_net in layout.targets.items():
+    if target_net:
+        targets_of_net[layout.resolve(target_net)].append(target)
+loads_of_net = defaultdict(list)
+for load_net, loads in layout.loads.items():
+    loads_of_net[layout.resolve(load_net)].extend(loads)
+reached = set()
+seen = set()
+pending = list(rewired)
+while pending:
+    name = pending.pop()
+    if name in seen:
+        continue
+    seen.add(name)
+    master, instance_pins = layout.instances[name]
+    for pin, output_net in instance_pins.items():
+        if pin_direction(master, pin) != "output":
+            continue
+        output_net = layout.resolve(output_net)
+        reached.update(targets_of_net[output_net])
+        for load, load_pin in loads_of_net[output_net]:
+            load_master = layout.instances[load][0]
+            if not SEQUENTIAL.match(load_master) and not is_macro(load_master):
+                pending.append(load)
+points = sorted(set(changed) | reached)
+outside = [target for target in points if target not in patched.targets]
+if outside:
+    fail(f"the rewired pins reach {outside[:3]}, which the patched synthesis does not hold")
+
+
+def escaped(kind, name, pin=""):
+    return f"\\{kind}:{name}{'/' + pin if pin else ''} "
+
+
+ZERO = "1'b0"
+
+
+def cones(netlist, roots, new_gates=(), rewired_pins=()):
+    """a module of the cones of the roots, with the plan's gates at the rewired pins"""
+    wires = {}
+    lines = []
+    inputs = set()
+    masters = set()
+    emitted = set()
+    pending = []
+
+    def wire(net):
+        net = netlist.resolve(net)
+        if net not in wires:
+            wires[net] = f"n{len(wires)}"
+            pending.append(net)
+        return wires[net]
+
+    for number, gate in enumerate(new_gates):
+        outputs = [pin for pin, entry in cells[gate["master"]].items() if entry[0] == "output"]
+        connections = [f".{outputs[0]}(eco_{number})"]
+        for pin, source in sorted(gate["inputs"].items()):
+            if "gate" in source:
+                connections.append(f".{pin}(eco_{source['gate']})")
+            elif source["net"] == "constant0":
+                connections.append(f".{pin}(1'b0)")
+            else:
+                connections.append(f".{pin}({wire(source['net'])})")
+        lines.append(f"  wire eco_{number};")
+        lines.append(f"  {gate['master']} eco_gate_{number} ({', '.join(connections)});")
+        masters.add(gate["master"])
+    root_wires = [wire(net) for net in roots]
+    while pending:
+        net = pending.pop()
+        kind, inverted = netlist.source(net)
+        if kind is None:
+            fail(f"net {net} of {netlist.path} has no driver")
+        if kind != "gate":
+            if kind[0] == "constant":
+                value = f"1'b{kind[1]}"
+            elif kind == ("port", "scan_enable"):
+                # held low, as in the simulation and in sign-off's equivalence check
+                value = "1'b0"
+            else:
+                inputs.add(kind)
+                value = ("~" if inverted else "") + escaped(*kind)
+            lines.append(f"  assign {wires[net]} = {value};")
+            continue
+        name = netlist.drivers[net][0]
+        if name in emitted:
+            continue
+        emitted.add(name)
+        master, instance_pins = netlist.instances[name]
+        masters.add(master)
+        connections = []
+        for pin, (direction, function) in sorted(cells[master].items()):
+            if direction == "output" and pin in instance_pins:
+                connections.append(f".{pin}({wire(instance_pins[pin])})")
+            elif direction == "input":
+                if (name, pin) in rewired_pins:
+                    connections.append(f".{pin}(eco_{len(new_gates) - 1})")
+                else:
+                    # an open input reads 0, as in the simulation
+                    connections.append(f".{pin}({wire(instance_pins.get(pin, ZERO))})")
+        lines.append(f"  {master} g{len(emitted)} ({', '.join(connections)});")
+    return root_wires, lines, inputs, masters, len(emitted), sorted(wires.values())
+
+
+def module_text(root_wires, lines, inputs, names):
+    ports = [escaped(*kind) for kind in inputs] + [escaped(*point) for point in points]
+    text = ["// written by flow/eco2_plan.py", f"module cones ({', '.join(ports)});"]
+    text += [f"  input {escaped(*kind)};" for kind in inputs]
+    text += [f"  output {escaped(*point)};" for point in points]
+    text += [f"  wire {name};" for name in names]
+    text += lines
+    text += [f"  assign {escaped(*point)} = {root};" for point, root in zip(points, root_wires)]
+    return "\n".join(text + ["endmodule", ""])
+
+
+gold_cones = cones(patched, [patched.targets[point] for point in points])
+gate_cones = cones(layout, [layout.targets[point] for point in points], gates, set(pins))
+inputs = sorted(gold_cones[2] | gate_cones[2])
+os.makedirs(arguments.work, exist_ok=True)
+for side, (root_wires, lines, side_inputs, masters, count, names) in (("gold", gold_cones), ("gate", gate_cones)):
+    open(os.path.join(arguments.work, f"{side}.v"), "w").write(module_text(root_wires, lines, inputs, names))
+libraries = sorted({library_of[master] for master in gold_cones[3] | gate_cones[3]})
+log = os.path.join(arguments.work, "proof.log")
+open(os.path.join(arguments.work, "proof.ys"), "w").write("\n".join([
+    "read_liberty -ignore_miss_func " + " ".join(os.path.abspath(path) for path in libraries),
+    "read_verilog gold.v", "rename cones gold",
+    "read_verilog gate.v", "rename cones gate",
+    "miter -equiv -flatten -make_assert -make_outputs gold gate miter",
+    f"sat -verify -prove-asserts -show-inputs -show-outputs -timeout {arguments.proof_timeout} miter", ""]))
+try:
+    result = subprocess.run(["yosys", "-q", "-l", log, "proof.ys"], cwd=arguments.work, capture_output=True,
+                            text=True, timeout=arguments.proof_timeout + 120)
+    text = open(log).read()
+except (OSError, subprocess.TimeoutExpired) as error:
+    result = None
+    text = ""
+    report(f"the proof could not run: {error}")
+if result is not None:
+    values = defaultdict(dict)
+    for side, name, value in re.findall(r"^\s+\\(gold|gate)_(\S+)\s+(\d+)\s", text, re.M):
+        values[name][side] = value
+    differing = sorted(name for name, pair in values.items() if pair.get("gold") != pair.get("gate"))
+    if "SAT proof finished - no model found: SUCCESS!" in text and result.returncode == 0:
+        print(f"eco2_plan: proved by a SAT miter: the patched layout equals the patched synthesis at {len(points)} points "
+              f"({len(changed)} changed, {len(reached)} reached from the rewired pins), "
+              f"cones of {gate_cones[4] + len(gates)} and {gold_cones[4]} gates")
+    elif "model found: FAIL" in text:
+        report(f"the proof finds the patched layout different from the patched synthesis at {len(differing)} points, "
+               f"such as {differing[:3]}, see {log}")
+    elif "TIMEOUT" in text:
+        report(f"the proof is undecided after {arguments.proof_timeout} s, see {log}")
+    else:
+        report(f"the proof did not finish (yosys exit {result.returncode}), see {log}")
+if failures:
+    sys.exit(1)
 
 spare_masters = Counter(gate["master"] for gate in gates)
-print(f"eco2_plan: {len(solutions)} replacements found; chosen: net {net} at {len(pins)} pins "
+print(f"eco2_plan: chosen: net {net} at {len(pins)} pins "
       f"({', '.join(f'{name}/{pin}' for name, pin in pins)}), a function of "
       f"{', '.join(variable[1] for variable in support)} (truth table {truth:#x}), "
       f"{len(gates)} spare gates ({', '.join(f'{n} {m}' for m, n in sorted(spare_masters.items()))})")
