@@ -551,20 +551,30 @@ yet.
        sets. A rewiring that is wrong only in a state that the vectors miss
        passes the stage.
      - minor
-     - Sign-off's equiv check proves the final netlist against the patched
-       synthesis (``[files] synth`` of signoff/erat_eco2.toml) and fails on
-       an undecided point, so a wrong rewiring cannot be signed off. It would
-       be found only after the route. A proof of the ten selector cones in the
-       stage, by a SAT miter as in ``make spare-fit``, is open.
-     - sign-off ``equiv`` and ``rtl``
+     - Fixed. The stage proves the chosen rewiring before it writes the
+       plan. The cones of the changed points, and of any other point that
+       the rewired pins reach, are taken from the rewired layout netlist and
+       the patched synthesis and compared by a SAT miter in yosys, as in
+       ``make spare-fit``. A counterexample, a proof undecided after 600 s or
+       a proof that cannot run stops the stage. On the synthesized netlists
+       the proof holds at the ten selector bits, and it fails at all ten on
+       the plan with its function inverted (finding 48). It has not yet run
+       on ECO 1's routed netlist (finding 51).
+     - ``make check-eco2-plan``, and sign-off ``equiv`` and ``rtl`` after
+       the route
    * - 48
      - Neither of the plan's checks, the patched layout against the patched
        synthesis and the unpatched layout against the unpatched synthesis,
        has been seen to reject a bad input.
      - minor
-     - Open. A case in tests/cases (a wrong truth table, and a layout netlist
-       with a register renamed) should fail each check.
-     - none yet
+     - Fixed. The unpatched check runs before the search, and ``make
+       check-eco2-plan`` runs three bad inputs of tests/cases, each of which
+       must fail with its check's line. A NAND2 made a NOR2 and register
+       ``u_config.mode[1]`` renamed in the stand-in layout netlist fail the
+       unpatched check, at 7 and 829 points. The found plan with one more
+       inverter after its last gate, read back with ``--replay``, fails the
+       patched check and the proof at the ten selector bits.
+     - ``make check-eco2-plan``
    * - 49
      - The compared points are register D pins, clock-gate enables, macro
        inputs and output ports. A gate that feeds the selector and also a
