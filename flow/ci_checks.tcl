@@ -31,11 +31,27 @@ estimate_parasitics -placement
 utl::teeStringBegin
 check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
 set setup_log [utl::teeStringEnd]
+# the spare flops' clock pins are tied low and are the only unclocked
+# register pins allowed; each must be listed by name
 set listing ""
+set unclocked_count 0
+set spare_clocks 0
 foreach line [split $setup_log "\n"] {
-    if {[regexp {^Warning: There (is|are) \d+ (.*)\.$} $line -> verb kind]} {
+    if {[regexp {^Warning: There (is|are) (\d+) (.*)\.$} $line -> verb count kind]} {
         set listing $kind
+        if {[string match "unclocked register/latch pin*" $kind]} {
+            set unclocked_count $count
+            continue
+        }
         if {$kind ni {"unconstrained endpoint" "unconstrained endpoints"}} { fail "check_setup: $line" }
+        continue
+    }
+    if {[regexp {^\s+(\S+)$} $line -> name] && [string match unclocked* $listing]} {
+        if {[regexp {^spare_\d+_flop_\d+/CLK$} $name]} {
+            incr spare_clocks
+        } else {
+            fail "check_setup: unclocked register pin $name"
+        }
         continue
     }
     if {[regexp {^\s+(\S+)$} $line -> name] && [string match unconstrained* $listing]} {
@@ -48,6 +64,10 @@ foreach line [split $setup_log "\n"] {
     }
     if {[regexp -nocase {loop|no clock|unclocked|multiple clocks} $line]} { fail "check_setup: $line" }
 }
+if {$spare_clocks != $unclocked_count} {
+    fail "check_setup: $unclocked_count unclocked register pins reported, $spare_clocks of them listed as spare flops' clocks"
+}
+puts "ci_checks: $spare_clocks unclocked register pins, all spare flops' clocks"
 utl::teeStringBegin
 report_checks -unconstrained -path_delay max -group_path_count 5
 set unconstrained_log [utl::teeStringEnd]
