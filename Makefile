@@ -265,26 +265,27 @@ endef
 $(STAMPS)/clock.sum: FORCE $(LAYOUT)/6_final.gds
 	$(call stamp,clock,$(LAYOUT)/6_final.odb $(CLOCK_SCRIPTS) flow/config.mk constraints/erat_func.sdc,$(DONT_USE))
 
-$(CLOCK)/6_final.odb: $(STAMPS)/clock.sum
-	@mkdir -p $(CLOCK)
-	rm -f $(CLOCK)/6_final.odb $(CLOCK)/6_final.spef $(CLOCK)/plan.txt
-	ERAT_ODB=$(LAYOUT)/6_final.odb ERAT_SPEF=$(LAYOUT)/6_final.spef ERAT_CLOCK_PLAN=$(CLOCK)/plan.txt \
+# one round of the clock stage: the plan on a routed database and its
+# SPEF, then the resized buffers legalized and routed again. arguments:
+# start database, its SPEF, log stem
+define clock_round
+	ERAT_ODB=$(1) ERAT_SPEF=$(2) ERAT_CLOCK_PLAN=$(CLOCK)/plan.txt \
 		DONT_USE_CELLS="$(DONT_USE)" $(CHECK_OPENROAD) flow/clock_balance.tcl > $(CLOCK)/balance.log 2>&1 \
 		|| { grep "^clock_balance:" $(CLOCK)/balance.log; tail -5 $(CLOCK)/balance.log; exit 1; }
 	@grep "^clock_balance:" $(CLOCK)/balance.log
-	$(call clock_reading,$(LAYOUT)/6_final.odb,$(LAYOUT)/6_final.spef,$(CLOCK)/before.log)
+	$(call clock_reading,$(1),$(2),$(CLOCK)/before.log)
 	@if [ -s $(CLOCK)/plan.txt ]; then \
 		rm -f $(CLOCK)/clock_failed_nets.txt $(CLOCK)/clock_clear.txt $(CLOCK_LOGS)/clock_eco.log; \
 		for attempt in 1 2 3; do \
 			echo "clock: attempt $$attempt"; \
 			rm -f $(CLOCK)/clock_failed_nets.txt; \
 			if $(HEAVY) $(ORFS) FLOW_VARIANT=clock DONT_USE_CELLS="$(DONT_USE)" run RUN_SCRIPT=$(ROOT)/flow/clock_eco.tcl \
-				RUN_LOG_NAME_STEM=clock_eco_attempt$$attempt ERAT_CLOCK_ODB=$(LAYOUT)/6_final.odb \
+				RUN_LOG_NAME_STEM=$(3)_attempt$$attempt ERAT_CLOCK_ODB=$(1) \
 				ERAT_CLOCK_PLAN=$(CLOCK)/plan.txt ERAT_CLOCK_CLEAR=$(CLOCK)/clock_clear.txt > /dev/null 2>&1; then \
-				cp $(CLOCK_LOGS)/clock_eco_attempt$$attempt.log $(CLOCK_LOGS)/clock_eco.log; break; \
+				cp $(CLOCK_LOGS)/$(3)_attempt$$attempt.log $(CLOCK_LOGS)/clock_eco.log; break; \
 			fi; \
-			grep "^clock_eco:\|^Error\|ERROR" $(CLOCK_LOGS)/clock_eco_attempt$$attempt.log; \
-			grep -q "DRT-1231" $(CLOCK_LOGS)/clock_eco_attempt$$attempt.log || exit 1; \
+			grep "^clock_eco:\|^Error\|ERROR" $(CLOCK_LOGS)/$(3)_attempt$$attempt.log; \
+			grep -q "DRT-1231" $(CLOCK_LOGS)/$(3)_attempt$$attempt.log || exit 1; \
 			test -s $(CLOCK)/clock_failed_nets.txt || exit 1; \
 			if [ $$attempt = 1 ]; then cp $(CLOCK)/clock_failed_nets.txt $(CLOCK)/clock_clear.txt; \
 			else echo all > $(CLOCK)/clock_clear.txt; fi; \
@@ -293,9 +294,35 @@ $(CLOCK)/6_final.odb: $(STAMPS)/clock.sum
 		grep -q "^clock_eco: done" $(CLOCK_LOGS)/clock_eco.log || exit 1; \
 	else \
 		echo "clock: the plan changes no buffer, the layout goes on as it is"; \
-		cp $(LAYOUT)/6_final.odb $(CLOCK)/6_final.odb && cp $(LAYOUT)/6_final.spef $(CLOCK)/6_final.spef; \
+		cp $(1) $(CLOCK)/6_final.odb && cp $(2) $(CLOCK)/6_final.spef; \
 	fi
 	$(call clock_reading,$(CLOCK)/6_final.odb,$(CLOCK)/6_final.spef,$(CLOCK)/after.log)
+endef
+
+# a second round runs only when the first one's routed tree misses a target,
+# since the plan judges the SPEF from before its own reroute. it starts from
+# the first round's database and extraction, which are kept as round1_*
+$(CLOCK)/6_final.odb: $(STAMPS)/clock.sum
+	@mkdir -p $(CLOCK)
+	rm -f $(CLOCK)/6_final.odb $(CLOCK)/6_final.spef $(CLOCK)/plan.txt $(CLOCK)/round1_*
+	$(call clock_round,$(LAYOUT)/6_final.odb,$(LAYOUT)/6_final.spef,clock_eco)
+	ERAT_ODB=$(CLOCK)/6_final.odb ERAT_SPEF=$(CLOCK)/6_final.spef ERAT_SDC=constraints/erat_func.sdc \
+		$(CHECK_OPENROAD) scripts/checks/clock_tree.tcl > $(CLOCK)/verdict.log 2>&1; \
+		status=$$?; grep "^clock_tree: \(PASS\|FAIL\)" $(CLOCK)/verdict.log; \
+		if [ $$status -ne 0 ] && ! grep -q "^clock_tree: FAIL .*(over: " $(CLOCK)/verdict.log; then tail -20 $(CLOCK)/verdict.log; exit 1; fi; \
+		if [ $$status -ne 0 ]; then \
+			for file in 6_final.odb 6_final.spef 6_final.sdc plan.txt balance.log before.log after.log verdict.log; do \
+				mv $(CLOCK)/$$file $(CLOCK)/round1_$$file || exit 1; \
+			done; \
+			echo "clock: second round"; \
+		fi
+	@if [ -f $(CLOCK)/round1_6_final.odb ]; then \
+		$(MAKE) --no-print-directory clock-round2; \
+	fi
+
+.PHONY: clock-round2
+clock-round2:
+	$(call clock_round,$(CLOCK)/round1_6_final.odb,$(CLOCK)/round1_6_final.spef,clock_eco_round2)
 
 clock: $(CLOCK)/6_final.odb
 
