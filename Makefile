@@ -473,6 +473,7 @@ eco1: $(ECO1_RESULTS)/6_final.gds
 # database, each run whatever the others gave
 signoff-eco1: eco1 $(POWER_SOURCES)
 	status=0; \
+	$(call record_run,signoff/erat_eco1.toml,$(BUILD)/signoff/erat_eco1); \
 	$(HEAVY) signoff run signoff/erat_eco1.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/erat_eco1 || status=1; \
 	$(MAKE) --no-print-directory check-eco1 || status=1; \
 	exit $$status
@@ -704,6 +705,7 @@ eco2: $(ECO2_RESULTS)/6_final.gds
 # reserve among them, each run whatever the others gave
 signoff-eco2: eco2 $(POWER_SOURCES)
 	status=0; \
+	$(call record_run,signoff/erat_eco2.toml,$(BUILD)/signoff/erat_eco2); \
 	$(HEAVY) signoff run signoff/erat_eco2.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/erat_eco2 || status=1; \
 	$(MAKE) --no-print-directory check-eco2 || status=1; \
 	exit $$status
@@ -886,6 +888,17 @@ liberty-check:
 # target
 SIGNOFF_ARGS ?= -j $(NUM_CORES)
 
+# a release run compares its figures with runs/signoff.csv and cannot write
+# them, so with SIGNOFF_RECORD=1 each level's figures are first recorded by
+# a run of their own, over the checks that make them
+SIGNOFF_RECORD ?=
+RECORD_CHECKS := bench,size,placement,routing,power,slack,sdc,constrained,exceptions
+define record_run
+	if [ -n "$(SIGNOFF_RECORD)" ]; then \
+		$(HEAVY) signoff run $(1) --record --only $(RECORD_CHECKS) -j $(NUM_CORES) --out $(2)_record || status=1; \
+	fi
+endef
+
 # make signoff builds and signs off every level from one make: erat, then
 # erat_eco1 and erat_eco2 on erat's databases, and beside them erat8. its
 # own make runs four jobs and goes on past a failure, so every level is
@@ -904,6 +917,7 @@ endif
 
 signoff-level: eco $(POWER_SOURCES)
 	status=0; \
+	$(call record_run,$(SIGNOFF_CONFIG),$(SIGNOFF_OUT)); \
 	$(HEAVY) signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory -k check-fourstate check-slvt check-clock check-layers check-scan check-spares-final || status=1; \
 	exit $$status

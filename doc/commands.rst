@@ -59,7 +59,11 @@ the derivative ``erat8`` as well, as described under `Levels`_.
        before they start. A detailed route or a sign-off run first takes one
        of two heavy slots (``scripts/heavy_slot.sh``, locks in
        ``build/locks``), since each takes 15 to 18 GB. The flow's own make
-       runs one goal at a time.
+       runs one goal at a time. A release is ``make signoff SIGNOFF_RECORD=1
+       SIGNOFF_ARGS="-j 8 --release"``: a release run compares its figures
+       with runs/signoff.csv and refuses ``--record``, so each level's
+       figures are first written by a run of their own (``--record --only``
+       the checks that make them, into ``build/signoff/LEVEL_record``).
    * - ``make signoff-level``
      - one level (``LEVEL``) built to the ECO round's GDS, then ``signoff run
        signoff/$(LEVEL).toml $(SIGNOFF_ARGS)`` into
