@@ -24,7 +24,7 @@ except = [
   "_51466_", "_51467_", "_51468_", "_51469_", "_51470_", "_51471_", "_51472_", "_51473_",
   "_51474_", "_51475_", "_51476_", "_51477_", "_51478_", "_51479_", "_51480_", "_51482_",
   "_51483_", "_51484_", "_51485_", "_51486_", "_51487_", "_51488_", "_51489_", "_51490_",
-  "_51491_", "_63767_", "_63768_", "_63769_", "_63770_", "place11580", "wire14274",
+  "_51491_", "_63767_", "_63768_", "_63769_", "_63770_", "place11580", "wire14073",
 ]
 reason = "the gates of the parity counters' old fan-in cones that drive nothing once the counters read the new cones, removed by the ECO stage, whose change log (eco1_changes.txt) lists them"
 
