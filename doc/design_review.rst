@@ -503,7 +503,10 @@ yet.
        ``mode[0]``, and it is ``mode[1]``'s net that loses the pin. Only then
        does the pin change in mode 3 alone.
      - minor
-     - Open. The table and the paragraph below it should be corrected.
+     - Fixed. The table and the paragraph name ``mode[1]``'s inverted
+       output, as the plan's log does on release 1.4's ECO 1 netlist
+       (``the replaced net _00070_ is the inverted output of register
+       u_config.mode[1]``).
      - the plan's log
    * - 43
      - The edit destroys the whole wire of every changed net, the outputs of
@@ -609,8 +612,13 @@ yet.
        database with the specified 896. The section's five nets and nearest
        group, and the nets goal of ``erat_eco2``, come from that trial.
      - minor
-     - Open. ``make eco2`` should run on the rebuilt ECO 1 database, and the
-       section's table and the goals should be written from that run.
+     - Fixed. ``make eco2`` ran on release 1.4's ECO 1 database with
+       its 896 free spares. It chose the same net and function, took both
+       gates from group 39, 8.6 um from the replaced pin, changed the five
+       planned nets and routed them with 0 violations. The committed plan
+       script, with its proof, gave the same plan file byte for byte on that
+       netlist. The section's table comes from that run, and the goals
+       stand.
      - ``make eco2``
    * - 52
      - The ``[frozen]`` table of signoff/erat_eco2.toml is headed by ECO 1's

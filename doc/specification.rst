@@ -1090,24 +1090,29 @@ set at every compared point.
    :header-rows: 1
 
    * - item
-     - plan on release 1.3's ECO 1 netlist
+     - plan on release 1.4's ECO 1 netlist
    * - changed points
      - ``selector[0]`` to ``selector[9]``
    * - replaced net
-     - ``mode[0]``'s inverted output, at one pin in the selector's cone
+     - ``_00070_``, the inverted output of ``mode[1]``, at one pin (``A``
+       of the XNOR2 that forms ``dueling`` from both inverted outputs)
    * - new function
-     - ``mode[0] | ~mode[1]`` (truth table 0xB over ``mode[0]``, ``mode[1]``)
+     - ``mode[0] | ~mode[1]`` (truth table 0xB over ``mode[0]``,
+       ``mode[1]``), a NAND2 of ``mode[0]``'s inverted output and an
+       inverter on ``mode[1]``'s
    * - spare gates
-     - one ``INVx1`` and one ``NAND2x1``
+     - one ``INVx1`` and one ``NAND2x1``, both from group 39, 8.6 um from
+       the replaced pin
    * - nets whose pins change
      - 5
 
-The five nets are the two mode registers' outputs, which gain a spare's
-input (``mode[0]``'s also loses the replaced pin), the two nets between and
-after the spares, and the tie net of the spares' group. The stage takes both
-spares from the group nearest the replaced pin, which holds two inverters and
-three NAND2 gates. The sign-off goal on nets routed again is therefore 5, and
-the goals on cells added, removed, moved and resized are 0.
+The XNOR2 then gives 1 in mode 0 alone. The five nets are the two mode
+registers' inverted outputs, which gain a spare's input (``mode[1]``'s also
+loses the replaced pin), the two nets between and after the spares, and the
+tie net of the spares' group. The stage takes both spares from the nearest
+group that holds them, within 60 um of the replaced pin. The sign-off goal on
+nets routed again is therefore 5, and the goals on cells added, removed,
+moved and resized are 0.
 
 The plan is written only once the chosen rewiring is proved. The cones of
 the changed points, and of any other point that the rewired pins reach, are
