@@ -634,7 +634,9 @@ yet.
        cuts and patches with them. The list of changed masks is asserted, not
        measured.
      - minor
-     - Open. The splice should report the layers of the shapes that it
-       removes and adds, and the paragraph should give the masks from that
-       report.
-     - none yet
+     - Fixed. ``make eco2-masks`` (scripts/mask_diff.py) compares every
+       GDS layer of ECO 1's and ECO 2's final layouts by an XOR of the
+       flattened shapes. In the release build M1, V1, M2, V2, M3, V3 and M4
+       differ, M1 by 17 polygons of 0.0031 um2 in all, and every other layer
+       is the same. The paragraph gives these masks.
+     - ``make eco2-masks``
