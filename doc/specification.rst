@@ -1131,9 +1131,8 @@ wells to the contacts and local interconnect of the cells, stay as they are,
 and so do M7, the V6 vias under it and every pin. In the release build the
 change used M1 to M4 and V1 to V3 alone, which ``make eco2-masks`` measured
 by comparing every GDS layer of ECO 1's and ECO 2's final layouts
-(runs/eco2_masks.txt). M1 differs by 17 small polygons (0.0031 um2), the
-router's patches at the V1 cuts of the old and new wires, and M5, V4, M6
-and V5 are unchanged. A metal-only change of this block therefore costs the
+(runs/eco2_masks.txt). M1 differs by 17 small polygons, 0.0031 um2 in all,
+and M5, V4, M6 and V5 are unchanged. A metal-only change of this block therefore costs the
 masks from M1 to the highest layer that its route reaches. The route is held
 to the allowed masks in two ways. It runs
 on a scratch copy of the database in which every other net is a special net
