@@ -592,6 +592,49 @@ was not traced. Against the block's own timing the ECO's views differ from
 release 1.1's by 0.1 ps at most (runs/liberty_check_eco1_tables.txt beside
 runs/liberty_check_tables.txt).
 
+Release 1.4
+-----------
+
+Release 1.4 is the base laid out again with a reserve of spare cells
+(:doc:`specification`, Spare cells), ECO 1 made again on it by its stage,
+and ECO 2, which makes replacement mode 3 hold the selector
+(:doc:`interface`, Replacement). The ports, the pin placement, the die, the
+straps, the M7 reservation and the scan chains come from the same scripts
+and settings as in release 1.2. The abstracts that ``make views``, ``make
+eco1-views`` and ``make eco2-views`` wrote in the release 1.4 build are
+equal line for line. They were not compared with release 1.2's.
+
+Because the reserve enters at placement, release 1.4's base differs from
+release 1.2's on every layer and needs a full mask set. ECO 2 on that base
+is a metal-only change. It used two spare gates of group 39 and changed the
+wires of five nets, on M1 to M4 and the vias V1 to V3. Every other layer,
+the base layers, M5 to M7 and V4 to V6 among them, is the same as ECO 1's
+(runs/eco2_masks.txt). Nothing at the pins moved: sign-off's frozen check
+holds the ports, the pins and their order, and the abstract is ECO 1's.
+
+The Liberty views moved as follows, all written from the release 1.4 build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base
+     - ECO 1
+     - ECO 2
+   * - area
+     - 23,319.082 um2
+     - 23,321.436 um2
+     - 23,321.436 um2
+   * - ``core_clk`` pin capacitance, SS / FF
+     - 2.4200 / 2.9135 fF
+     - 2.4437 / 2.9373 fF
+     - 2.4437 / 2.9373 fF
+
+ECO 2's views differ from ECO 1's in 169 lines of the SS view and 168 of
+the FF view, each by less than 0.006 ps (the largest in a constraint table
+of ``walk_miss_ready``). The base's area is 92.5 um2 over release 1.2's,
+most of it the reserve's 102.9 um2.
+
 Derivative erat8
 ----------------
 
