@@ -1,19 +1,19 @@
 name,figure,value
 erat,bench_cycles,12000
 erat,bench_lookup_rate_pct,100
-erat,cell_area_um2,6025.59
+erat,cell_area_um2,6118.63
 erat,core_area_um2,50084.3
 erat,die_area_um2,51597.8
 erat,excepted_endpoints,96
 erat,exceptions,22
-erat,hold_slack_ns,0.008232
+erat,hold_slack_ns,0.00067
 erat,max_delays_ns,2.843
 erat,period_ns,1.176
-erat,power_mw,53.2654
-erat,setup_slack_ns,0.039321
+erat,power_mw,53.2257
+erat,setup_slack_ns,0.063057
 erat,synth_cells,45435
 erat,timed_endpoints,24204
-erat,wire_length_um,603060
+erat,wire_length_um,601637
 erat8,bench_cycles,12000
 erat8,bench_lookup_rate_pct,100
 erat8,cell_area_um2,7678.91
@@ -31,16 +31,31 @@ erat8,timed_endpoints,29866
 erat8,wire_length_um,803167
 erat_eco1,bench_cycles,12000
 erat_eco1,bench_lookup_rate_pct,100
-erat_eco1,cell_area_um2,6027.93
+erat_eco1,cell_area_um2,6120.96
 erat_eco1,core_area_um2,50084.3
 erat_eco1,die_area_um2,51597.8
 erat_eco1,excepted_endpoints,96
 erat_eco1,exceptions,22
-erat_eco1,hold_slack_ns,0.008697
+erat_eco1,hold_slack_ns,0.000687
 erat_eco1,max_delays_ns,2.843
 erat_eco1,period_ns,1.176
-erat_eco1,power_mw,53.2655
-erat_eco1,setup_slack_ns,0.039353
+erat_eco1,power_mw,53.2259
+erat_eco1,setup_slack_ns,0.063055
 erat_eco1,synth_cells,44787
 erat_eco1,timed_endpoints,24204
-erat_eco1,wire_length_um,603210
+erat_eco1,wire_length_um,601888
+erat_eco2,bench_cycles,12000
+erat_eco2,bench_lookup_rate_pct,100
+erat_eco2,cell_area_um2,6120.96
+erat_eco2,core_area_um2,50084.3
+erat_eco2,die_area_um2,51597.8
+erat_eco2,excepted_endpoints,96
+erat_eco2,exceptions,22
+erat_eco2,hold_slack_ns,0.000687
+erat_eco2,max_delays_ns,2.843
+erat_eco2,period_ns,1.176
+erat_eco2,power_mw,53.226
+erat_eco2,setup_slack_ns,0.063055
+erat_eco2,synth_cells,43687
+erat_eco2,timed_endpoints,24204
+erat_eco2,wire_length_um,601901
