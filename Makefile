@@ -550,7 +550,7 @@ eco1-bench-base: $(ECO1)/bench_only/design.json
 eco1-bench: $(ECO1)/src/design.json
 	signoff run signoff/erat_eco1.toml --only lock,design,bench,mutants,coverage -j 8 --out $(BUILD)/signoff/erat_eco1_bench
 
-check-fourstate-eco2: $(ECO2)/src/design.json
+check-fourstate-eco2: $(BUILD)/eco2/src/design.json
 	python3 scripts/checks/fourstate.py --work $(BUILD)/checks/fourstate_eco2 \
 		--rtl $$($(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("$(ECO2)/src/design.json"))["files"]))')
 
