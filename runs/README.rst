@@ -350,3 +350,36 @@ the stage that measures them is reached.
      -
      -
      - :doc:`drt1231`
+   * - bases with the spare reserve, release 1.4 build
+     - 7b639b8, flow b95b3ea
+     - placement to the ECO round, ECO 1, sign-off of ``erat`` and ``erat_eco1``
+     - +63.1 ps
+     - 0
+     - +26.1 ps at SS, +0.7 ps at FF
+     - 0
+     - 0
+     - 45,435 synthesized; 47,031 placed and routed, 896 spares aside
+     - 246.67 x 203.04 um, 46.7%
+     - :doc:`spare_cells`
+   * - erat8 with the spare reserve, release 1.4 build
+     - 7b639b8, WAYS 8, flow b95b3ea
+     - placement, route, clock stage (first round misses two targets)
+     - +86.1 ps after route
+     - 0
+     - +8.6 ps at SS, +3.5 ps at FF, after route
+     - 0
+     - 0 after detailed route
+     -
+     - 282.96 x 233.28 um, 46.4%
+     - :doc:`spare_cells`
+   * - ECO 2, metal-only, from the spares
+     - 7b639b8 with ECO 1 and ECO 2, flow b95b3ea
+     - plan, edit, scratch route, splice, sign-off (``equiv`` fails)
+     - +63.1 ps
+     - 0
+     - +26.4 ps at SS, +0.7 ps at FF
+     -
+     - 0 in the scratch route
+     - 2 spares used, 0 cells added
+     - unchanged
+     - :doc:`eco2`

@@ -4,6 +4,68 @@ Releases
 Each release was built in a fresh clone of its commit with an empty build
 folder, and its sign-off ran with ``--release``.
 
+Release 1.4
+-----------
+
+Release 1.4 adds the spare reserve to both bases, makes ECO 1 again on the
+new base and adds ECO 2, a metal-only change (:doc:`spare_cells`,
+:doc:`eco2`). It is not a finished release: ``erat`` and ``erat_eco1`` are
+signed off, ``erat_eco2`` fails one item of sign-off, and ``erat8`` with the
+reserve is not closed.
+
+A fresh clone of commit b95b3ea with an empty build folder ran ``make
+signoff SIGNOFF_ARGS="-j 8 --release --record"`` from 05:36. It built
+every level without a hand restart up to sign-off: both bases placed by
+05:59, routed by 07:21 (``erat``) and 07:46 (``erat8``), ``erat``'s clock
+stage and ECO round by 08:26, ECO 1 by 09:00 and ECO 2 by 09:12. Every
+sign-off run then stopped at once with ``SIGNOFF ERROR: CI and releases
+compare figures with the record; write it in a run of your own``, since a
+release run cannot record. The project's checks of ``erat``, ``erat_eco1``
+and ``erat_eco2`` ran in the same make and passed, apart from the rule of
+ECO 2's four-state check, which named a missing prerequisite. ``make
+signoff`` now takes ``SIGNOFF_RECORD=1`` for a release (commit cde272d).
+
+The rest ran by hand in the same clone, with two edits in its working tree
+that later commits carry: erat_eco1's frozen exception list from ECO 1's
+new change list, and the clock stage's second round. Each level had a record
+run (``--record --only bench,size,placement,routing,power,slack,sdc,constrained,exceptions``)
+and then its release run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - release run
+     - verdict
+   * - ``erat``
+     - 58 minutes, from 08:58
+     - ``SIGNOFF PASS erat: 30 passed; not applicable: frozen, antenna,
+       levels, faults``, ``record`` 17 of 17
+   * - ``erat_eco1``
+     - 57 minutes, from 09:57
+     - ``SIGNOFF PASS erat_eco1: 31 passed; not applicable: antenna, levels,
+       faults``, ``record`` 17 of 17
+   * - ``erat_eco2``
+     - 65 minutes, from 09:57
+     - ``SIGNOFF FAIL erat_eco2 (not signed off): 30 passed; failed: equiv``,
+       one register undecided (:doc:`eco2`, Sign-off)
+   * - ``erat8``
+     - not run
+     - the clock stage's first round missed SS skew (62 / 59 ps) and FF
+       insertion (213 / 210 ps); the second round's route was killed twice
+       for lack of memory (:doc:`spare_cells`, erat8)
+
+The views of the base, ECO 1 and ECO 2 and their Liberty checks passed
+(``make views``, ``eco1-views``, ``eco2-views``, ``liberty-check``,
+``eco1-liberty-check``, ``eco2-liberty-check``), and ``make eco2-masks``
+measured ECO 2's masks (runs/eco2_masks.txt).
+
+The memory kills came from running sign-off by hand beside the flow outside
+the heavy slots: ``make signoff`` itself holds detailed routes and sign-off
+runs to two slots, and nothing was killed while it ran. A single
+``make signoff SIGNOFF_RECORD=1 SIGNOFF_ARGS="-j 8 --release"`` from a
+fresh clone of the final commit, with the views after it, has not been run.
+
 Release 1.3
 -----------
 
