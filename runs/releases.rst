@@ -25,9 +25,10 @@ and ``erat_eco2`` ran in the same make and passed, apart from the rule of
 ECO 2's four-state check, which named a missing prerequisite. ``make
 signoff`` now takes ``SIGNOFF_RECORD=1`` for a release (commit cde272d).
 
-The rest ran by hand in the same clone, with two edits in its working tree
-that later commits carry: erat_eco1's frozen exception list from ECO 1's
-new change list, and the clock stage's second round. Each level had a record
+The rest ran by hand in the same clone, with three edits in its working
+tree that later commits carry: erat_eco1's frozen exception list from ECO
+1's new change list (e4500e7), the clock stage's second round (04e5352) and
+the make rule of ECO 2's four-state check (f0cab61). Each level had a record
 run (``--record --only bench,size,placement,routing,power,slack,sdc,constrained,exceptions``)
 and then its release run:
 

@@ -10,64 +10,95 @@ ASAP7 kit cut to seven metal layers at 850 MHz. `erat8` is a second product
 from the same sources: the block at eight ways, 2,048 translations in eight
 256x256 macros and the back-tag macro, nine macros in all, built from patches
 of its own (eco/erat8_ways.patch) and laid out as a level of its own.
+Both layouts hold a reserve of spare cells (56 groups of 16 cells and a
+tie in `erat`, 76 in `erat8`, under 2% of the cell area), placed at global
+placement and kept through every later step, so that a late change can be
+made in the metal layers alone. ECO 2 is such a change: replacement mode 3
+holds the set-dueling selector, built from two spare gates and five nets
+rewired on M1 to M4 of ECO 1's layout (level `erat_eco2`).
 
 ![routed block](runs/routed.png)
 
 The picture is the routed block after its ECO round (south bank of port 0,
 north bank of port 1, back-tag macro in the west band, fill cells hidden),
-made by `scripts/picture.tcl` from the release 1.1 build (commit eb3927c).
+made by `scripts/picture.tcl` from the release 1.4 build (commit b95b3ea).
 runs/erat8.png is the routed derivative.
 
 ## Status
 
-**Release 1.3** is built from commit 3829450; the commits after it change
-documents and records only. `erat` and its ECO 1 are signed off again and
-rebuild exactly as in release 1.2. The derivative `erat8` is signed off as
-a level of its own.
+**Release 1.4 is not finished.** Its build is that of commit b95b3ea in a
+fresh clone, with the three working-tree edits that commits 04e5352,
+e4500e7 and f0cab61 carry; the commits after it change checks, records and documents,
+and the ECO 2 plan script of the final commit writes the same plan on that
+build's netlists (runs/releases.rst, Release 1.4).
 
-- `erat`: `SIGNOFF PASS erat: 30 passed; not applicable: frozen, antenna,
-  levels, faults`, `record` 17 of 17, with `--release`, and every project
-  check passing, in a fresh clone pulled forward to commit e1868c4, whose
-  base inputs equal 3829450's (runs/releases.rst).
+- `erat` (base with the reserve): `SIGNOFF PASS erat: 30 passed; not
+  applicable: frozen, antenna, levels, faults`, `--release`, `record` 17 of
+  17, every project check passing (runs/spare_cells.rst).
 - `erat_eco1`: `SIGNOFF PASS erat_eco1: 31 passed; not applicable:
-  antenna, levels, faults`, `record` 17 of 17, with `--release`, in the same
-  build, and `make check-eco1` passing.
-- `erat8`: `SIGNOFF PASS erat8: 30 passed; not applicable: frozen,
-  antenna, levels, faults`, `record` 17 of 17, with `--release`, every
-  project check passing, and its views checked, in a fresh clone of its own
-  (under erat8 below).
+  antenna, levels, faults`, `--release`, `record` 17 of 17, `make
+  check-eco1` passing. ECO 1's goals did not move.
+- `erat_eco2`: `SIGNOFF FAIL erat_eco2 (not signed off): 30 passed;
+  failed: equiv`. `frozen` passes (0 changes to ports, pins, pin order,
+  outline, clock tree, base layers, M7 and V6) and so do the goals (0 cells
+  added, removed, moved or resized, 5 nets routed again), `rtl` and every
+  project check. `equiv` leaves one register undecided,
+  `u_fill.fill_entry[14]`, a parity bit that the change does not reach
+  (runs/eco2.rst, Sign-off).
+- `erat8` with the reserve is not closed: its clock stage's first round
+  missed SS skew (62/59 ps) and FF insertion (213/210 ps), and the second
+  round's route was killed twice for lack of memory by sign-off runs made
+  by hand beside it. Release 1.3's `erat8` (below) is the last one signed
+  off.
 
-signoff/pending is empty. The RTL is frozen at commit 7b639b8; ECO 1 and
-the derivative are patches in eco/, applied to copies under build/.
+signoff/pending is empty. The RTL is frozen at commit 7b639b8; ECO 1, ECO 2
+and the derivative are patches in eco/, applied to copies under build/.
 
 Open items and known weaknesses:
 
-- `erat8`: its builds did not run as one `make signoff` (runs/releases.rst).
-  The mutant draws were not run again on its rebased testbench patch
-  beyond the sign-off's own draw.
+- `erat_eco2`'s `equiv` item (above). The patched synthesis came out 1,100
+  cells smaller than ECO 1's, and its parity tree differs from the
+  layout's; a synthesis that maps only the changed module again was not
+  tried.
+- `erat8` with the reserve (above), and a single `make signoff
+  SIGNOFF_RECORD=1 SIGNOFF_ARGS="-j 8 --release"` from a fresh clone of the
+  final commit, with the views after it, has not been run.
+- The base's FF hold slack fell from +8.2 to +0.7 ps with the reserve.
+- The clock stage's plan stops after eight changes a round, and its first
+  round on `erat` ended 3.8 ps inside the aim of 7 ps.
 - Mutant 109 of the first draw and mutants 12, 95 and 108 of the second
   survive at both way counts: they change only the fabric crossing's reset
-  handshake, and no test that doc/interface.rst allows can show them
+  handshake, which no test that doc/interface.rst allows can show
   (doc/verification.rst).
 - The ECO round's acceptance has failed only in its test session, and
   neither Liberty nor the SDC sets a fanout limit, so that part of it
-  judges nothing. The clock stage's plan judges SS and FF on the SPEF from
-  before its changes are routed, and the reroute of a moved buffer can shift
-  its branch by more than the plan's aim of 7 ps (Clock tree to the
-  specification's targets, Plan judged at SS and FF).
-- The cause of the DRT-1231 stops on scan-enable pins in the ECO round and
-  the clock stage is not known. Both now retry, first with the named pins'
-  nets' wires removed, then with every signal wire but the clock nets'
-  removed. In the derivative's release build the first retry cleared both
-  stops; on its first layout it stopped on the same pin, and the second
-  retry has not been seen to run (runs/erat8.rst).
+  judges nothing.
+- DRT-1231 on scan-enable pins came from wires cut on their own SE bar
+  (runs/drt1231.rst). The joining of such cuts before each incremental
+  route fixed both reproduced stops, and the release build's clock stage
+  joined two and routed in one attempt; the retries stay as a fallback.
 - Every figure of a path through a macro, the IR drop and the power rest on
   the SRAMs' typical-only views and are estimates.
 
-The table below holds `erat`'s figures, from the ECO databases of the
-release builds of 1.1, 1.2 and 1.3, which agree; the utilization comes from
-`make check-floorplan`. The hand-off views passed their checks
-(runs/liberty_check.rst).
+### erat_eco2
+
+| target | specification | measured | run |
+|---|---|---|---|
+| metal-only change | no cell added, removed, moved or resized; at most 5 nets routed again; base layers, M7, V6, pins, clock tree kept | 0, 0, 0, 0; 5 nets; all kept | sign-off `frozen`, `goals` |
+| masks changed | M1 to M6 and V1 to V5 at most | M1 to M4 and V1 to V3 | `make eco2-masks` (runs/eco2_masks.txt) |
+| function | twice-patched RTL | `rtl` passes; `equiv` 4,828 of 4,829 registers, 1 undecided | sign-off `rtl`, `equiv` |
+| testbench | ECO 2 bench passes, fails on ECO 1's RTL | 16 of 16; fails at edge 15532 on ECO 1's RTL | sign-off `bench`, `make eco2-bench-base` |
+| setup and hold | slack at least 0 | +63.1 ps at SS; hold +26.4 ps at SS, +0.7 ps at FF | sign-off `slack` |
+| spare cells used | from one group near the change | 2 of group 39, 8.6 um away; 894 left | `make eco2`, `spare_reserve` |
+| DRC and LVS | clean | clean | sign-off `drc`, `lvs` |
+
+### erat
+
+The table holds the figures of the base with the reserve, from the ECO
+database of the release 1.4 build, its sign-off and the project's checks;
+the utilization comes from `make check-floorplan`. The hand-off views passed
+their checks, and `make liberty-check` compared their Liberty with the
+block's own timing (runs/liberty_check.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -76,36 +107,30 @@ release builds of 1.1, 1.2 and 1.3, which agree; the utilization comes from
 | testbench quality | mutants 85% of 30, 70% of 20 in control; coverage 90% | 30 of 30, 19 of 20; lines 431 of 431, branches 144 of 144 | sign-off `mutants`, `coverage` |
 | gate-level runs | bench passes on both netlists from random starts | 22 of 22 | sign-off `gatesim` |
 | segment sweep acknowledgment | 264 + 2 per fill accepted meanwhile | checked on every sweep | bench `test=sweep`, `test=random` |
-| cells | about 50,000 | 45,435 at synthesis, 47,081 placed and routed (fill and taps aside) | sign-off `size`, `make check-slvt` |
-| setup at SS, 0.63 V, 100 C, 1,176 ps | slack at least 0 | +39.3 ps (estimate: macros typical-only) | sign-off `slack` |
-| hold at SS and FF | slack at least 0 | +32.3 ps at SS, +8.2 ps at FF | sign-off `slack` |
-| clock skew, `core_clk` | at most 59 ps at SS and FF | 52.1 ps at SS, 45.8 ps at FF | `make check-clock` |
-| clock insertion delay, `core_clk` | at most 300 ps at SS, 210 ps at FF | 279.5 ps; 200.0 ps at FF | `make check-clock` |
-| `fabric_clk` skew and insertion | 83 ps; 300 and 210 ps | 2 ps; 75.5 and 49.6 ps | `make check-clock` |
-| clock-pin slew at TT | at most 60 ps | 46.6 ps, none of 4,829 pins over | sign-off `clocks` |
-| slew at SS and FF | at most 320 ps | none over; worst 309.2 ps at SS, 305.7 ps at FF | sign-off `electrical` |
-| SLVT share | at most 35% | 1.6% (758 of 47,081 cells) | `make check-slvt` |
-| starting utilization | 46% | 46.8% (cells, taps and macros over the core) | `make check-floorplan` |
+| cells | about 50,000 | 45,435 at synthesis, 47,031 placed and routed (fill, taps and unused spares aside) | sign-off `size`, `make check-slvt` |
+| setup at SS, 0.63 V, 100 C, 1,176 ps | slack at least 0 | +63.1 ps (estimate: macros typical-only) | sign-off `slack` |
+| hold at SS and FF | slack at least 0 | +26.1 ps at SS, +0.7 ps at FF | sign-off `slack` |
+| clock skew, `core_clk` | at most 59 ps at SS and FF | 54.3 ps at SS, 54.6 ps at FF | `make check-clock` |
+| clock insertion delay, `core_clk` | at most 300 ps at SS, 210 ps at FF | 262.9 ps; 192.6 ps at FF | `make check-clock` |
+| `fabric_clk` skew and insertion | 83 ps; 300 and 210 ps | 1 ps; 74.7 and 48.9 ps | `make check-clock` |
+| clock-pin slew at TT | at most 60 ps | 49.8 ps, none of 4,829 pins over | sign-off `clocks` |
+| slew at SS and FF | at most 320 ps | none over; worst 309.9 ps at SS, 307.1 ps at FF | sign-off `electrical` |
+| SLVT share | at most 35% | 1.6% (753 of 47,031 cells) | `make check-slvt` |
+| starting utilization | 46% | 46.7% (cells, taps, spares and macros over the core) | `make check-floorplan` |
 | aspect | 1.2 on the die, at most 52,700 um2 | 1.2000, die 248.832 by 207.360 um, 51,598 um2 | `make check-floorplan`, sign-off `goals` |
-| static IR drop per rail | at most 3% | 2.065% on VDD (14.5 mV), 2.005% on VSS (estimate: macros typical-only) | sign-off `ir` |
+| static IR drop per rail | at most 3% | 2.061% on VDD (14.4 mV), 2.005% on VSS (estimate: macros typical-only) | sign-off `ir` |
 | DRC and LVS | clean | clean; 105 of 525 windows drawn by the deck | sign-off `drc`, `lvs` |
 | no shape above M7, M7 reservation empty | none | 0 shapes on the 1,296 reserved tracks | `make check-layers`, `make check-gds` |
-| layer-use report | delivered | M5 grid 19.5%, signal 9.9%; M6 11.9%, 13.4%; M7 grid 33.0%, reserved 33.3%, signal 0.7% | `make check-layers`, `make views` |
+| layer-use report | delivered | M5 grid 19.5%, signal 10.0%; M6 11.9%, 13.6%; M7 grid 33.0%, reserved 33.3%, signal 0.7% | `make check-layers`, `make views` |
 | scan | 16 chains flushed on the final netlist | 16 of 16 | `make check-scan` |
-| power on the workload at TT | reported | 53.3 mW (estimate: macros typical-only) | sign-off `power` |
-
-Every figure above except the utilization comes from the base's ECO
-database, its sign-off and the project's checks, in the release builds of
-1.1 and 1.2, which agree; the utilization comes from `make check-floorplan`.
-The hand-off views passed their checks, and `make liberty-check` compared
-their Liberty with the block's own timing (runs/liberty_check.rst).
-
+| power on the workload at TT | reported | 53.2 mW (estimate: macros typical-only) | sign-off `power` |
 
 ### erat8
 
-`erat8` is signed off: `SIGNOFF PASS erat8: 30 passed; not applicable: frozen, antenna, levels, faults` with `--release`, `record` 17 of 17, and every project check passing. Its figures come from the ECO database of its
-release build (commit 3829450), its sign-off and the project's checks
-(runs/erat8.rst).
+Release 1.3's `erat8`, without the reserve, is signed off: `SIGNOFF PASS
+erat8: 30 passed` with `--release`, `record` 17 of 17, every project check
+passing. Its figures come from its release build (commit 3829450,
+runs/erat8.rst); runs/signoff.csv still holds them.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -127,18 +152,16 @@ release build (commit 3829450), its sign-off and the project's checks
 | scan | 16 chains flushed | 16 of 16, 5,977 flops | `make erat8-check-scan` |
 | power on the workload at TT | reported | 68.4 mW (estimate) | sign-off `power` |
 
-Three trees were tried for the insertion delay on the wider die
-(runs/erat8.rst, Clock tree). The release uses the second, a BUFx16f trunk,
-which the clock stage brought within the targets.
-
 ## Releases
 
 Release 1.1 is commit eb3927c. Release 1.2 is commit 950cb58, release 1.1's
 layout with ECO 1 (runs/eco1.rst), which clears a parity counter on a read
 too. Release 1.3 is built from commit 3829450 and adds the derivative `erat8`
 (runs/erat8.rst, doc/specification.rst, section Derivative erat8, and the
-integration notes' section of the same name). Each release's builds, times
-and verdicts are in [runs/releases.rst](runs/releases.rst).
+integration notes' section of the same name). Release 1.4, not finished,
+adds the spare reserve and ECO 2 (runs/spare_cells.rst, runs/eco2.rst).
+Each release's builds, times and verdicts are in
+[runs/releases.rst](runs/releases.rst).
 
 ## Layout of the repository
 
@@ -151,7 +174,7 @@ and verdicts are in [runs/releases.rst](runs/releases.rst).
 | `flow/` | OpenROAD-flow-scripts configuration and the project's hook scripts |
 | `scripts/` | seven-layer platform derivation, floorplan check, own sign-off checks, layout picture |
 | `signoff/` | sign-off configuration, locked limits, IR sources, pending items |
-| `eco/` | patches of ECO 1 and of the derivative `erat8`, applied by `make eco1-src` and `make erat8-src` to copies under `build/` |
+| `eco/` | patches of ECO 1, ECO 2 and the derivative `erat8`, applied by `make eco1-src`, `make eco2-src` and `make erat8-src` to copies under `build/` |
 | `doc/` | specification, interface, integration notes, design review, model checking, verification, commands |
 | `runs/` | table of runs and their records |
 | `tests/` | inputs of the project's own checks and the cases that make them fail |
@@ -168,6 +191,7 @@ Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and Python 3.
 
 The test command is `bash .ci/run`, which runs the continuous integration
 steps from a clean checkout. `make signoff` builds and signs off every level
-(`erat` with its ECO 1, and the derivative `erat8`). The make targets, the
+(`erat` with ECO 1 and ECO 2, and the derivative `erat8`); a release adds
+`SIGNOFF_RECORD=1 SIGNOFF_ARGS="-j 8 --release"`. The make targets, the
 levels and the CI steps are described in
 [doc/commands.rst](doc/commands.rst).
