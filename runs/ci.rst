@@ -227,3 +227,18 @@ run of the clock stage.
      - 92
    * - erat8 patches and bench
      - 95
+
+CI of release 1.4
+-----------------
+
+A fresh clone of commit b95b3ea, run with an empty ``HOME`` beside the
+release build's placement and routing, ended with 14 passed and 1 failed in
+32 minutes: the placed checks stopped on ``check_setup: Warning: There are
+56 unclocked register/latch pins``, the spare flops' tied clock pins. The
+placed checks now take those pins, and only those, each listed by name
+(commit ed2fe7c). A fresh clone of commit 5ef3f61, run the same way beside
+the derivative's clock stage, passed all 15 steps in 35 minutes, the ECO 2
+step (patches, bench, the patched bench's failure on ECO 1's RTL and the
+plan's checks with their three bad inputs) taking 926 s of it. The flow
+through global placement took 1,197 s and the derivative's 1,562 s, both
+slowed by the route beside them.
