@@ -54,7 +54,9 @@ and then its release run:
      - not run
      - the clock stage's first round missed SS skew (62 / 59 ps) and FF
        insertion (213 / 210 ps); the second round's route was killed twice
-       for lack of memory (:doc:`spare_cells`, erat8)
+       for lack of memory, and its third try meets every clock target (skew
+       49 / 40 ps, insertion 285 / 205 ps); ECO round and sign-off not run
+       (:doc:`spare_cells`, erat8)
 
 The views of the base, ECO 1 and ECO 2 and their Liberty checks passed
 (``make views``, ``eco1-views``, ``eco2-views``, ``liberty-check``,

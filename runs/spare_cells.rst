@@ -111,8 +111,15 @@ A second round of plan and route, from the first round's routed database
 and extraction, now runs when the first round's tree misses a target (the
 clock stage's recipe). On this layout its plan changed eight more buffers and
 predicted skew 47.5 / 39.3 ps and insertion 282.9 / 204.7 ps, a worst margin
-of +5.3 ps. Its route ended with 0 violations both times it ran, but each
-time the kernel killed the extraction after it for lack of memory, while
-sign-off runs of the other levels ran beside it outside the heavy slots.
-``erat8`` of release 1.4 is therefore not closed; see :doc:`releases`,
-Release 1.4.
+of +5.3 ps. Its route twice ended with 0 violations and was then killed by
+the kernel for lack of memory, while sign-off runs of the other levels ran
+beside it outside the heavy slots. Run a third time alone with CI, it routed
+to 0 violations, and the routed tree meets every target:
+
+.. code-block:: text
+
+   clock_tree: REPORT core_clk slow skew 49/59 insertion 285/300; core_clk fast skew 40/59 insertion 205/210; ...
+
+The ECO round, sign-off and project checks of ``erat8`` with the reserve
+had not run by the end of this build, so ``erat8`` of release 1.4 is not
+closed; see :doc:`releases`, Release 1.4.

@@ -46,10 +46,10 @@ build's netlists (runs/releases.rst, Release 1.4).
   `u_fill.fill_entry[14]`, a parity bit that the change does not reach
   (runs/eco2.rst, Sign-off).
 - `erat8` with the reserve is not closed: its clock stage's first round
-  missed SS skew (62/59 ps) and FF insertion (213/210 ps), and the second
-  round's route was killed twice for lack of memory by sign-off runs made
-  by hand beside it. Release 1.3's `erat8` (below) is the last one signed
-  off.
+  missed SS skew (62/59 ps) and FF insertion (213/210 ps). The second round
+  meets every target (skew 49/40 ps, insertion 285/205 ps at SS/FF, after
+  two tries killed for lack of memory), but its ECO round and sign-off have
+  not run. Release 1.3's `erat8` (below) is the last one signed off.
 
 signoff/pending is empty. The RTL is frozen at commit 7b639b8; ECO 1, ECO 2
 and the derivative are patches in eco/, applied to copies under build/.
