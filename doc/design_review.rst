@@ -187,9 +187,9 @@ run of the models in :doc:`model` or by a run of the flow.
        discarded, so the old translation stays valid.
      - serious
      - ``core_rst_n`` stays low for at least 8 core cycles, so the core logic
-       is in reset for at least 7 core cycles (8.2 ns), longer than the 3
-       fabric edges (5 ns) that the fabric side takes to drop ready and empty
-       its side.
+       is in reset for at least 7 core cycles (8.2 ns), longer than the
+       fabric side takes to drop ready and empty its side (:doc:`interface`,
+       section Resets).
      - ``+test=resets``, a core reset of 8 cycles while the fabric offers an
        invalidation every fabric cycle, and the ``protocol`` run
    * - 21

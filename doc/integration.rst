@@ -421,8 +421,8 @@ Resets
 
 ``core_rst_n`` and ``fabric_rst_n`` are active low and may be asserted at any
 time while both clocks run. Each is synchronized in its own domain by two
-flops, so the logic behind it enters reset 2 to 3 edges of its clock after
-the input falls and leaves reset 2 to 3 edges after it rises.
+flops. The edges at which the logic behind each enters and leaves reset are
+given in :doc:`interface`, section Resets.
 
 .. list-table::
    :header-rows: 1
@@ -438,9 +438,10 @@ the input falls and leaves reset 2 to 3 edges after it rises.
        ``lookup0_rsp_valid``, ``lookup1_rsp_valid``, ``segment_inval_done``
        and ``walk_miss_valid``. Every entry, the miss tracker, the
        configuration registers and the core side of the crossing are
-       cleared. The fabric side drops ``fabric_inval_ready`` 2 to 3
-       ``fabric_clk`` edges after the core logic enters reset and discards a
-       packet that it accepts in those edges.
+       cleared. The fabric side drops ``fabric_inval_ready`` a few
+       ``fabric_clk`` edges after the core logic enters reset (see
+       :doc:`interface`, section Resets) and discards a packet that it
+       accepts in those edges.
      - In the first cycle ``lookup0_req_ready``, ``lookup1_req_ready`` and
        ``walk_fill_ready`` are high and a segment invalidation offered is
        loaded. The block holds no valid entry. ``fabric_inval_ready`` rises

@@ -319,7 +319,8 @@ A request is sampled at edge ``e`` when ``lookupN_req_valid`` and
 ``lookupN_rsp_valid`` is high for exactly the cycle after ``e+4``. Every
 accepted request gets exactly one result, hit or miss, in the order of the
 requests. No result is given while the core is in reset, so a request whose
-result edge ``e+4`` comes after the core has entered reset gets none.
+result edge ``e+4`` is the edge at which the core enters reset, or later,
+gets none.
 
 ``lookupN_req_ready`` is low in reset and in the two cycles after every edge
 that accepts a packet with the fill opcode on ``walk_fill`` (edges ``a+1``
@@ -454,8 +455,9 @@ filter's, so every result loaded after the accepting edge has passed the
 filter.
 
 At the accepting edge every miss of that thread whose fill has not written,
-and the fill in progress of that thread, becomes stale. A miss whose fill has
-written (from ``a+4`` to ``a+8``) is not made stale, so that misses on its
+and the fill in progress of that thread, becomes stale. A fill of that thread
+whose write edge is the accepting edge writes nothing. A miss whose fill has
+written (from ``a+5`` to ``a+8``) is not made stale, so that misses on its
 page keep joining it; its entry, if its slot and thread equal the filter's, is
 hidden by the filter and cleared by the sweep. A miss allocated at the
 accepting edge itself is not stale. The first sweep read may come
@@ -582,11 +584,12 @@ Where requests meet
        read and write
    * - a sweep read and a fill's write of one set
      - a read before the write sees the old ways and clears them before the
-       write; a read after it sees the new way, which never matches
+       write; a read after it sees the new way, which matches only when the
+       filter was loaded at the write edge ``a+4``, and then clears it
    * - a segment invalidation offered while a sweep is loaded
      - it waits, with ready low, and is loaded at the edge after the sweep's
        done pulse
-   * - a segment invalidation accepted between a fill's write and ``a+8``
+   * - a segment invalidation accepted from ``a+5`` to ``a+8``
      - the written miss stays joinable; a lookup sampled at ``a+3`` joins it
    * - a fault and the lookup ports
      - a fault takes neither the lookup slots nor the back-tag port; a fill
@@ -652,20 +655,23 @@ for at least 4 fabric cycles. The core reset's longer minimum makes the fabric
 side see it, and empty its side, before the core logic leaves reset, so no
 page invalidation that the fabric side accepts while it still has to discard
 it can concern an entry installed after the reset. Each is synchronized in
-its own domain by two flops; the logic behind it enters reset 2 to 3 edges
-after the input falls and leaves it 2 to 3 edges after the input rises.
+its own domain by two flops. The logic behind each reset is cleared at the
+3rd edge of its clock after the input falls and runs again from the 3rd edge
+after the input rises, or the 4th where the synchronizer's first flop
+resolves late. These are the edges at which it enters and leaves reset. A
+transfer accepted at the entering edge, or still in progress there, is
+discarded with the rest of the state.
 
 A core reset alone clears every valid bit, the replacement state, the
 selector and bimodal counter, the configuration registers, the miss tracker
 and the fill, sweep and lookup pipelines. The core side of the crossing is
 emptied, and the fabric side drops ``fabric_inval_ready`` and empties its
-side 2 to 3 fabric edges after the core logic enters reset, which is the
-latency of its two-flop synchronizer. A packet that the fabric side accepts
-in those edges is discarded. Because ``core_rst_n`` stays low for at least 8
-core cycles, the core logic is in reset for at least 7 core cycles (8.2 ns),
-longer than those 3 fabric edges (5 ns). The table walker and the
-source of segment invalidations are reset with the core, so nothing sent
-before a core reset is answered after it.
+side 2 to 4 fabric edges after the core logic enters reset. A packet that
+the fabric side accepts in those edges is discarded. Because ``core_rst_n``
+stays low for at least 8 core cycles, the core logic is in reset for at
+least 7 core cycles (8.2 ns), longer than those 4 fabric edges (6.7 ns). The
+table walker and the source of segment invalidations are reset with the
+core, so nothing sent before a core reset is answered after it.
 
 A fabric reset alone empties both sides of the crossing. In the first core
 cycle in which the core side sees it, at most 3 fabric cycles plus 4 core

@@ -489,8 +489,8 @@ reading that the fabric side has emptied before the core logic leaves reset.
 :doc:`interface` now gets it from the length of the reset: ``core_rst_n`` is
 low for at least 8 core cycles, so the core logic is in reset for at least 7
 edges (8.2 ns). This holds only if the fabric side empties within that time of
-the core logic entering reset, which three fabric edges (5 ns) meet and six do
-not.
+the core logic entering reset, which the bound of :doc:`interface`, section
+Resets, meets.
 
 A result loaded after a page invalidation's applying edge ``c`` can hit an
 entry that it clears: a lookup sampled at ``c-1`` returns the old entry at

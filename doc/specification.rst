@@ -451,7 +451,7 @@ accepts a transfer while the logic behind it is in reset.
        bimodal counter, the configuration registers, the miss tracker, the
        fill, sweep and lookup pipelines and the core side of the crossing are
        cleared. The fabric side drops ``fabric_inval_ready`` and clears its
-       write pointer 2 to 3 fabric edges after the core logic enters reset.
+       write pointer a few fabric edges after the core logic enters reset.
        A packet accepted in those edges is discarded, which is safe because
        every entry is cleared.
    * - fabric

@@ -82,8 +82,9 @@ states become equal. The windows are:
 - the applying edge of a fabric packet, up to 12 core cycles after the fabric
   edge that accepted it, and of the invalidate-all that follows a fabric
   reset, up to 3 fabric and 4 core cycles after ``fabric_rst_n`` falls
-- the edges at which the core enters and leaves reset, 2 or 3 after the input
-  changes
+- the edges at which the core enters and leaves reset, taken as the 2nd or
+  3rd after the input changes (in simulation no synchronizer resolves late,
+  so the block uses the 3rd)
 - the edge at which the sweep clears each set, in set order, one set an edge
   at most, with the acknowledgment two edges after the last clear
 - whether a packet accepted around a reset is discarded, and whether a packet
@@ -269,10 +270,11 @@ invalidation by the sample edge is the model's own rule.
        around acceptance. Two invalidations queued back to back with fills and
        page invalidations in progress. Back-to-back sweeps with fills into sets
        that the second one has passed. A segment invalidation of another slot
-       accepted at each edge from a fill's write to ``a+8`` while a lookup
-       sampled at ``a+3`` joins the written miss. A page walked again during
-       the sweep that returns in another slot and is valid in two ways, one
-       hidden, until the sweep reaches its set. A sweep with no traffic. The
+       of the fill's thread accepted at each edge from ``a+4`` to ``a+8``,
+       with a lookup sampled at ``a+3``. At ``a+4`` the fill writes nothing,
+       and from ``a+5`` the lookup joins the written miss. A page walked again
+       during the sweep that returns in another slot and is valid in two ways,
+       one hidden, until the sweep reaches its set. A sweep with no traffic. The
        last-clear case: both ports look up a swept page of set 255, the last
        set swept, on every cycle from at least 8 edges before its clear to 6
        after it, with the page only in its swept way, with the
@@ -282,8 +284,8 @@ invalidation by the sample edge is the model's own rule.
      - 1, 4, minor (fills in progress)
      - a segment invalidation and a fill, the sweep and a fill on the back-tag
        port, a sweep read and a fill's write, a segment invalidation offered
-       while a sweep is loaded, one accepted between a fill's write and
-       ``a+8``, page invalidations and the sweep
+       while a sweep is loaded, one accepted from ``a+5`` to ``a+8``, page
+       invalidations and the sweep
    * - ``+test=backpressure``
      - ``walk_miss_ready`` low in stretches of up to 120 cycles, gaps in half
        of the fill cycles, walks of up to 120 cycles, fabric gaps, 300 cycles

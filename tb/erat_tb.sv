@@ -2179,7 +2179,8 @@ class erat_bench;
     wait_quiet(3000);
 
     // a segment invalidation accepted from the fill's write edge to a+8, while a
-    // lookup sampled at a+3 misses and joins the written miss
+    // lookup sampled at a+3 misses. at a+4 the fill writes nothing, and from a+5
+    // the lookup joins the written miss
     walk_latency_min = 2;
     walk_latency_max = 4;
     for (int j = 4; j <= 8; j++) begin
