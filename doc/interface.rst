@@ -441,7 +441,8 @@ value.
 At one edge, updates to one set are applied in this order: port 0's hit,
 port 1's hit, then the fill. The mode, leader select and selector that a
 fill uses, and with them whether it counts, are those held in the cycle
-before its write edge.
+before its write edge. A fill that writes nothing changes neither the
+selector nor the bimodal counter.
 
 Segment invalidation
 --------------------
@@ -460,12 +461,12 @@ whose write edge is the accepting edge writes nothing. A miss whose fill has
 written (from ``a+5`` to ``a+8``) is not made stale, so that misses on its
 page keep joining it; its entry, if its slot and thread equal the filter's, is
 hidden by the filter and cleared by the sweep. A miss allocated at the
-accepting edge itself is not stale. The first sweep read may come
-at the edge after the accepting edge. The sweep then reads the back-tag
-array one set at a time, in set order, at the edges at which no fill reads
-or writes it, and clears the valid bits of the matching ways one edge after
-each read. ``segment_inval_done`` is high for one cycle, two edges after the
-last clear, and the filter is dropped at that edge. The pulse comes at most
+accepting edge itself is not stale. The first sweep read is at the first edge
+after the accepting edge at which no fill reads or writes the back-tag array.
+The sweep then reads one set at every such edge, in set order, and clears the
+valid bits of the matching ways one edge after each read.
+``segment_inval_done`` is high for one cycle, two edges after the last clear,
+and the filter is dropped at that edge. The pulse comes at most
 ``264 + 2 x F`` edges after the accepting edge, where ``F`` is the number of
 fills accepted after it. A fill accepted at the accepting edge or before is in
 progress and is not counted in ``F``.
@@ -514,8 +515,9 @@ number  name                bits  reset   function
 4       selector            10    511     dueling selector, read only
 ======  ==================  ====  ======  ============================================
 
-Other register numbers read as zero and ignore writes. Values are returned in
-bits [31:0], zero-extended.
+Other register numbers read as zero and ignore writes. A write to register 0
+or 1 keeps as many low bits of the value as the register holds and ignores
+the rest. Values are returned in bits [31:0], zero-extended.
 
 A read of a parity counter accepted at ``a`` returns the count held in the
 cycle after ``a``, and the counter is cleared at ``a+1``, the edge that loads

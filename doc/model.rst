@@ -273,7 +273,8 @@ the models alone.
      - a dropped fill still holds the back-tag port at ``a+3`` and ``a+4``; a
        fault holds neither the port nor the lookup slots
    * - the first sweep read
-     - may be at the edge after the accepting edge
+     - is at the first edge after the accepting edge at which no fill reads
+       or writes the back-tag array
    * - a stale miss
      - is still sent on ``walk_miss`` and answered, and its fill frees the ID
        at ``a+4``
