@@ -195,7 +195,8 @@ Clocks and port budgets
 Every signal between the two domains crosses inside the block, and every
 port is registered beside its pin, so no path runs through the block from a
 port of one clock to a port of the other. Both clocks must run while either
-reset is asserted and in ``shift``.
+reset is asserted and in ``shift``. At other times either clock may stop. A
+bound given in cycles of a clock counts the edges of that clock.
 
 Each budget is the input or output delay outside the block. It counts from
 the mean arrival of the port's clock at the block's registers, which the
@@ -445,8 +446,8 @@ given in :doc:`interface`, section Resets.
      - In the first cycle ``lookup0_req_ready``, ``lookup1_req_ready`` and
        ``walk_fill_ready`` are high and a segment invalidation offered is
        loaded. The block holds no valid entry. ``fabric_inval_ready`` rises
-       about 9 ``fabric_clk`` cycles later, once the crossing's reset
-       handshake is done.
+       once the crossing's reset handshake is done, within the bound of
+       :doc:`interface`, section Resets.
    * - fabric
      - 4 ``fabric_clk`` cycles (6.67 ns)
      - ``fabric_inval_ready`` is low and both sides of the crossing are

@@ -686,6 +686,7 @@ While the core is in reset ``lookup0_req_ready``, ``lookup1_req_ready``,
 ``lookup0_rsp_valid``, ``lookup1_rsp_valid``, ``segment_inval_done`` and
 ``walk_miss_valid`` are low. In the first cycle after the core leaves reset
 ``lookup0_req_ready``, ``lookup1_req_ready`` and ``walk_fill_ready`` are high,
-a segment invalidation offered in that cycle is loaded at its edge,
-``fabric_inval_ready`` rises once the fabric side sees the core out of reset,
-and the block holds no valid entry.
+a segment invalidation offered in that cycle is loaded at its edge, and the
+block holds no valid entry. ``fabric_inval_ready`` rises once the fabric side
+sees the core out of reset, at most 7 fabric cycles plus 3 core cycles (15.2
+ns) after the edge at which the core leaves reset.

@@ -472,11 +472,11 @@ The crossing adds a handshake to each reset. After a core reset the read side
 stays in reset until it has seen the fabric side's copy of the core reset rise
 and fall, so that it never reads a FIFO whose write pointer has not been
 cleared. After either reset the write side keeps ``fabric_inval_ready`` low
-until it has seen the read side's reset rise and fall. ``fabric_inval_ready``
-therefore rises about 9 fabric cycles after the core leaves reset. The
-synchronizers have no reset, so the fabric side's copy of the read pointer is
-not reset. It settles during the handshake, while ``fabric_inval_ready`` is
-low.
+until it has seen the read side's reset rise and fall. The bound on the rise
+of ``fabric_inval_ready`` that follows is given in :doc:`interface`, section
+Resets. The synchronizers have no reset, so the fabric side's copy of the
+read pointer is not reset. It settles during the handshake, while
+``fabric_inval_ready`` is low.
 
 Scan and clock gating
 ---------------------
@@ -1259,13 +1259,12 @@ every cycle.
 
 The sinks of a clock are the clock pins of its registers and macros. Skew comes
 out of the setup or hold margin of every path, and 5% of the period is as much
-as the on-chip variation already takes. Every output leaves a port flop whose
-clock arrives with the insertion delay, and the port budgets are measured from
-the clock edge at the pin, so 300 ps at SS still leaves room for the flop's
-clock to output and its wire within the walker ports' inside figure of about
-580 ps. The inputs have a minimum delay of zero and hold is closed at FF, so
-every input path must be slower than the insertion delay there, and 210 ps
-keeps the hold buffers on the input paths few.
+as the on-chip variation already takes. The port budgets count from the mean
+arrival of the port's clock at the block's registers, so the insertion delay
+takes nothing from them. The top level delivers the edges of its own
+registers that talk to the block at that arrival (:doc:`integration`, section
+Clock latency). The insertion limits keep short the branch that it adds to
+match, and with it the on-chip variation on its port paths.
 
 Layer-use report
 ----------------

@@ -892,11 +892,11 @@ resets of 8 and 9 cycles at six phases of the two clocks on the mutated
 netlist of that draw. ``fabric_inval_ready`` rose 12.0 to 13.4 ns after
 ``core_rst_n`` rose on the RTL, 8.0 to 9.6 ns with mutant 12, 13.7 to 15.1
 ns with mutant 95, and at the same edges as the RTL with mutant 108.
-:doc:`interface` gives no bound for that edge. It says only that the ready
-rises once the fabric side sees the core out of reset, which mutant 12 meets
-earlier than the RTL. A check that caught either mutant would have to encode
-the RTL's own rise edge, so none was added. A bound in :doc:`interface`, in
-fabric edges after ``core_rst_n`` rises, would let the testbench catch both.
+The bound that :doc:`interface`, section Resets, gives for that edge allows
+for every synchronizer resolving late, which simulation never does, and
+mutant 12 rises earlier than the RTL, so neither mutant exceeds it. A check
+that caught either mutant would have to encode the RTL's own rise edge, so
+none was added.
 
 Results
 ~~~~~~~
@@ -1018,8 +1018,8 @@ Not checked
 - A read against the reply rule accepted while the output register empties,
   which :doc:`interface` leaves open, three replies waiting at once, and a
   miss request holding the output register against such a read.
-- The edge at which ``fabric_inval_ready`` rises after a core reset, which
-  leaves mutants 12 and 95 of the second draw alive.
+- The bound on the rise of ``fabric_inval_ready`` after a core reset.
+  Mutants 12 and 95 of the second draw stay within it.
 - How often a random run meets an error at a clearing edge. The random runs
   count their counter reads and the errors those reads returned (11 to 17
   reads and 25 to 40 errors in the three runs of sign-off), not the edges at
@@ -1224,13 +1224,10 @@ pair of reset edges at another phase of the two clocks. Without a mutant,
        ``fabric_inval_ready`` rises up to one fabric cycle (1.667 ns) later
        after 107 of the 120 core resets. Fabric resets are unchanged
 
-:doc:`interface` gives no latency for the rise of ``fabric_inval_ready``
-after a core reset beyond "once the fabric side sees the core out of reset",
-and the twelve runs, which check the applying edge of every accepted packet,
-pass with either mutant, so no check that the interface allows can fail 12
-or 95. A bound on
-that rise, written into the interface, would let the testbench catch both.
-No test was added for the four.
+Neither mutant raises ``fabric_inval_ready`` later than the bound of
+:doc:`interface`, section Resets, and the twelve runs, which check the
+applying edge of every accepted packet, pass with either mutant, so no check
+that the interface allows can fail 12 or 95. No test was added for the four.
 
 The patch was then rebased on the ECO 1 testbench's new sets-run case, a
 miss on the other port beside the hits before the first two fills, which it
