@@ -635,6 +635,32 @@ define eco2_plan_case
 		{ echo "check-eco2-plan: the $(1) case did not fail with \"$$line\""; exit 1; }; done
 endef
 
+# incremental synthesis
+# ABC lays out unchanged logic afresh on every run, and a parity tree of 52
+# inputs laid out one way cannot be proved equal to one laid out another way
+# within sign-off's conflict limit. the layout keeps ECO 1's logic, so
+# sign-off compares it with ECO 1's synthesis in which the cones of the
+# registers that ECO 2 changes come from the patched synthesis. the netlist
+# must equal the patched synthesis at every compared point
+ECO2_INCREMENTAL := $(ECO2_RESULTS)/1_2_yosys_incremental.v
+ECO2_SYNTHESES = --base $(ECO1_RESULTS)/1_2_yosys.v --patched $(ECO2_RESULTS)/1_2_yosys.v --liberty $(ECO2_LIBERTY) --spares '^spare_'
+
+$(ECO2_INCREMENTAL): $(ECO1_RESULTS)/1_synth.odb $(ECO2_RESULTS)/1_synth.odb flow/eco2_plan.py
+	rm -f $@
+	$(PYTHON_EXE) flow/eco2_plan.py $(ECO2_SYNTHESES) --incremental $@.tmp > $(WORK)/eco2_incremental.log 2>&1; \
+		status=$$?; cat $(WORK)/eco2_incremental.log; test $$status -eq 0
+	mv $@.tmp $@
+
+.PHONY: eco2-incremental check-eco2-incremental
+eco2-incremental: $(ECO2_INCREMENTAL)
+
+# ECO 1's synthesis itself must fail the check, at the changed registers
+check-eco2-incremental: $(ECO2_INCREMENTAL)
+	$(PYTHON_EXE) flow/eco2_plan.py $(ECO2_SYNTHESES) --incremental-check $(ECO1_RESULTS)/1_2_yosys.v \
+		> $(WORK)/eco2_incremental_bad.log 2>&1; status=$$?; tail -n 1 $(WORK)/eco2_incremental_bad.log; test $$status -ne 0
+	@grep -q "^eco2_plan: FAIL .*1_2_yosys.v differs from the patched synthesis at 10 points" $(WORK)/eco2_incremental_bad.log
+	@echo "check-eco2-incremental: the incremental synthesis is written and checked, and ECO 1's synthesis fails the check"
+
 .PHONY: check-eco2-plan
 check-eco2-plan: $(ECO1_RESULTS)/1_synth.odb $(ECO2_RESULTS)/1_synth.odb
 	@mkdir -p $(ECO2_PLAN_TESTS)
@@ -703,7 +729,7 @@ eco2: $(ECO2_RESULTS)/6_final.gds
 
 # sign-off of ECO 2 and the project's checks on its database, the spare
 # reserve among them, each run whatever the others gave
-signoff-eco2: eco2 $(POWER_SOURCES)
+signoff-eco2: eco2 $(ECO2_INCREMENTAL) $(POWER_SOURCES)
 	status=0; \
 	$(call record_run,signoff/erat_eco2.toml,$(BUILD)/signoff/erat_eco2); \
 	$(HEAVY) signoff run signoff/erat_eco2.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/erat_eco2 || status=1; \

@@ -20,17 +20,22 @@ def fail(message):
 parser = argparse.ArgumentParser()
 parser.add_argument("--base", required=True, help="synthesized netlist of the RTL before the change")
 parser.add_argument("--patched", required=True, help="synthesized netlist of the patched RTL")
-parser.add_argument("--layout", required=True, help="netlist of the routed database that the change is made on")
+parser.add_argument("--layout", help="netlist of the routed database that the change is made on")
 parser.add_argument("--liberty", nargs="+", required=True, help="Liberty files of every cell in the netlists")
 parser.add_argument("--spares", required=True, help="regular expression of the spare cells' names")
-parser.add_argument("--plan", required=True, help="JSON plan written for flow/eco2_edit.py")
-parser.add_argument("--work", required=True, help="folder for the proof's netlists and log")
+parser.add_argument("--plan", help="JSON plan written for flow/eco2_edit.py")
+parser.add_argument("--work", help="folder for the proof's netlists and log")
+parser.add_argument("--incremental", help="write the incremental synthesis here, check it and stop")
+parser.add_argument("--incremental-check", help="check this incremental synthesis and stop")
 parser.add_argument("--replay", help="a plan to check in place of a fitted one")
 parser.add_argument("--proof-timeout", type=int, default=600, help="seconds")
 parser.add_argument("--vectors", type=int, default=65536)
 parser.add_argument("--support", type=int, default=3, help="largest number of inputs of the new function")
 arguments = parser.parse_args()
-arguments.work = os.path.abspath(arguments.work)
+incremental_mode = arguments.incremental or arguments.incremental_check
+if not incremental_mode and not (arguments.layout and arguments.plan and arguments.work):
+    parser.error("--layout, --plan and --work are required unless --incremental or --incremental-check is given")
+arguments.work = os.path.abspath(arguments.work or ".")
 SPARES = re.compile(arguments.spares)
 WIDTH = arguments.vectors
 MASK = (1 << WIDTH) - 1
@@ -176,6 +181,8 @@ class Netlist:
             fail(f"{path} is not one flat module")
         body = text[text.index(";", text.index("module ")) + 1:text.index("endmodule")]
         widths = {}
+        self.widths = widths
+        self.text = text
         self.path = path
         self.inputs = set()
         self.outputs = set()
@@ -372,10 +379,28 @@ def random_boundary(seed):
     return boundary, table
 
 
+def cone_gates(netlist, nets):
+    gates = set()
+    pending = list(nets)
+    while pending:
+        net = netlist.resolve(pending.pop())
+        kind, inverted = netlist.source(net)
+        if kind != "gate":
+            continue
+        name = netlist.drivers[net][0]
+        if name in gates:
+            continue
+        gates.add(name)
+        master, pins = netlist.instances[name]
+        for pin, input_net in pins.items():
+            if pin_direction(master, pin) == "input":
+                pending.append(input_net)
+    return gates
+
+
 # which points change
 base = Netlist(arguments.base)
 patched = Netlist(arguments.patched)
-layout = Netlist(arguments.layout)
 missing_targets = set(base.targets) ^ set(patched.targets)
 if missing_targets:
     fail(f"the synthesized netlists' registers, macros and ports differ: {sorted(missing_targets)[:5]}")
@@ -389,6 +414,130 @@ if not changed:
 print(f"eco2_plan: {len(changed)} of {len(base.targets)} compared points change: "
       + ", ".join(f"{kind} {name}" for kind, name, pin in changed))
 del base_simulation, patched_simulation
+
+
+# incremental synthesis
+# ECO 1's synthesis with the changed points' cones taken from the patched
+# synthesis. ABC lays out unchanged logic afresh on every run (the parity
+# trees of fill_entry among it), and the layout keeps ECO 1's, so sign-off's
+# equivalence is run against this netlist. it must equal the patched
+# synthesis at every compared point
+def verilog_net(netlist, bit):
+    if bit.startswith("1'b"):
+        return bit
+    select = re.match(r"^(.*)\[(\d+)\]$", bit)
+    if select and select.group(1) in netlist.widths:
+        return f"{verilog_name(select.group(1))}[{select.group(2)}]"
+    return verilog_name(bit)
+
+
+def verilog_name(name):
+    return name if re.fullmatch(r"[A-Za-z_][A-Za-z0-9_$]*", name) else f"\\{name} "
+
+
+def incremental_text():
+    if any(kind != "register" or pin != "D" for kind, name, pin in changed):
+        fail(f"the incremental synthesis copies register cones only, not {changed[:3]}")
+    base_registers = {register_name(name): name for name, (master, pins) in base.instances.items()
+                      if SEQUENTIAL.match(master)}
+    patched_nets = [patched.targets[target] for target in changed]
+    new_cone = cone_gates(patched, patched_nets)
+    kept = cone_gates(base, [net for target, net in base.targets.items() if target not in changed and net]
+                      + list(base.protected.values()))
+    removed = cone_gates(base, [base.targets[target] for target in changed]) - kept
+    names = {}
+
+    def mapped(net):
+        net = patched.resolve(net)
+        kind, inverted = patched.source(net)
+        if kind is None:
+            fail(f"net {net} of {patched.path} has no driver")
+        if kind == "gate":
+            if net not in names:
+                names[net] = f"eco2_synth_net_{len(names)}"
+            return names[net]
+        if kind[0] == "constant":
+            return net
+        if kind[0] == "port":
+            return verilog_net(base, kind[1])
+        driver, pin = patched.drivers[net]
+        if kind[0] == "register":
+            driver = base_registers.get(kind[1])
+        base_net = base.instances.get(driver, (None, {}))[1].get(pin) if driver else None
+        if not base_net:
+            fail(f"{kind[0]} {kind[1]} pin {pin}, an input of a copied cone, has no net in {base.path}")
+        return verilog_net(base, base_net)
+
+    cells_text = []
+    for number, name in enumerate(sorted(new_cone)):
+        master, pins = patched.instances[name]
+        connections = ", ".join(f".{pin}({mapped(net)})" for pin, net in sorted(pins.items())
+                                if pin_direction(master, pin) in ("input", "output"))
+        cells_text.append(f"  {master} eco2_synth_cell_{number} ({connections});")
+    roots = {name: mapped(net) for (kind, name, pin), net in zip(changed, patched_nets)}
+    removed_names = {verilog_name(name).strip() for name in removed}
+    # the removed cells' outputs then drive nothing, and their wires go too
+    dead_wires = {verilog_name(net).strip() for name in removed
+                  for pin, net in base.instances[name][1].items()
+                  if pin_direction(base.instances[name][0], pin) == "output" and net not in base.outputs}
+    rewired = {verilog_name(base_registers[name]).strip(): root for name, root in roots.items()}
+    module_start = base.text.index(";", base.text.index("module ")) + 1
+    module_end = base.text.index("endmodule")
+    statements = base.text[module_start:module_end].split(";")
+    kept_statements = []
+    seen = set()
+    for statement in statements:
+        cell = re.match(r"^\s*(\S+)\s+(\\\S+\s|\S+)\s*\(", statement)
+        instance = cell.group(2).strip() if cell and not cell.group(1) in ("input", "output", "wire", "inout", "assign") else None
+        if instance in removed_names:
+            seen.add(instance)
+            continue
+        declared = re.match(r"^\s*wire\s+(\\\S+|\S+)\s*$", statement)
+        if declared and declared.group(1) in dead_wires:
+            continue
+        if instance in rewired:
+            statement, count = re.subn(r"\.D\s*\([^()]*\)", f".D({rewired[instance]})", statement)
+            if count != 1:
+                fail(f"register {instance} has no single D connection in {base.path}")
+            seen.add(instance)
+        kept_statements.append(statement)
+    if len(seen) != len(removed_names) + len(rewired):
+        fail(f"{len(removed_names) + len(rewired) - len(seen)} cells of the changed cones were not found in {base.path}")
+    wires = [f"  wire {name};" for name in names.values()]
+    text = (base.text[:module_start] + ";".join(kept_statements) + "\n" + "\n".join(wires + cells_text) + "\n"
+            + base.text[module_end:])
+    header = (f"// written by flow/eco2_plan.py: {os.path.basename(arguments.base)} of ECO 1 with the cones of "
+              f"{len(changed)} registers from {os.path.basename(arguments.patched)} of ECO 2\n")
+    print(f"eco2_plan: incremental synthesis: {len(removed)} cells of ECO 1's synthesis removed, "
+          f"{len(new_cone)} copied from the patched synthesis, {len(rewired)} registers rewired")
+    return header + text
+
+
+def incremental_check(path):
+    written = Netlist(path)
+    if set(written.targets) != set(patched.targets):
+        fail(f"the registers, macros and ports of {path} are not the patched synthesis's: "
+             f"{sorted(set(written.targets) ^ set(patched.targets))[:5]}")
+    boundary, table = random_boundary(7)
+    written_simulation = Simulation(written, boundary)
+    reference = Simulation(patched, boundary)
+    mismatches = [target for target, net in written.targets.items() if net and patched.targets[target]
+                  and written_simulation.value(net) != reference.value(patched.targets[target])]
+    if mismatches:
+        fail(f"{path} differs from the patched synthesis at {len(mismatches)} points, such as {mismatches[:3]}")
+    print(f"eco2_plan: checked on {WIDTH} fresh vectors: {os.path.basename(path)} equals the patched synthesis "
+          f"at all {len(written.targets)} compared points")
+
+
+if arguments.incremental:
+    text = incremental_text()
+    open(arguments.incremental, "w").write(text)
+    incremental_check(arguments.incremental)
+    sys.exit(0)
+if arguments.incremental_check:
+    incremental_check(arguments.incremental_check)
+    sys.exit(0)
+layout = Netlist(arguments.layout)
 
 # the unpatched layout
 # it must equal the unpatched synthesis on fresh vectors at every point that
@@ -417,25 +566,6 @@ for target in changed:
 # gates that feed an unchanged point are shared and must keep their
 # function; the rest of the changed points' cones is theirs alone, and a net
 # may be replaced only at pins of those gates
-
-def cone_gates(netlist, nets):
-    gates = set()
-    pending = list(nets)
-    while pending:
-        net = netlist.resolve(pending.pop())
-        kind, inverted = netlist.source(net)
-        if kind != "gate":
-            continue
-        name = netlist.drivers[net][0]
-        if name in gates:
-            continue
-        gates.add(name)
-        master, pins = netlist.instances[name]
-        for pin, input_net in pins.items():
-            if pin_direction(master, pin) == "input":
-                pending.append(input_net)
-    return gates
-
 
 changed_nets = [layout.targets[target] for target in changed]
 changed_cone = cone_gates(layout, changed_nets)

@@ -14,8 +14,11 @@ start = "build/flow/results/asap7/erat/eco1/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "base_layers"]
 layers = ["M7", "V6"]
 
+# the synthesis to compare with is ECO 1's with the changed registers'
+# cones from the patched synthesis (make eco2-incremental), because the
+# layout keeps ECO 1's logic
 [files]
-synth = "build/flow/results/asap7/erat/eco2/1_2_yosys.v"
+synth = "build/flow/results/asap7/erat/eco2/1_2_yosys_incremental.v"
 odb = "build/flow/results/asap7/erat/eco2/6_final.odb"
 gds = "build/flow/results/asap7/erat/eco2/6_final.gds"
 
