@@ -120,6 +120,11 @@ the derivative ``erat8`` as well, as described under `Levels`_.
        wires in. The stage stops on a held layer in a destroyed or new
        wire, a route with violations, or a negative slack in its final
        report. The change is logged in ``eco2_changes.txt``.
+   * - ``make eco2-incremental``
+     - the incremental synthesis that ECO 2's sign-off compares with: ECO
+       1's synthesized netlist with the changed registers' cones from the
+       patched synthesis, checked equal to the patched synthesis on 65,536
+       fresh vectors at every compared point
    * - ``make signoff-eco2``
      - ``signoff run signoff/erat_eco2.toml $(SIGNOFF_ARGS)`` and ``make
        check-eco2``, the project's checks on ECO 2's database
@@ -130,6 +135,9 @@ the derivative ``erat8`` as well, as described under `Levels`_.
      - the plan on both ECOs' synthesized netlists, which must hold and be
        proved, and three bad inputs (``tests/cases``), each of which must
        stop it at its own check
+   * - ``make check-eco2-incremental``
+     - the incremental synthesis, and ECO 1's synthesis in its place, which
+       must fail the check at the ten selector registers
    * - ``make check-spares-final``, ``check-spares-final-test``
      - the spare reserve of a level's final database against its placement
        (``scripts/checks/spare_reserve.py``), and ECO 2's database without
@@ -249,7 +257,8 @@ passes when the command exits with status 0 and its last line is a
    * - ECO 2 patches, bench and plan
      - ``make eco2-src``, ``signoff run signoff/erat_eco2.toml --only
        lock,design,bench -j 1``, the same on ``-D copy=bench_only``, which
-       must fail, and ``make check-eco2-plan NUM_CORES=2``
+       must fail, ``make check-eco2-plan NUM_CORES=2`` and ``make
+       check-eco2-incremental``
      - 1
      - once the ECO 1 bench is collected
    * - flow through global placement

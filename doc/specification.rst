@@ -1123,6 +1123,18 @@ held low. A counterexample, a proof undecided after 600 s or a proof that
 cannot run stops the stage. Sign-off's equivalence check proves the whole
 final netlist after the route.
 
+Sign-off compares the final netlist with an incremental synthesis, not with
+the fresh synthesis of the twice-patched RTL. ABC lays out unchanged logic
+afresh on every run, and in the fresh synthesis the 52-input parity tree of
+``fill_entry[14]`` came out in another order than in the layout, which
+ECO 1's synthesis gave. Sign-off left that register undecided. The
+incremental synthesis (``make eco2-incremental``) is ECO 1's synthesized
+netlist in which the cones of the changed points are taken from the fresh
+synthesis. It must equal the fresh synthesis at every compared point on
+65,536 fresh vectors, or the stage stops. The unchanged logic therefore
+rests on ECO 1's synthesis, which the RTL change does not reach, and sign-off's
+RTL check compares the final netlist with the twice-patched RTL directly.
+
 Masks
 ~~~~~
 

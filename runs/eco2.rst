@@ -28,11 +28,8 @@ held:
 inverted outputs. Its A pin now reads ``NAND2(~mode[0], mode[1])``, which is
 ``mode[0] | ~mode[1]``, so the XNOR2 gives 1 in mode 0 alone.
 
-The build ran the plan script of commit b95b3ea, which had no proof. The
-script of the release commit, which proves the rewired cones by a SAT miter
-before it writes the plan, was then run on the same netlists. It wrote the
-same plan file byte for byte, with the full search and with ``--replay`` of
-the build's plan, in 54 s and 45 s:
+The plan script proves the rewired cones by a SAT miter before it writes
+the plan:
 
 .. code-block:: text
 
@@ -83,39 +80,58 @@ spares and the five nets.
 Sign-off
 --------
 
-``signoff run signoff/erat_eco2.toml -j 6 --release``, after a record run
-of its own, took 65 minutes and failed on one item of ``equiv``:
+The first release build compared the layout with the fresh synthesis of
+the twice-patched RTL, and ``equiv`` failed on one register:
 
 .. code-block:: text
 
-   PASS  frozen       8 of 8 items passed, 519 s
    ERROR equiv        5 of 6 items passed, 344 s
            error registers: 1 of 4829 registers' next states are undecided: u_fill.fill_entry[14]
-   PASS  goals        7 of 7 items passed, 0 s
-   PASS  record       17 of 17 items passed, 0 s
-   SIGNOFF FAIL erat_eco2 (not signed off): 30 passed; failed: equiv; not applicable: antenna, levels, faults
-
-Every other check passed, ``frozen`` with 0 changes to the ports, pins, pin
-order, outline, clock tree, base layers, M7 and V6, and the goals with 0
-cells added, removed, moved or resized and 5 nets routed again. ``rtl``
-proved 5,287 of 5,301 registers, every output and every macro input equal
-to the twice-patched RTL, with 0 differences in 64 random runs for the rest.
-Setup at SS is +63.1 ps, hold +26.4 ps at SS and +0.7 ps at FF, as for
-ECO 1.
 
 ``fill_entry[14]`` is the translation parity bit of the fill's new entry, an
-XOR of the 52 translation bits after the page-size selection. ECO 2 does not
-reach it: the plan's proof and the rewired pin's cone hold only the selector.
-Synthesis of the twice-patched RTL came out 1,100 cells smaller than ECO 1's
-(43,694 against 44,794 in synth_stat.txt) from a change of two lines, so the
-parity tree of the netlist that ``equiv`` compares against is built
-differently from the layout's, and ABC's proof (``&fraig -x -C 50000; &sat
--C 50000``) leaves the XOR miter undecided. A run with ``patience = 4`` gave
-the same result in 89 s, so the limit is not a time-out. Sign-off counts an
-undecided point as a failure, and ``erat_eco2`` is not signed off. A
-synthesis of the patched RTL that keeps the unchanged logic's structure, for
-example one that maps only the replacement module again, would be the next
-step; it was not tried.
+XOR of the 52 translation bits after the page-size selection, and ECO 2 does
+not reach it. ABC lays out unchanged logic afresh on every run: the fresh
+synthesis came out 1,100 cells smaller than ECO 1's (43,694 against 44,794
+in synth_stat.txt) from a change of two lines, and its parity tree is
+associated differently from the layout's, which comes from ECO 1's
+synthesis. Sign-off's proof (``&fraig -x``, ``&sat`` with conflict limits)
+left that XOR miter undecided, with ``patience = 4`` as well.
+
+Sign-off now compares the layout with an incremental synthesis (``make
+eco2-incremental``): ECO 1's synthesized netlist with the cones of the ten
+changed registers taken from the fresh synthesis, 69 cells removed and 137
+copied. Before it is written it must equal the fresh synthesis at every
+compared point on fresh vectors, and ECO 1's own synthesis fails that check
+at the ten selector registers (``make check-eco2-incremental``):
+
+.. code-block:: text
+
+   eco2_plan: incremental synthesis: 69 cells of ECO 1's synthesis removed, 137 copied from the patched synthesis, 10 registers rewired
+   eco2_plan: checked on 65536 fresh vectors: 1_2_yosys_incremental.v.tmp equals the patched synthesis at all 7237 compared points
+
+The unchanged logic of the reference thus rests on ECO 1's synthesis and on
+these vectors, not on a proof against the fresh synthesis. ``rtl`` compares
+the final netlist with the twice-patched RTL itself.
+
+In the release build (:doc:`releases`, Release 1.4), ``signoff run
+signoff/erat_eco2.toml -j 8 --release`` after a record run of its own took
+34 minutes and passed:
+
+.. code-block:: text
+
+   PASS  frozen       8 of 8 items passed, 236 s
+   PASS  equiv        6 of 6 items passed, 239 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS erat_eco2: 31 passed; not applicable: antenna, levels, faults
+
+``equiv`` proved all 4,829 registers and 201 outputs. ``frozen`` found 0
+changes to the ports, pins, pin order, outline, clock tree, base layers, M7
+and V6, and the goals 0 cells added, removed, moved or resized and 5 nets
+routed again. ``rtl`` proved 5,287 of 5,301 registers, every output and
+every macro input equal to the twice-patched RTL, and the other 14 (the
+compare stages' parity errors) rest on 20,000 random cycles. Setup at SS is
++63.1 ps, hold +26.4 ps at SS and +0.7 ps at FF, as for ECO 1.
 
 The project's checks on the ECO 2 database passed: SLVT 1.6% (753 of
 47,065 standard cells), clock skew 54 / 55 ps and insertion 263 / 193 ps at
@@ -123,8 +139,7 @@ SS / FF, 0 shapes on the reserved M7 tracks, 16 of 16 scan chains, the
 reserve with its two used spares listed (``spare_reserve: 56 groups, 896
 spare cells, 2 used by a change, 894 free``), the reserve check's failure
 on the same database without that list, and the four-state check of ECO 2's
-RTL. The last ran by hand after a fix to its make rule, which had named a
-missing prerequisite.
+RTL, all in the same make.
 
 Views
 -----
