@@ -420,13 +420,14 @@ yet.
        release 1.2's masks were kept. No build has yet taken the reserve
        through routing and sign-off.
      - serious
-     - Fixed for ``erat``. The integration notes (Release 1.4) name ECO 1's
-       database of release 1.4 as the one whose masks ECO 2 keeps, and state
-       that the reserve costs a full mask set. The rebuilt base and ECO 1
-       were signed off with ``--release`` before ECO 2's sign-off, with no
-       exception for the 56 tied flops or the 896 open outputs. ``erat8``
-       with the reserve is not closed yet.
-     - sign-off of ``erat`` and ``erat_eco1`` on databases with the reserve
+     - Fixed. The integration notes (Release 1.4) name ECO 1's database of
+       release 1.4 as the one whose masks ECO 2 keeps, and state that the
+       reserve costs a full mask set. The rebuilt base and ECO 1 were signed
+       off with ``--release`` before ECO 2's sign-off, with no exception for
+       the 56 tied flops or the 896 open outputs, and ``erat8`` with its 76
+       groups was signed off in the same build.
+     - sign-off of ``erat``, ``erat_eco1`` and ``erat8`` on databases with
+       the reserve
    * - 35
      - When a slack is negative, ECO 1's stage sets dont_touch on every start
        cell for its timing repair and then clears it on all of them

@@ -613,6 +613,9 @@ wires of five nets, on M1 to M4 and the vias V1 to V3. Every other layer,
 the base layers, M5 to M7 and V4 to V6 among them, is the same as ECO 1's
 (runs/eco2_masks.txt). Nothing at the pins moved: sign-off's frozen check
 holds the ports, the pins and their order, and the abstract is ECO 1's.
+``erat8`` is laid out again with a reserve of its own (76 groups) and also
+needs a full mask set. Its views come from ``make erat8-views`` of the
+release 1.4 build.
 
 The Liberty views moved as follows, all written from the release 1.4 build:
 

@@ -351,7 +351,7 @@ the stage that measures them is reached.
      -
      - :doc:`drt1231`
    * - bases with the spare reserve, release 1.4 build
-     - 7b639b8, flow b95b3ea
+     - 7b639b8, flow ae6009e
      - placement to the ECO round, ECO 1, sign-off of ``erat`` and ``erat_eco1``
      - +63.1 ps
      - 0
@@ -362,24 +362,24 @@ the stage that measures them is reached.
      - 246.67 x 203.04 um, 46.7%
      - :doc:`spare_cells`
    * - erat8 with the spare reserve, release 1.4 build
-     - 7b639b8, WAYS 8, flow b95b3ea
-     - placement, route, clock stage (first round misses two targets)
-     - +86.1 ps after route
+     - 7b639b8, WAYS 8, flow ae6009e
+     - placement to the ECO round (two clock rounds), sign-off
+     - +87.7 ps
      - 0
-     - +8.6 ps at SS, +3.5 ps at FF, after route
+     - +19.4 ps at SS, +9.9 ps at FF
      - 0
-     - 0 after detailed route
-     -
+     - 0
+     - 55,583 synthesized; 59,372 placed and routed, 1,216 spares aside
      - 282.96 x 233.28 um, 46.4%
      - :doc:`spare_cells`
    * - ECO 2, metal-only, from the spares
-     - 7b639b8 with ECO 1 and ECO 2, flow b95b3ea
-     - plan, edit, scratch route, splice, sign-off (``equiv`` fails)
+     - 7b639b8 with ECO 1 and ECO 2, flow ae6009e
+     - plan, edit, scratch route, splice, incremental synthesis, sign-off
      - +63.1 ps
      - 0
      - +26.4 ps at SS, +0.7 ps at FF
-     -
-     - 0 in the scratch route
+     - 0
+     - 0
      - 2 spares used, 0 cells added
      - unchanged
      - :doc:`eco2`

@@ -242,3 +242,9 @@ step (patches, bench, the patched bench's failure on ECO 1's RTL and the
 plan's checks with their three bad inputs) taking 926 s of it. The flow
 through global placement took 1,197 s and the derivative's 1,562 s, both
 slowed by the route beside them.
+
+A fresh clone of commit e7b044f, which adds the incremental synthesis of ECO
+2 and its check to the ECO 2 step, was run with an empty ``HOME`` beside the
+release build's ``erat8`` sign-off and ``make eco2-masks``. All 15 steps
+passed in 19 minutes. The ECO 2 step took 532 s, the flow through global
+placement 607 s and the derivative's 824 s.

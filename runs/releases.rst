@@ -9,65 +9,97 @@ Release 1.4
 
 Release 1.4 adds the spare reserve to both bases, makes ECO 1 again on the
 new base and adds ECO 2, a metal-only change (:doc:`spare_cells`,
-:doc:`eco2`). It is not a finished release: ``erat`` and ``erat_eco1`` are
-signed off, ``erat_eco2`` fails one item of sign-off, and ``erat8`` with the
-reserve is not closed.
+:doc:`eco2`). It is built from commit ae6009e; the commits after it change
+records and documents only.
 
-A fresh clone of commit b95b3ea with an empty build folder ran ``make
-signoff SIGNOFF_ARGS="-j 8 --release --record"`` from 05:36. It built
-every level without a hand restart up to sign-off: both bases placed by
-05:59, routed by 07:21 (``erat``) and 07:46 (``erat8``), ``erat``'s clock
-stage and ECO round by 08:26, ECO 1 by 09:00 and ECO 2 by 09:12. Every
-sign-off run then stopped at once with ``SIGNOFF ERROR: CI and releases
-compare figures with the record; write it in a run of your own``, since a
-release run cannot record. The project's checks of ``erat``, ``erat_eco1``
-and ``erat_eco2`` ran in the same make and passed, apart from the rule of
-ECO 2's four-state check, which named a missing prerequisite. ``make
-signoff`` now takes ``SIGNOFF_RECORD=1`` for a release (commit cde272d).
+A fresh clone of commit a45b185 with an empty build folder started ``make
+signoff SIGNOFF_RECORD=1 SIGNOFF_ARGS="-j 8 --release"`` at 22:14. At 22:42,
+while both bases were in global route, the make was stopped, the clone was
+pulled forward to commit ae6009e, which makes ECO 2's sign-off compare with
+the incremental synthesis (:doc:`eco2`, Sign-off), and the same command was
+started again. Synthesis, floorplan, placement and the clock tree of both
+levels were kept, since their inputs' content had not changed, and global
+route started again. From then on the make ran to its end without a hand
+step, 8 threads a flow, with detailed routes and sign-off runs held to two
+heavy slots:
 
-The rest ran by hand in the same clone, with three edits in its working
-tree that later commits carry: erat_eco1's frozen exception list from ECO
-1's new change list (e4500e7), the clock stage's second round (04e5352) and
-the make rule of ECO 2's four-state check (f0cab61). Each level had a record
-run (``--record --only bench,size,placement,routing,power,slack,sdc,constrained,exceptions``)
-and then its release run:
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - ``erat``
+     - ``erat8``
+   * - placed
+     - 22:24
+     - 22:26
+   * - routed
+     - 23:22
+     - 23:33
+   * - clock stage
+     - 23:39, one round
+     - 00:22, two rounds (the first missed SS skew, 62 / 59 ps, and FF
+       insertion, 213 / 210 ps)
+   * - ECO round
+     - 23:54
+     - 01:44, after waiting about 40 minutes for a heavy slot
+   * - ECO 1, ECO 2
+     - 00:10, 00:15
+     - none
+   * - record and release sign-off
+     - ``erat`` 00:05 to 00:37, ``erat_eco1`` 00:31 to 01:05, ``erat_eco2``
+       00:45 to 01:19
+     - 01:45 to 02:33 (the record run 21 minutes, beside a CI run, and the
+       release run 27)
+
+The verdicts, each release run after a record run of its own:
 
 .. list-table::
    :header-rows: 1
 
    * - level
-     - release run
      - verdict
    * - ``erat``
-     - 58 minutes, from 08:58
      - ``SIGNOFF PASS erat: 30 passed; not applicable: frozen, antenna,
        levels, faults``, ``record`` 17 of 17
    * - ``erat_eco1``
-     - 57 minutes, from 09:57
      - ``SIGNOFF PASS erat_eco1: 31 passed; not applicable: antenna, levels,
        faults``, ``record`` 17 of 17
    * - ``erat_eco2``
-     - 65 minutes, from 09:57
-     - ``SIGNOFF FAIL erat_eco2 (not signed off): 30 passed; failed: equiv``,
-       one register undecided (:doc:`eco2`, Sign-off)
+     - ``SIGNOFF PASS erat_eco2: 31 passed; not applicable: antenna, levels,
+       faults``, ``record`` 17 of 17
    * - ``erat8``
-     - not run
-     - the clock stage's first round missed SS skew (62 / 59 ps) and FF
-       insertion (213 / 210 ps); the second round's route was killed twice
-       for lack of memory, and its third try meets every clock target (skew
-       49 / 40 ps, insertion 285 / 205 ps); ECO round and sign-off not run
-       (:doc:`spare_cells`, erat8)
+     - ``SIGNOFF PASS erat8: 30 passed; not applicable: frozen, antenna,
+       levels, faults``, ``record`` 17 of 17
 
-The views of the base, ECO 1 and ECO 2 and their Liberty checks passed
-(``make views``, ``eco1-views``, ``eco2-views``, ``liberty-check``,
-``eco1-liberty-check``, ``eco2-liberty-check``), and ``make eco2-masks``
-measured ECO 2's masks (runs/eco2_masks.txt).
+Every project check that the make runs passed at every level. The figures
+of ``erat``, ``erat_eco1`` and ``erat_eco2`` equal those of the first build
+below, to the last digit of runs/signoff.csv, but for ``erat_eco2``'s
+``synth_cells``, which now counts the incremental synthesis (44,855 against
+43,687). In the same clone, beside the make's ``erat8`` steps, ``make views``,
+``liberty-check``, ``eco1-views``, ``eco1-liberty-check``, ``eco2-views``,
+``eco2-liberty-check`` and ``eco2-masks`` passed (166, 209, 150, 242, 158,
+205 and 386 s). The three Liberty tables and runs/eco2_masks.txt came out
+equal to the first build's but for the line that names the build.
+After the make ended at 02:36, ``make erat8-views`` and ``erat8-liberty-check`` passed (175 and 222
+s) and wrote the derivative's Liberty table from this build
+(runs/liberty_check_erat8_tables.txt), and ``make picture`` for each level
+drew runs/routed.png, which came out unchanged, and runs/erat8.png.
 
-The memory kills came from running sign-off by hand beside the flow outside
-the heavy slots: ``make signoff`` itself holds detailed routes and sign-off
-runs to two slots, and nothing was killed while it ran. A single
-``make signoff SIGNOFF_RECORD=1 SIGNOFF_ARGS="-j 8 --release"`` from a
-fresh clone of the final commit, with the views after it, has not been run.
+The first build
+~~~~~~~~~~~~~~~
+
+A fresh clone of commit b95b3ea with an empty build folder ran ``make
+signoff SIGNOFF_ARGS="-j 8 --release --record"``. It built every level up to
+sign-off, and every sign-off run then stopped at once with ``SIGNOFF ERROR:
+CI and releases compare figures with the record; write it in a run of your
+own``, since a release run cannot record. ``make signoff`` now takes
+``SIGNOFF_RECORD=1`` for a release (commit cde272d). The rest ran by hand in
+the same clone, with three edits that later commits carry (e4500e7, 04e5352
+and f0cab61). ``erat`` and ``erat_eco1`` passed with the figures above.
+``erat_eco2`` failed ``equiv`` on one undecided register, which led to the
+incremental synthesis. The route of ``erat8``'s second clock round was
+killed twice by the kernel for lack of memory while sign-off runs ran by
+hand outside the heavy slots, and its ECO round and sign-off did not run.
 
 Release 1.3
 -----------

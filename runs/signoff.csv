@@ -16,19 +16,19 @@ erat,timed_endpoints,24204
 erat,wire_length_um,601637
 erat8,bench_cycles,12000
 erat8,bench_lookup_rate_pct,100
-erat8,cell_area_um2,7678.91
+erat8,cell_area_um2,7814.81
 erat8,core_area_um2,66008.9
 erat8,die_area_um2,67744.5
 erat8,excepted_endpoints,96
 erat8,exceptions,22
-erat8,hold_slack_ns,0.009478
+erat8,hold_slack_ns,0.009868
 erat8,max_delays_ns,2.843
 erat8,period_ns,1.176
-erat8,power_mw,68.4446
-erat8,setup_slack_ns,0.053293
+erat8,power_mw,68.4112
+erat8,setup_slack_ns,0.087689
 erat8,synth_cells,55583
-erat8,timed_endpoints,29866
-erat8,wire_length_um,803167
+erat8,timed_endpoints,29864
+erat8,wire_length_um,799014
 erat_eco1,bench_cycles,12000
 erat_eco1,bench_lookup_rate_pct,100
 erat_eco1,cell_area_um2,6120.96
@@ -56,6 +56,6 @@ erat_eco2,max_delays_ns,2.843
 erat_eco2,period_ns,1.176
 erat_eco2,power_mw,53.226
 erat_eco2,setup_slack_ns,0.063055
-erat_eco2,synth_cells,43687
+erat_eco2,synth_cells,44855
 erat_eco2,timed_endpoints,24204
 erat_eco2,wire_length_um,601901

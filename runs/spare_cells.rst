@@ -111,15 +111,35 @@ A second round of plan and route, from the first round's routed database
 and extraction, now runs when the first round's tree misses a target (the
 clock stage's recipe). On this layout its plan changed eight more buffers and
 predicted skew 47.5 / 39.3 ps and insertion 282.9 / 204.7 ps, a worst margin
-of +5.3 ps. Its route twice ended with 0 violations and was then killed by
-the kernel for lack of memory, while sign-off runs of the other levels ran
-beside it outside the heavy slots. Run a third time alone with CI, it routed
-to 0 violations, and the routed tree meets every target:
+of +5.3 ps. In the first build its route was killed twice by the kernel for
+lack of memory, while sign-off runs of the other levels ran beside it outside
+the heavy slots. In the release build (:doc:`releases`, Release 1.4) both
+rounds ran in one make, gave the same figures, and the routed tree meets
+every target:
 
 .. code-block:: text
 
    clock_tree: REPORT core_clk slow skew 49/59 insertion 285/300; core_clk fast skew 40/59 insertion 205/210; ...
 
-The ECO round, sign-off and project checks of ``erat8`` with the reserve
-had not run by the end of this build, so ``erat8`` of release 1.4 is not
-closed; see :doc:`releases`, Release 1.4.
+The ECO round then passed on its first attempt:
+
+.. code-block:: text
+
+   eco: accepted, no pin over a slew, capacitance or fanout limit, SS setup 87.7 ps, SS hold 19.4 ps, FF setup 307.0 ps, FF hold 9.9 ps
+
+Its sign-off passed with ``--release``, after a record run of its own:
+
+.. code-block:: text
+
+   SIGNOFF PASS erat8: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Setup at SS is +87.7 ps, hold +19.4 ps at SS and +9.9 ps at FF, the static
+IR drop 2.28% on VDD, the clock-pin slew 56.9 ps at TT and the power 68.4
+mW (the last three estimates, since the macros have typical views only).
+Every project check passed: ``clock_tree: PASS core_clk slow skew 49/59
+insertion 284/300; core_clk fast skew 40/59 insertion 205/210``, SLVT 1.3%
+(769 of 59,372 standard cells), 0 shapes on the 1,485 reserved M7 tracks,
+16 of 16 scan chains, the reserve (``spare_reserve: 76 groups, 1216 spare
+cells, 0 used by a change, 1216 free``) and the four-state check. Against
+release 1.3's ``erat8`` without the reserve, setup is 34 ps better and FF
+hold 0.4 ps better.

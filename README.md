@@ -21,49 +21,44 @@ rewired on M1 to M4 of ECO 1's layout (level `erat_eco2`).
 
 The picture is the routed block after its ECO round (south bank of port 0,
 north bank of port 1, back-tag macro in the west band, fill cells hidden),
-made by `scripts/picture.tcl` from the release 1.4 build (commit b95b3ea).
-runs/erat8.png is the routed derivative.
+made by `scripts/picture.tcl` from the release 1.4 build (commit ae6009e).
+runs/erat8.png is the routed derivative from the same build.
 
 ## Status
 
-**Release 1.4 is not finished.** Its build is that of commit b95b3ea in a
-fresh clone, with the three working-tree edits that commits 04e5352,
-e4500e7 and f0cab61 carry; the commits after it change checks, records and documents,
-and the ECO 2 plan script of the final commit writes the same plan on that
-build's netlists (runs/releases.rst, Release 1.4).
+Release 1.4 is built from commit ae6009e by one `make signoff
+SIGNOFF_RECORD=1 SIGNOFF_ARGS="-j 8 --release"` in a fresh clone, stopped
+once at global route to take that commit and started again; the commits
+after it change records and documents only (runs/releases.rst, Release
+1.4). Every level is signed off:
 
 - `erat` (base with the reserve): `SIGNOFF PASS erat: 30 passed; not
   applicable: frozen, antenna, levels, faults`, `--release`, `record` 17 of
   17, every project check passing (runs/spare_cells.rst).
 - `erat_eco1`: `SIGNOFF PASS erat_eco1: 31 passed; not applicable:
   antenna, levels, faults`, `--release`, `record` 17 of 17, `make
-  check-eco1` passing. ECO 1's goals did not move.
-- `erat_eco2`: `SIGNOFF FAIL erat_eco2 (not signed off): 30 passed;
-  failed: equiv`. `frozen` passes (0 changes to ports, pins, pin order,
-  outline, clock tree, base layers, M7 and V6) and so do the goals (0 cells
-  added, removed, moved or resized, 5 nets routed again), `rtl` and every
-  project check. `equiv` leaves one register undecided,
-  `u_fill.fill_entry[14]`, a parity bit that the change does not reach
-  (runs/eco2.rst, Sign-off).
-- `erat8` with the reserve is not closed: its clock stage's first round
-  missed SS skew (62/59 ps) and FF insertion (213/210 ps). The second round
-  meets every target (skew 49/40 ps, insertion 285/205 ps at SS/FF, after
-  two tries killed for lack of memory), but its ECO round and sign-off have
-  not run. Release 1.3's `erat8` (below) is the last one signed off.
+  check-eco1` passing.
+- `erat_eco2`: `SIGNOFF PASS erat_eco2: 31 passed; not applicable:
+  antenna, levels, faults`, `--release`, `record` 17 of 17, every project
+  check passing. `equiv` compares the layout with an incremental synthesis,
+  ECO 1's synthesized netlist with the ten changed registers' cones from
+  the patched synthesis, checked equal to the patched synthesis on 65,536
+  fresh vectors (runs/eco2.rst, Sign-off).
+- `erat8` with the reserve: `SIGNOFF PASS erat8: 30 passed; not
+  applicable: frozen, antenna, levels, faults`, `--release`, `record` 17 of
+  17, every project check passing, after the clock stage's second round
+  (runs/spare_cells.rst, erat8).
 
 signoff/pending is empty. The RTL is frozen at commit 7b639b8; ECO 1, ECO 2
 and the derivative are patches in eco/, applied to copies under build/.
 
 Open items and known weaknesses:
 
-- `erat_eco2`'s `equiv` item (above). The patched synthesis came out 1,100
-  cells smaller than ECO 1's, and its parity tree differs from the
-  layout's; a synthesis that maps only the changed module again was not
-  tried.
-- `erat8` with the reserve (above), and a single `make signoff
-  SIGNOFF_RECORD=1 SIGNOFF_ARGS="-j 8 --release"` from a fresh clone of the
-  final commit, with the views after it, has not been run.
-- The base's FF hold slack fell from +8.2 to +0.7 ps with the reserve.
+- `erat_eco2`'s reference for `equiv` keeps ECO 1's synthesis for the
+  unchanged logic. Its equality to the fresh synthesis of the
+  twice-patched RTL rests on random vectors, not on a proof; `rtl` compares
+  the final netlist with that RTL (14 of 17,751 points on random cycles).
+- The base's FF hold slack is +0.7 ps with the reserve (+8.2 ps before).
 - The clock stage's plan stops after eight changes a round, and its first
   round on `erat` ended 3.8 ps inside the aim of 7 ps.
 - Mutant 109 of the first draw and mutants 12, 95 and 108 of the second
@@ -86,7 +81,7 @@ Open items and known weaknesses:
 |---|---|---|---|
 | metal-only change | no cell added, removed, moved or resized; at most 5 nets routed again; base layers, M7, V6, pins, clock tree kept | 0, 0, 0, 0; 5 nets; all kept | sign-off `frozen`, `goals` |
 | masks changed | M1 to M6 and V1 to V5 at most | M1 to M4 and V1 to V3 | `make eco2-masks` (runs/eco2_masks.txt) |
-| function | twice-patched RTL | `rtl` passes; `equiv` 4,828 of 4,829 registers, 1 undecided | sign-off `rtl`, `equiv` |
+| function | twice-patched RTL | `rtl` passes; `equiv` 4,829 of 4,829 registers against the incremental synthesis | sign-off `rtl`, `equiv`, `make check-eco2-incremental` |
 | testbench | ECO 2 bench passes, fails on ECO 1's RTL | 16 of 16; fails at edge 15532 on ECO 1's RTL | sign-off `bench`, `make eco2-bench-base` |
 | setup and hold | slack at least 0 | +63.1 ps at SS; hold +26.4 ps at SS, +0.7 ps at FF | sign-off `slack` |
 | spare cells used | from one group near the change | 2 of group 39, 8.6 um away; 894 left | `make eco2`, `spare_reserve` |
@@ -127,29 +122,28 @@ block's own timing (runs/liberty_check.rst).
 
 ### erat8
 
-Release 1.3's `erat8`, without the reserve, is signed off: `SIGNOFF PASS
-erat8: 30 passed` with `--release`, `record` 17 of 17, every project check
-passing. Its figures come from its release build (commit 3829450,
-runs/erat8.rst); runs/signoff.csv still holds them.
+The figures of the derivative with the reserve, from the ECO database of
+the release 1.4 build, its sign-off and the project's checks.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | lookup rate | `bench_lookup_rate_pct` at least 99.9 | 100% | sign-off `goals`, bench |
 | testbench quality | as for `erat` | 30 of 30, 19 of 20; lines 100%, branches 100% | sign-off `mutants`, `coverage` |
 | gate-level runs | bench passes on both netlists | 24 of 24 | sign-off `gatesim` |
-| cells | at most 120,000 | 55,592 at synthesis, 59,377 placed and routed | sign-off `size`, `make check-slvt` |
-| setup at SS | slack at least 0 | +53.3 ps (estimate: macros typical-only) | sign-off `slack` |
-| hold at SS and FF | slack at least 0 | +16.6 ps at SS, +9.5 ps at FF | sign-off `slack` |
-| clock skew, `core_clk` | at most 59 ps at SS and FF | 52 ps at SS, 40 ps at FF | `make erat8-check-clock` |
-| clock insertion, `core_clk` | at most 300 ps at SS, 210 ps at FF | 282 ps at SS, 200 ps at FF | `make erat8-check-clock` |
-| clock-pin slew at TT | at most 60 ps | 58.3 ps | sign-off `clocks` |
-| SLVT share | at most 35% | 1.3% (778 of 59,377 cells) | `make erat8-check-slvt` |
-| aspect and outline | 1.2, die at most 70,400 um2 | 1.2000, 285.120 by 237.600 um, 67,745 um2 | `make erat8-check-floorplan`, sign-off `goals` |
-| starting utilization | 46% | 46.2% (cells, taps and macros over the core) | `make erat8-check-floorplan` |
-| static IR drop | at most 3% a rail | 2.26% (15.8 mV) (estimate) | sign-off `ir` |
+| cells | at most 120,000 | 55,583 at synthesis, 59,372 placed and routed (unused spares aside) | sign-off `size`, `make erat8-check-slvt` |
+| setup at SS | slack at least 0 | +87.7 ps (estimate: macros typical-only) | sign-off `slack` |
+| hold at SS and FF | slack at least 0 | +19.4 ps at SS, +9.9 ps at FF | sign-off `slack` |
+| clock skew, `core_clk` | at most 59 ps at SS and FF | 49 ps at SS, 40 ps at FF | `make erat8-check-clock` |
+| clock insertion, `core_clk` | at most 300 ps at SS, 210 ps at FF | 284 ps at SS, 205 ps at FF | `make erat8-check-clock` |
+| clock-pin slew at TT | at most 60 ps | 56.9 ps | sign-off `clocks` |
+| SLVT share | at most 35% | 1.3% (769 of 59,372 cells) | `make erat8-check-slvt` |
+| aspect and outline | 1.2, die at most 70,400 um2 | 1.2000, 285.120 by 237.600 um, 67,745 um2 | sign-off `goals` |
+| starting utilization | 46% | 46.4% (cells, taps, spares and macros over the core) | `make erat8-check-floorplan` |
+| static IR drop | at most 3% a rail | 2.28% (16.0 mV) (estimate) | sign-off `ir` |
 | DRC and LVS | clean | clean | sign-off `drc`, `lvs` |
 | M7 reservation, layers | empty, nothing above M7 | 0 shapes on the 1,485 reserved tracks | `make erat8-check-layers`, `check-gds` |
 | scan | 16 chains flushed | 16 of 16, 5,977 flops | `make erat8-check-scan` |
+| spare reserve | kept through every step | 76 groups, 1,216 spares, all in place | `spare_reserve` |
 | power on the workload at TT | reported | 68.4 mW (estimate) | sign-off `power` |
 
 ## Releases
@@ -158,8 +152,8 @@ Release 1.1 is commit eb3927c. Release 1.2 is commit 950cb58, release 1.1's
 layout with ECO 1 (runs/eco1.rst), which clears a parity counter on a read
 too. Release 1.3 is built from commit 3829450 and adds the derivative `erat8`
 (runs/erat8.rst, doc/specification.rst, section Derivative erat8, and the
-integration notes' section of the same name). Release 1.4, not finished,
-adds the spare reserve and ECO 2 (runs/spare_cells.rst, runs/eco2.rst).
+integration notes' section of the same name). Release 1.4, built from
+commit ae6009e, adds the spare reserve and ECO 2 (runs/spare_cells.rst, runs/eco2.rst).
 Each release's builds, times and verdicts are in
 [runs/releases.rst](runs/releases.rst).
 
