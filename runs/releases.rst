@@ -41,7 +41,7 @@ heavy slots:
        insertion, 213 / 210 ps)
    * - ECO round
      - 23:54
-     - 01:44, after waiting about 40 minutes for a heavy slot
+     - 01:41, after waiting about 40 minutes for a heavy slot
    * - ECO 1, ECO 2
      - 00:10, 00:15
      - none

@@ -59,6 +59,9 @@ Open items and known weaknesses:
   twice-patched RTL rests on random vectors, not on a proof; `rtl` compares
   the final netlist with that RTL (14 of 17,751 points on random cycles).
 - The base's FF hold slack is +0.7 ps with the reserve (+8.2 ps before).
+- The testbench's reference model lets the logic enter and leave reset at
+  the 2nd or 3rd edge, while the interface gives the 3rd, or the 4th with a
+  late synchronizer; simulation always gives the 3rd (doc/verification.rst).
 - The clock stage's plan stops after eight changes a round, and its first
   round on `erat` ended 3.8 ps inside the aim of 7 ps.
 - Mutant 109 of the first draw and mutants 12, 95 and 108 of the second
