@@ -248,3 +248,5 @@ A fresh clone of commit e7b044f, which adds the incremental synthesis of ECO
 release build's ``erat8`` sign-off and ``make eco2-masks``. All 15 steps
 passed in 19 minutes. The ECO 2 step took 532 s, the flow through global
 placement 607 s and the derivative's 824 s.
+A fresh clone of commit 5e3601f, with the release records, passed all 15
+steps in 18 minutes with the machine otherwise idle.
